@@ -1,0 +1,111 @@
+Harzburgite-SFC interface
+=========================
+
+This document gives what is seen at the ports and registers of ``sfc``. The
+stream formats, the pixel computation and the timing rules are in the
+specification.
+
+Ports
+-----
+
+=====================  ===  =====  ==========  ==================================================
+port                   dir  width  clock       function
+=====================  ===  =====  ==========  ==================================================
+clk                    in   1      -           core clock, 1.0 GHz
+rst_n                  in   1      async       core reset, active low, at least 4 cycles
+sensor_clk             in   1      -           sensor reference clock, 25 MHz
+sensor_rst_n           in   1      async       sensor-domain reset, active low, at least 4 cycles
+s_axis_tdata           in   64     clk         input beat
+s_axis_tvalid          in   1      clk         input beat valid
+s_axis_tready          out  1      clk         input beat accepted when high with tvalid
+s_axis_tuser           in   3      clk         0 configuration, 1 first of tile, 2 last of tile
+s_axis_tlast           in   1      clk         last beat of a row
+s_axis_tdest           in   4      clk         context number
+m_axis_tdata           out  64     clk         result or response beat
+m_axis_tvalid          out  1      clk         output beat valid, no back-pressure
+m_axis_tuser           out  3      clk         0 response, 1 first of tile, 2 last of tile
+m_axis_tlast           out  1      clk         last pixel of a row
+m_axis_tdest           out  4      clk         context number
+safety_temp_code       out  10     clk         latest sensor code
+safety_temp_valid      out  1      clk         safety_temp_code is valid
+safety_overtemp        out  1      clk         valid code at or above OVERTEMP_THRESHOLD
+scan_en                in   1      -           scan shift enable, also clock gate test enable
+test_mode              in   1      -           reset synchroniser bypass
+scan_in                in   8      clk         scan chain inputs, chain 7 on sensor_clk
+scan_out               out  8      clk         scan chain outputs, chain 7 on sensor_clk
+=====================  ===  =====  ==========  ==================================================
+
+Context page
+------------
+
+A configuration beat with bit 40 clear addresses the context given by
+``s_axis_tdest``. Values are read back zero-extended to 32 bits.
+
+=====  ================  =====  ======  ==================================
+index  register          bits   reset   format
+=====  ================  =====  ======  ==================================
+0x00   CX                17:0   none    s Q13.4 pixels
+0x01   CY                17:0   none    s Q13.4 pixels
+0x02   BASELINE_X        15:0   none    u Q12.4 mm
+0x03   BASELINE_Y        15:0   none    u Q12.4 mm
+0x04   FOCAL_BASELINE    23:0   none    u24 pixel mm
+0x05   DISP_CHANGE_MAX   15:0   none    u Q12.4 pixels
+0x06   EDGE_THRESHOLD    15:0   none    u Q12.4 pixels
+=====  ================  =====  ======  ==================================
+
+Global page
+-----------
+
+A configuration beat with bit 40 set addresses the global page, whatever its
+TDEST.
+
+=====  ==================  =====  ======  ====  ===============================================
+index  register            bits   reset   acc.  function
+=====  ==================  =====  ======  ====  ===============================================
+0x00   SENSOR_CONTROL      0      1       rw    enable: conversions run while set
+                           15:8   0x04    rw    INTERVAL: a conversion every (INTERVAL + 1) * 256
+                                                sensor clocks
+0x01   OVERTEMP_THRESHOLD  9:0    0x300   rw    alarm threshold, compared with the code
+0x02   SENSOR_STATUS       9:0    0       ro    latest code, as on safety_temp_code
+                           16     0       ro    code valid, as safety_temp_valid
+                           17     0       ro    over-temperature, as safety_overtemp
+0x03   BLOCK_INFO          4:0    -       ro    CONTEXTS
+                           15:8   0x01    ro    version
+=====  ==================  =====  ======  ====  ===============================================
+
+A write to SENSOR_CONTROL is sent to the sensor domain as one word. Writes
+that arrive while an earlier one is still in flight are merged, and the last
+value written is the one that the scheduler ends with.
+
+Requests that meet
+------------------
+
+=============================================  ================================================
+case                                           outcome
+=============================================  ================================================
+configuration write to a context while a tile  the tile keeps its descriptor; the write reaches
+on that context is in flight                   the next tile whose first beat is accepted after it
+write and read of one register, in that order  the read returns the written value
+read and write of one register, in that order  the read returns the old value
+two reads                                      responses leave in the order of the requests
+read responses against pixel results           pixel results keep their cycle; a response leaves
+                                               in the first output cycle without a result
+17th outstanding read                          not accepted until a response has left
+first beat of a fifth tile in flight           not accepted until the oldest tile's last result
+                                               has left
+tile narrower than the one before              ``s_axis_tready`` is low for the cycles that the
+                                               older rows still need
+tile wider than the one before                 no wait at the input; the output has idle cycles
+                                               until the new tile's eighth row has arrived
+``rst_n`` in the middle of a tile              the open tile, the pixels in flight, the
+                                               descriptors and pending responses are dropped;
+                                               pixel beats are discarded until a first-of-tile
+                                               beat
+``rst_n`` during a configuration beat          the beat is accepted whole or not at all
+``sensor_rst_n`` during a conversion           the conversion is dropped, the code is invalid,
+                                               and the control is sent again after the reset
+``rst_n`` during a code transfer               the code is received again after the reset, or at
+                                               the next conversion
+sensor code arrives with a new threshold        the alarm uses the threshold in force in the
+                                               cycle of the comparison
+=============================================  ================================================

@@ -1,0 +1,378 @@
+Harzburgite-SFC specification
+=============================
+
+The scene-flow consistency unit (``sfc``) takes one AXI4-Stream beat per pixel
+from the stereo and optical-flow engines, follows each pixel's optical-flow
+vector to its endpoint in the next frame, interpolates the disparity there,
+rejects pixels that fail the consistency checks, and returns the 3-D motion of
+every accepted pixel in millimetres. One instance serves the four stereo pairs
+of the SoC in turn, tile by tile. It runs at 1.0 GHz, sustains one pixel per
+cycle, and returns every result a fixed number of cycles after the pixel is
+read from the row delay.
+
+This document gives every number and rule that verification needs. The port
+and register tables are in the interface document, the floorplan and clocking
+of the layout are in the floorplan document, and the findings of the design
+review with their tests are in the design review document.
+
+Terms
+-----
+
+Cycle numbers count rising edges of ``clk``. A beat is *accepted* in cycle A
+when ``s_axis_tvalid`` and ``s_axis_tready`` are both high at edge A. A
+value *in cycle n* is the content of a register after edge n.
+
+``CONTEXTS`` is the number of stream contexts, a parameter of the top module,
+legal from 4 to 16, set to 8 in this implementation.
+
+Q formats are written Qi.f for i integer and f fraction bits. ``s`` marks a
+two's complement field, ``u`` an unsigned one. Division by a power of two is
+written as an arithmetic shift right, which rounds towards minus infinity.
+
+Input stream
+------------
+
+Every beat is 64 bits wide. ``s_axis_tuser`` bit 0 marks a configuration beat,
+bit 1 the first beat of a tile and bit 2 the last beat of a tile.
+``s_axis_tlast`` marks the last beat of a row. ``s_axis_tdest`` carries the
+context number of a tile on its first beat, and the addressed context on a
+configuration beat.
+
+Pixel beat
+~~~~~~~~~~
+
+============  =========  =======  ===========================================
+bits          field      format   meaning
+============  =========  =======  ===========================================
+[15:0]        disp_t     u Q12.4  disparity at frame t in pixels; 0 is invalid
+[31:16]       disp_t1    u Q12.4  disparity at frame t+1; 0 is invalid
+[45:32]       flow_u     s Q9.4   horizontal flow in pixels (-512 to +511.9375)
+[55:46]       flow_v     s Q5.4   vertical flow in pixels (-32 to +31.9375)
+[56]          flow_ok    flag     1 when the flow vector is valid
+[57]          disp_ok    flag     1 when disp_t is valid
+[63:58]       reserved   -        ignored
+============  =========  =======  ===========================================
+
+Configuration beat
+~~~~~~~~~~~~~~~~~~
+
+============  ==========  ===============================================
+bits          field       meaning
+============  ==========  ===============================================
+[31:0]        data        write data, ignored on a read
+[39:32]       index       register index
+[40]          global      0 selects the context page of context TDEST,
+                          1 selects the global page (TDEST ignored)
+[62:41]       reserved    ignored
+[63]          write       1 writes the register, 0 reads it
+============  ==========  ===============================================
+
+A configuration beat is never part of a tile. Its ``s_axis_tlast`` and TUSER
+bits 1 and 2 are ignored, and it may be sent between any two pixel beats, also
+in the middle of a row.
+
+Output stream
+-------------
+
+The output has no TREADY. A beat leaves whenever ``m_axis_tvalid`` is high.
+
+Result beat
+~~~~~~~~~~~
+
+============  =========  ======================================================
+bits          field      meaning
+============  =========  ======================================================
+[15:0]        motion_x   s16, X(t+1) - X(t) in mm, saturated
+[31:16]       motion_y   s16, Y(t+1) - Y(t) in mm, saturated
+[47:32]       motion_z   s16, Z(t+1) - Z(t) in mm, saturated
+[50:48]       reason     reject reason, 0 when the pixel is accepted
+[63:51]       zero       always 0
+============  =========  ======================================================
+
+The motion fields are 0 whenever the reason is not 0. ``m_axis_tuser`` bit 0
+is 0, bit 1 marks the first pixel of a tile and bit 2 its last pixel.
+``m_axis_tlast`` marks the last pixel of every row. ``m_axis_tdest`` is the
+tile's context number.
+
+Response beat
+~~~~~~~~~~~~~
+
+A configuration read returns one response beat with ``m_axis_tuser`` bit 0 set,
+bits 1 and 2 clear, ``m_axis_tlast`` clear and ``m_axis_tdest`` equal to the
+request's TDEST. Its data is the register value zero-extended in bits [31:0],
+the request's index in bits [39:32], the request's global bit in bit 40, and
+zero in bits [63:41].
+
+Tiles and rows
+--------------
+
+A tile starts with a pixel beat that has TUSER bit 1 set and is accepted while
+no tile is open. Its context number is the TDEST of that beat. Its width W is
+the number of pixel beats of its first row, which ends with the first beat
+that has ``s_axis_tlast`` set or with its 512th beat, whichever comes first.
+Every later row has exactly W pixel beats. Its last beat is the W-th pixel
+beat of the row, whatever ``s_axis_tlast`` says. The tile ends with the last
+beat of the first row, after the first, whose last beat has TUSER bit 2 set, or
+with row 4095. Rows are numbered from 0 within the tile and columns from 0
+within the row.
+
+Malformed input is handled as follows.
+
+- A pixel beat accepted while no tile is open, which also covers the
+  remainder of a tile that was cut by a reset of ``rst_n``, is discarded and
+  gives no output.
+- TUSER bit 1 on a pixel beat inside an open tile is ignored.
+- ``s_axis_tlast`` after the first row, and TUSER bit 2 on any beat that does
+  not end a row, is ignored.
+- A tile whose context number is ``CONTEXTS`` or above is processed, and every
+  one of its pixels is rejected with reason 1.
+- Reserved bits are ignored. Reads of register indexes that do not exist return
+  0, and writes to them or to read-only registers have no effect. Configuration
+  beats for a context number of ``CONTEXTS`` or above are ignored on write and
+  return 0 on read.
+
+Contexts and descriptors
+------------------------
+
+Each of the ``CONTEXTS`` stream contexts holds the registers below. Their
+formats are given in the interface document. They are not reset.
+
+================  ===========  ===================================================
+register          format       use
+================  ===========  ===================================================
+CX, CY            s Q13.4      principal point in the tile's own pixel coordinates
+BASELINE_X        u Q12.4 mm   stereo baseline B
+BASELINE_Y        u Q12.4 mm   B times fx / fy
+FOCAL_BASELINE    u24 px mm    fx times B
+DISP_CHANGE_MAX   u Q12.4      largest accepted disparity change
+EDGE_THRESHOLD    u Q12.4      largest accepted spread of the four neighbours
+================  ===========  ===================================================
+
+When the first beat of a tile is accepted, the tile's context is copied into a
+four-entry descriptor FIFO, together with the tile's width and last row once
+they are known. Every pixel of the tile uses that copy, so a configuration
+write reaches every tile whose first beat is accepted after the write, and no
+tile that has already started. A first-of-tile beat is not accepted while all
+four descriptors are in use. A descriptor is freed when the tile's last pixel
+leaves the output.
+
+Configuration reads return the current register value, not a descriptor.
+Responses wait in a 16-entry response FIFO and leave in output cycles that
+carry no pixel result. A read beat is not accepted while the response FIFO is
+full, so at most 16 reads are outstanding. Responses leave in the order of
+their requests.
+
+Pixel computation
+-----------------
+
+For the pixel in column x and row y of a tile, with descriptor fields as above
+and the beat fields of the pixel:
+
+Endpoint
+~~~~~~~~
+
+``xe = 16 * x + flow_u`` and ``ye = 16 * y + flow_v``, both in Q.4. The integer
+parts are ``xi = xe >>> 4`` and ``yi = ye >>> 4``, the fractions
+``fx = xe & 15`` and ``fy = ye & 15``.
+
+The neighbours are n00 at (xi, yi), n10 at (xi+1, yi), n01 at (xi, yi+1) and
+n11 at (xi+1, yi+1), read from disp_t1 of frame t+1. A neighbour has non-zero
+weight when its column offset is 0 or fx is not 0, and its row offset is 0 or
+fy is not 0. Neighbours of zero weight are never read. The implementation
+replaces them by copies of the neighbour with the same row and column 0, or
+row 0 and the same column.
+
+Interpolation
+~~~~~~~~~~~~~
+
+::
+
+    w00 = (16 - fx) * (16 - fy)     w10 = fx * (16 - fy)
+    w01 = (16 - fx) * fy            w11 = fx * fy
+    disp_e = (w00*n00 + w10*n10 + w01*n01 + w11*n11 + 128) >> 8
+
+disp_e is u Q12.4.
+
+Checks and reject reasons
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first rule that applies, in this order, gives the reason.
+
+======  =================  =========================================================
+reason  name               rule
+======  =================  =========================================================
+1       no_context         the tile's context number is ``CONTEXTS`` or above
+2       invalid_input      flow_ok is 0, disp_ok is 0 or disp_t is 0
+3       out_of_band        flow_v < -7.0 or flow_v > +7.0 (below -112 or above 112)
+4       out_of_tile        a neighbour of non-zero weight has a column below 0 or
+                           above W - 1, or a row below 0 or beyond the tile's last row
+5       invalid_endpoint   a neighbour of non-zero weight has disparity 0
+6       depth_edge         the largest minus the smallest neighbour of non-zero
+                           weight is above EDGE_THRESHOLD
+7       disparity_change   ``|disp_e - disp_t|`` is above DISP_CHANGE_MAX
+0       accepted           none of the above
+======  =================  =========================================================
+
+Reciprocal
+~~~~~~~~~~
+
+Each disparity d (disp_t, and disp_e) that is not 0 has a reciprocal given
+as a mantissa y1 and a shift lz:
+
+::
+
+    lz = number of leading zero bits of the 16-bit d (0 to 15)
+    dn = (d << lz) & 0xFFFF                       dn is 32768 to 65535
+    i  = (dn >> 8) & 127
+    y0 = floor(2**24 / (2*i + 257))               seed table, 128 entries
+    e  = 2**31 - dn * y0                          signed
+    y1 = y0 + ((y0 * e) >>> 31)
+
+Then 1/d in pixels equals y1 * 2**(lz - 27) within the seed's error after one
+Newton step. For d = 0 the pair is y1 = 0, lz = 0, and the pixel is rejected.
+
+Triangulation
+~~~~~~~~~~~~~
+
+With (y1, lz) the reciprocal of disp_t and (y1', lz') that of disp_e:
+
+::
+
+    nx  = 16*x - CX               nx' = 16*x + flow_u - CX
+    ny  = 16*y - CY               ny' = 16*y + flow_v - CY
+    X   = (BASELINE_X * nx  * y1 ) >>> (35 - lz)
+    Y   = (BASELINE_Y * ny  * y1 ) >>> (35 - lz)
+    Z   = (FOCAL_BASELINE * y1  ) >>> (27 - lz)
+    X', Y', Z' alike from nx', ny', y1' and lz'
+    motion_x = sat16(X' - X), motion_y = sat16(Y' - Y), motion_z = sat16(Z' - Z)
+
+sat16 clamps to -32768 and +32767. Every product is exact. X, Y and Z fit in
+32 signed bits for every input.
+
+Timing
+------
+
+Throughput
+~~~~~~~~~~
+
+Pixel beats are accepted every cycle in steady state, and results leave one
+per cycle. ``s_axis_tready`` is low only in the cases below.
+
+- ``rst_n`` is asserted or the core reset has not yet been released (see
+  Resets).
+- A first-of-tile beat is offered while all four descriptors are in use.
+- A configuration read is offered while the response FIFO is full.
+- A pixel beat would start band row g while the reads of band row g - 9 have
+  not all been issued (only after a change to a narrower tile).
+- The row delay is full (only after a change to a narrower tile).
+
+A configuration beat is accepted in one cycle, like a pixel beat. With
+contiguous tiles of one width and a beat offered every cycle, every pixel beat
+is accepted, and the output carries one result in every cycle once the first
+eight rows have arrived.
+
+Band hand-off
+~~~~~~~~~~~~~
+
+Rows are counted over all tiles (the band row g). The band keeps 16 rows, row
+g in slot g mod 16.
+
+- Lw = 5. A pixel accepted in cycle A is written into its band word so that a
+  read issued at edge A + 5 or later returns it. The word is written when its
+  fourth pixel arrives or the row ends.
+- Lr = 3. The band read for a pixel is issued at edge D + 3, where D is the
+  pixel's delay read.
+- P = Lw - Lr + 1 = 3. Row r of a tile has its delay reads in consecutive
+  cycles S_r, S_r + 1, ... S_r + W - 1, with
+
+  ``S_r = max(E + 3, S_prev + W_prev)``
+
+  where E is the cycle in which the last beat of row min(r + 7, last row of
+  the tile) is accepted, and S_prev and W_prev are the start and width of the
+  row read before it, in this tile or the previous one.
+
+So the first band read of row r follows the last band write of row r + 7 by
+one cycle, and the last seven rows of a tile drain on their own after the
+tile's last beat. The skid buffer of 16 pixels holds the P pixels beyond eight
+rows at W = 512, where the delay macros are exactly full. An assertion in the
+RTL checks that no band read of a word precedes its last write, and that no
+band write overwrites a word that a pending read still needs.
+
+Latency
+~~~~~~~
+
+A pixel's delay read is the cycle D in which it leaves the delay's word
+register. Its result is on the output in cycle D + 23, for every pixel. The
+bound of the requirements is 26 cycles.
+
+Thermal sensor
+--------------
+
+The sensor is a black box on ``sensor_clk`` (25 MHz). ``start`` is sampled on
+the rising edge of its clock with 2 ns setup and 1 ns hold. ``done`` and
+``code[9:0]`` change at most 4 ns after a rising edge. A conversion starts when
+``start`` is high at a rising edge. ``done`` is high for exactly one cycle when
+the conversion ends, at most 64 cycles later, and ``code`` is valid in that
+cycle.
+
+The scheduler on ``sensor_clk`` starts a conversion when it is enabled and
+(INTERVAL + 1) * 256 cycles have passed since the last start, or at once when
+it becomes enabled. It raises ``start`` for one cycle, waits for ``done``, and
+captures the code. The code then crosses into the ``clk`` domain as held data
+behind a four-phase request and acknowledge. The sensor control (enable and
+interval) crosses the other way as held data behind a second four-phase
+handshake and is applied whole, at the next idle point of the scheduler.
+
+On ``clk`` the latest code drives ``safety_temp_code``, ``safety_temp_valid``
+is high while that code is valid, and ``safety_overtemp`` is high when the code
+is valid and at or above OVERTEMP_THRESHOLD. The three outputs change together,
+two cycles after the code is received. The code is valid from its arrival
+until a reset of either domain. Before the first conversion after a reset, all
+three outputs are 0.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each is released
+synchronously by its own clock.
+
+``rst_n`` clears every control and valid register of the ``clk`` domain, the
+descriptor and response FIFOs, the clock side of both handshakes and the
+global page, whose registers return to their reset values. Data registers and
+the context registers keep their values. The reset passes through a two-flop
+synchroniser with asynchronous assertion and then two more ``clk`` flops
+without asynchronous clear, so that both edges of the internal reset are
+synchronous. ``s_axis_tready`` falls two cycles after ``rst_n`` falls, no beat
+is accepted while the internal reset is high, and ``m_axis_tvalid`` is low
+while it is high. The first beat can be accepted in the fifth cycle after
+``rst_n`` rises. The minimum length of ``rst_n`` is 4 cycles of ``clk``.
+
+``sensor_rst_n`` clears the scheduler, the sensor-side code register and the
+sensor side of both handshakes. It is synchronised into ``clk`` as well. While
+the sensor domain is in reset, the code is invalid, and when it leaves reset,
+the ``clk`` side sends the current enable and interval again. The minimum
+length of ``sensor_rst_n`` is 4 cycles of ``sensor_clk``.
+
+A reset of ``clk`` alone returns the global page to its reset values and sends
+them to the sensor domain once the reset ends, so conversions go on with the
+reset interval. A handshake that was open when one side was reset completes
+after the reset with the data that the other side holds, or is dropped, and no
+reset of either side creates a request. Both resets together give the state
+after power-up.
+
+Test
+----
+
+``test_mode`` high bypasses both reset synchronisers, so that the reset ports
+drive the internal resets directly. ``scan_en`` drives the test enable of
+every clock gate. There are eight scan chains, seven on ``clk`` and one on
+``sensor_clk``, with inputs ``scan_in[7:0]`` and outputs ``scan_out[7:0]``. The
+flops of the reset synchronisers are not on a chain. In the RTL the scan
+outputs are tied low, and the chains are stitched during layout.
+
+Sizing
+------
+
+``CONTEXTS`` is 8. The first synthesis of the full design gave the cell count
+recorded in the README, and 8 is the legal value nearest to the estimate of
+50,000 cells.
