@@ -106,5 +106,5 @@ Resets
 ``sfc_reset_sync`` gives an active-high reset, ``core_reset`` on ``clk`` and
 ``sensor_reset`` on ``sensor_clk``, whose both edges are synchronous to their
 clock. Every control and valid register resets synchronously from it.
-``sfc_thermal`` also takes ``sensor_reset_seen``, the sensor reset
-synchronised into ``clk`` by ``sfc_sync``.
+``sfc_thermal`` takes both resets and synchronises ``sensor_reset`` into
+``clk`` itself with ``sfc_sync``, as ``sensor_reset_seen``.

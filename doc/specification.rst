@@ -318,7 +318,9 @@ cycle.
 The scheduler on ``sensor_clk`` starts a conversion when it is enabled and
 (INTERVAL + 1) * 256 cycles have passed since the last start, or at once when
 it becomes enabled. It raises ``start`` for one cycle, waits for ``done``, and
-captures the code. The code then crosses into the ``clk`` domain as held data
+captures the code. ``start`` is launched on the falling edge of
+``sensor_clk``, which gives the sensor's 1 ns hold half a period of margin. The
+code then crosses into the ``clk`` domain as held data
 behind a four-phase request and acknowledge. The sensor control (enable and
 interval) crosses the other way as held data behind a second four-phase
 handshake and is applied whole, at the next idle point of the scheduler.
@@ -326,9 +328,9 @@ handshake and is applied whole, at the next idle point of the scheduler.
 On ``clk`` the latest code drives ``safety_temp_code``, ``safety_temp_valid``
 is high while that code is valid, and ``safety_overtemp`` is high when the code
 is valid and at or above OVERTEMP_THRESHOLD. The three outputs change together,
-two cycles after the code is received. The code is valid from its arrival
-until a reset of either domain. Before the first conversion after a reset, all
-three outputs are 0.
+two cycles after the ``clk`` side captures the code. The code is valid from
+its capture until a reset of either domain. After a reset, all three outputs
+are 0 until a code is captured.
 
 Resets
 ------
