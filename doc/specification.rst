@@ -111,9 +111,9 @@ no tile is open. Its context number is the TDEST of that beat. Its width W is
 the number of pixel beats of its first row, which ends with the first beat
 that has ``s_axis_tlast`` set or with its 512th beat, whichever comes first.
 Every later row has exactly W pixel beats. Its last beat is the W-th pixel
-beat of the row, whatever ``s_axis_tlast`` says. The tile ends with the last
-beat of the first row, after the first, whose last beat has TUSER bit 2 set, or
-with row 4095. Rows are numbered from 0 within the tile and columns from 0
+beat of the row, whatever ``s_axis_tlast`` says. The tile ends with the first
+row, the first row included, whose last beat has TUSER bit 2 set, or with row
+4095, so a tile can be one row high. Rows are numbered from 0 within the tile and columns from 0
 within the row.
 
 Malformed input is handled as follows.
@@ -256,15 +256,26 @@ Throughput
 ~~~~~~~~~~
 
 Pixel beats are accepted every cycle in steady state, and results leave one
-per cycle. ``s_axis_tready`` is low only in the cases below.
+per cycle. A beat has to wait in the cases below.
 
-- ``rst_n`` is asserted or the core reset has not yet been released (see
-  Resets).
-- A first-of-tile beat is offered while all four descriptors are in use.
-- A configuration read is offered while the response FIFO is full.
-- A pixel beat would start band row g while the reads of band row g - 9 have
-  not all been issued (only after a change to a narrower tile).
-- The row delay is full (only after a change to a narrower tile).
+- The core reset is asserted or has not yet been released (see Resets).
+  ``s_axis_tready`` is then low.
+- A configuration read waits while all 16 response entries are in use.
+- A first-of-tile beat waits while all four descriptors are in use.
+- A pixel beat that would start band row g waits while the reads of band row
+  g - 9 have not all been issued (only after a change to a narrower tile).
+- A pixel beat waits while the row delay is full (only after a change to a
+  narrower tile).
+
+The input budget of 450 ps and the output budget of 450 ps leave no time for a
+path from the offered beat to ``s_axis_tready``, so ``s_axis_tready`` is driven
+from registers alone. While none of the conditions above holds,
+``s_axis_tready`` is high. While one of them holds for some kind of beat,
+``s_axis_tready`` is low in the first cycle in which a beat is offered. In the
+next cycle the offered beat is known, and ``s_axis_tready`` rises if that beat
+is not of a kind that has to wait. So a beat of another kind loses one cycle
+while another kind is held back, and a beat that has to wait is never
+accepted.
 
 A configuration beat is accepted in one cycle, like a pixel beat. With
 contiguous tiles of one width and a beat offered every cycle, every pixel beat
@@ -293,7 +304,11 @@ g in slot g mod 16.
 
 So the first band read of row r follows the last band write of row r + 7 by
 one cycle, and the last seven rows of a tile drain on their own after the
-tile's last beat. The skid buffer of 16 pixels holds the P pixels beyond eight
+tile's last beat. At W = 1 the last band read of row r - 1 and the first band
+write of row r + 8, which replaces row r - 8 in the same word, fall on the same
+edge. The band register file then returns the old word, which is the
+read-before-write behaviour of its model. At W = 2 and wider they are at least
+one cycle apart. The skid buffer of 16 pixels holds the P pixels beyond eight
 rows at W = 512, where the delay macros are exactly full. An assertion in the
 RTL checks that no band read of a word precedes its last write, and that no
 band write overwrites a word that a pending read still needs.
