@@ -30,7 +30,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=edges", "+test=gaps", "+test=config", "+test=streams", "+test=reset_core", "+test=reset_sensor", "+test=reset_both", "+test=thermal"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sfc_model.py",
