@@ -365,10 +365,19 @@ while it is high. The first beat can be accepted in the fifth cycle after
 ``rst_n`` rises. The minimum length of ``rst_n`` is 4 cycles of ``clk``.
 
 ``sensor_rst_n`` clears the scheduler, the sensor-side code register and the
-sensor side of both handshakes. It is synchronised into ``clk`` as well. While
+sensor side of both handshakes. The sensor itself has no reset, so a
+conversion that the reset cuts off can still end with ``done``. After the
+reset the scheduler starts no conversion for 64 cycles, the longest
+conversion, and a ``done`` in that time is ignored. It is synchronised into ``clk`` as well. While
 the sensor domain is in reset, the code is invalid, and when it leaves reset,
 the ``clk`` side sends the current enable and interval again. The minimum
 length of ``sensor_rst_n`` is 4 cycles of ``sensor_clk``.
+
+When both resets are asserted together, as at power-up, ``rst_n`` must stay
+asserted until ``sensor_rst_n`` has been asserted for 4 cycles of
+``sensor_clk``. The ``clk`` side then leaves reset only after the sensor side
+has cleared its handshake registers, so that a request left in them from
+before the reset is never taken.
 
 A reset of ``clk`` alone returns the global page to its reset values and sends
 them to the sensor domain once the reset ends, so conversions go on with the
