@@ -2,6 +2,7 @@
 
 import unittest
 
+import gen_cases as g
 import sfc_model as m
 
 
@@ -262,6 +263,23 @@ class Timing(unittest.TestCase):
         self.assertEqual(cycles[7] + 1, cycles[8])
         self.assertEqual(cycles[8] + 1, cycles[9])
         self.assertEqual(cycles[9], accepted[71] + 3 + 23 + 1)
+
+
+class ThermalWindows(unittest.TestCase):
+    def test_settle_window_rejects_other_schedulers(self):
+        print("thermal windows: a code after a sensor reset, with and without the settling time")
+        low, high = g.sensor_reset_window(4)
+        period = g.SENSOR_PERIOD
+        latest_without_settling = ((4 + g.RELEASE_EDGES + g.CONTROL_EDGES + 1 + g.CONVERSION_CYCLES + 2) * period
+                                   + g.CODE_TRANSFER)
+        earliest_settling_twice = (4 + g.RELEASE_EDGES - 1 + 2 * g.SETTLE_CYCLES + g.CONVERSION_CYCLES + 1) * period
+        self.assertLess(latest_without_settling, low)
+        self.assertGreater(earliest_settling_twice, high)
+
+    def test_windows_cover_the_conversion(self):
+        low, high = g.ENABLE_WINDOW
+        self.assertGreaterEqual(low, g.CONVERSION_CYCLES * g.SENSOR_PERIOD)
+        self.assertLess(high, g.sensor_reset_window(4)[0])
 
 
 if __name__ == "__main__":
