@@ -1,0 +1,100 @@
+Harzburgite-SFC design review
+=============================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show. The tables
+keep each finding with its failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it. A run named
+in ``monospace`` is a run of the top-level testbench (``+test=NAME``) or a
+make target.
+
+First review
+------------
+
+===  ===========================================  ========  ============================================  ==================================
+#    failing case                                 severity  fix                                           covered by
+===  ===========================================  ========  ============================================  ==================================
+1    W = 512, u = +511.0, v = +7.0 reads column   high      Input runs every cycle. Row r's reads start   ``edges`` (W = 1, 2, 3, 8, 512,
+     511 of row r+7 before it is written, and                 at S_r = max(E + 3, S_prev + W_prev), so its   u = +/-(W-1), v = +/-7.0),
+     pixel (r-1, W-1) with v = -7.0 races row                 first band read follows row r+7's last band    ``workload``, and the RTL's band
+     r+8. Gating the input instead costs 7                    write by one cycle. RTL assertions check       assertions in every run
+     cycles a row (0.986 pixels per cycle)                    both orders
+2    A configuration beat between two 512-wide    high      The due delay read has the macro's port and   ``gaps`` (a gap at every phase
+     tiles moves tile B's reads by one cycle,                 a pending write takes any other cycle          mod 16, configuration beats
+     so a fixed port phase misses a word                                                                     between tiles)
+3    The delay macros hold exactly 8 x 512        medium    A 16-pixel skid buffer in flops ahead of the  ``workload`` (1.000 pixels per
+     pixels, so one beat per row is refused at                macros                                         cycle at W = 512)
+     W = 512 (0.998 pixels per cycle)
+4    Eight context reads between 512-wide tiles   medium    A 16-entry response FIFO, and at most 16      ``config`` (16 reads, then a 17th
+     with a 4-entry FIFO stall the input about                reads outstanding                              that waits)
+     4,100 cycles
+5    One context copy serves two tiles in         high      A four-entry descriptor FIFO copies the       ``streams`` (alternating contexts,
+     flight, and a late write changes a tile                  context at a tile's first beat, and each       one-row tiles, a fifth tile that
+     already streaming                                        pixel carries its descriptor index             waits), ``config`` (a write right
+                                                                                                             after the context's tile)
+6    Delay macros turned by 90 degrees have       high      The macros stay upright (second review, case  the placement stage's supply check
+     their M4 rails parallel to the M5 straps                 3), so M5 straps cross their M4 rails          in CI, and the sign-off grid and
+     and get no supply                                                                                       macros checks
+7    A three-high delay stack faces pins to its   medium    Upright macros in columns with their pin      ``scripts/check_floorplan.tcl``
+     neighbours and, with the 10 um halo,                     edges facing routing channels (see the         (orientation, keep-out) and the
+     overlaps the sensor keep-out by 10.7 um                  floorplan document)                            global-route overflow in runs/
+8    Write-strobe clock gates keep registers out  medium    Every gated register that resets has the      ``reset-x`` (four-state reset
+     of reset, so safety_overtemp is unknown                  reset in its gate's enable                     check on the RTL and netlists)
+9    s_axis_tready accepts a beat as the          medium    Reset synchronisers assert asynchronously,    ``reset_core``, ``reset_both``
+     unpacker enters reset                                    and s_axis_tready is low while the internal
+                                                              reset is high
+10   A sensor reset alone fakes a conversion      high      Four-phase request and acknowledge, both      ``reset_sensor``, ``reset_both``
+     through the toggle handshake                             sides resetting to idle
+11   Enable and interval cross as separately      medium    The control crosses as held data behind its   ``thermal``, ``reset_sensor``
+     synchronised bits                                        own handshake and is applied whole
+12   The 26-cycle latency has no fixed            medium    The delay read D is the cycle a pixel leaves  FIGURE latency_cycles in every run
+     reference point                                          the delay's word register, and the result     (23)
+                                                              leaves in D + 23
+13   Resetting every register costs about 7,000   medium    Only control and valid registers reset        ``reset-x``, the cell count of the
+     gates                                                                                                   first synthesis
+===  ===========================================  ========  ============================================  ==================================
+
+Second review
+-------------
+
+===  ===========================================  ========  ============================================  ==================================
+#    failing case                                 severity  fix                                           covered by
+===  ===========================================  ========  ============================================  ==================================
+1    The last seven rows of a tile that ends a    high      Row r starts after the last beat of row       ``streams``, ``edges`` (every run
+     frame have no later row to start them                    min(r + 7, last row) or after the previous     ends with a drain and no further
+                                                              row's reads, whichever is later                input)
+2    sensor_rst_n alone loses the sensor control  high      The clk side sends the control again after    ``reset_sensor`` (control kept,
+     and can silence the alarm for good                       either reset, and marks the code invalid       enabled and disabled)
+                                                              until a new one arrives
+3    Delay macros turned by 90 degrees cannot be  high      Every macro is upright (R0, R180, MX or MY)   ``scripts/check_floorplan.tcl``
+     made in a FinFET process                                 in the floorplan                               (orientation)
+4    rst_n falling just before an edge changes    medium    The synchroniser's output passes two more     ``reset_core``; the reset
+     s_axis_tready and clock gate enables                     clk flops without asynchronous clear, so      synchroniser's cycle counts in the
+     inside their setup window                                both edges of the internal reset are          specification
+                                                              synchronous
+5    After rst_n in mid-tile, the rest of the     medium    Pixel beats are discarded until a beat marked ``reset_core``
+     tile enters with no descriptor                           first-of-tile                                  (reset mid-tile)
+===  ===========================================  ========  ============================================  ==================================
+
+Found later
+-----------
+
+These weaknesses were found in the implementation and are open.
+
+- At W = 1 the last band read of row r - 1 and the write that replaces its
+  row fall on the same edge. The design relies on the register file
+  returning the old word, which is the behaviour of its model. A real
+  register file may not promise it.
+- While 16 configuration reads are outstanding, every pixel beat loses one
+  cycle, because ``s_axis_tready`` cannot depend on the offered beat within
+  the port budgets. Pixels then run at half rate until responses leave.
+- Under a random two-state start, the RTL's assertions can fire in the first
+  two clock cycles, before the reset has acted (``bench-random``, 3 of 8
+  seeds). The bench itself passes on every seed.
+- A conversion cut off by ``sensor_rst_n`` could finish after the restart,
+  because the sensor has no reset. The scheduler now waits 64 cycles after the
+  reset (``reset_sensor``).
+- At power-up with both resets at their old minimum, a request left in the
+  handshake could be taken. ``rst_n`` must now stay asserted until
+  ``sensor_rst_n`` has been asserted for four sensor clocks (``bench-random``).
