@@ -1,0 +1,291 @@
+Harzburgite-SFC floorplan
+=========================
+
+The ``sfc`` block is a rectangle 1.4 times as wide as it is high, filled to
+56% by its standard cells and macros. Its 22 SRAM macros stand upright in
+three memory columns and one bank under the thermal sensor, which sits at 40%
+of the block width and half its height. The input stream enters on the west
+edge and the output stream leaves on the east edge, so the unpacker uses the
+strip along the west edge and the reciprocals, triangulation and output
+packing use the strip along the east edge. The gather, interpolation and check
+sit between the banks, around the sensor. Signals route on M1 to M7, and the
+supply enters on M8 and M9 straps.
+
+Die and core
+------------
+
+You size the core from the cell area C of the placed design, counted with its
+taps, and the macro area M:
+
+    A = (C + M) / 0.56, core height = sqrt(A / 1.4), core width = 1.4 x height
+
+M is 13,353 um2: 16 band macros of 8.36 x 33.6 um (4,494 um2), six delay
+macros of 16.72 x 84 um (8,427 um2) and the 24 x 18 um sensor (432 um2). The
+floorplan script takes C as 1.21 times the cell area of the synthesized
+netlist. That factor was measured on the first placement (5,252 um2 in the
+netlist, 6,342 um2 placed), and covers the scan flops, taps, tie cells and
+repair buffers and the scan enable tree. The height is rounded to two rows
+(0.54 um) and the width to one site (0.054 um). A margin of 2.16 um around the
+core carries the pins.
+
+=======================  =========================================
+figure                   value
+=======================  =========================================
+netlist cells            5,322 um2 (34,881 cells)
+placed cells and taps    6,383 um2
+core                     222.264 x 158.760 um (35,287 um2)
+die                      226.584 x 163.080 um
+utilisation              55.9%
+taps and endcaps         8,015
+=======================  =========================================
+
+The core must not shrink much further. The bank under the sensor needs
+2 x 33.6 um below the sensor's margin, which starts 9 + 3 um below the sensor's
+centre at mid-height, so the core must be at least
+2 x (67.2 + 12 + 0.048) = 158.5 um high. The floorplan script raises the core
+to that height when the area rule gives less, and utilisation then falls below
+56%. Along the width you need the three memory columns, three channels and the
+sensor's column with at least one channel's width of logic at each edge,
+which holds for a die of 194 um or wider.
+
+Memory columns
+--------------
+
+Each memory column is as wide as two delay macros placed back to back
+(2 x 16.72 = 33.44 um). It holds a delay pair at one end and a bank of four
+band macros at the other, with 7.5 um of logic between them. A delay pair turns
+its two pin edges outwards, to the channels on both sides of the column. A bank
+is two stacks of two band macros whose pin edges face each other across a
+16.72 um street, where the bank's word and pixel select sit. Neighbouring
+columns put their delay pairs at opposite ends, so each channel is faced by one
+delay pin edge at any height, and every bank turns its backs to the channels.
+
+========  ===================  ========================  ========================
+column    x (um)               south                     north
+========  ===================  ========================  ========================
+1         32.194 - 65.634      delay pair, disparity t   bank 0
+sensor    75.634 - 105.634     bank 2                    sensor, thermal logic
+2         115.634 - 149.074    bank 1                    delay pair, flow 0 and 1
+3         161.074 - 194.514    delay pair, flow 2 and 3  bank 3
+========  ===================  ========================  ========================
+
+In each pair the west macro is placed R0, with its pins on its west edge, and
+the east macro MY. In each bank the west stack is placed MY and the east stack
+R0. No macro is turned by 90 degrees, because the process is FinFET. The two
+disparity macros take column 1, next to the unpacker, and the four flow macros,
+which share their write data and read mux, take columns 2 and 3 side by side.
+Banks 0 and 2 take the write word of the even columns and banks 1 and 3 that of
+the odd columns, so each write word reaches two banks on one side of the block.
+The pairs of columns 2 and 3 both face the channel between them, the first
+in its north half and the second in its south half, with 1.1 um of overlap.
+
+A channel is 10 um wide. A delay macro has 267 signal pins on its 84 um edge.
+In the worst case every one of them turns into the channel, which offers 64
+vertical tracks per um on M3, M5 and M7. With half of them taken by the power
+straps, vias and the channel's own cells, 267 / 32 = 8.3 um are needed, and the
+rest leaves room for the hold buffers at the macro inputs. A bank street is
+faced by two band macros at every height (2 x 207 pins over 33.6 um). It is
+16.72 um wide in a column and 13.28 um under the sensor. The rows stop 1.0 um
+short of each macro's sides and 0.54 um short of its top and bottom, which
+keeps the pin access free. The platform's 10 um macro halo is not used. The
+channel between columns 2 and 3 is 12 um wide, because it carries the pins of
+all four flow macros, which share their write data and read mux. At 10 um its
+M4 edges were the most crowded of the global route.
+
+Thermal sensor
+--------------
+
+The sensor's centre is placed at 40% of the die width from the west edge and
+at half the die height (90.634, 81.576 um), with its row rounded to the M4 pin
+grid, so its pins on the north edge lie on tracks. A hard placement blockage
+covers the sensor and 3 um around it (75.634 - 105.634 by 69.576 - 93.576 um),
+and the rows under that area are cut, so no cell, tap or endcap is placed
+within 3 um. The sensor's own M1 to M4 obstruction keeps signals on M5 and
+above over it. Its pins face north, where the column above it is free of
+macros for the thermal logic.
+
+Pins
+----
+
+=====================================================  =====  =====  ===================
+ports                                                  edge   layer  span (um)
+=====================================================  =====  =====  ===================
+``s_axis_*`` (74)                                      west   M4     whole edge
+``m_axis_*`` (73)                                      east   M4     whole edge
+``clk``, ``rst_n``, ``sensor_clk``, ``sensor_rst_n``,  south  M5     65.634 - 75.634
+``safety_*`` (16)
+``scan_*``, ``test_mode`` (18)                         north  M5     75.634 - 105.634
+=====================================================  =====  =====  ===================
+
+The south group lies under the channel west of the sensor and the north group
+above the sensor's column, where no memory lies between a pin and its logic. The pins are placed
+once on the floorplan and again after the first global placement, when the
+placer knows where their logic is.
+
+Power grid
+----------
+
+=====  ========  ==============  ========  ==================================
+layer  width um  spacing um      pitch um  use
+=====  ========  ==============  ========  ==================================
+M1     0.018     -               row       followpins
+M2     0.018     -               row       followpins
+M5     0.12      0.072           2.7       straps, also over the macros
+M6     0.288     0.096           5.4       straps
+M7     0.544     0.128           10.8      straps
+M8     1.6       1.0             21.6      straps, block supply pins
+M9     1.6       1.0             21.6      straps, block supply pins
+=====  ========  ==============  ========  ==================================
+
+The spacing is the gap between the VDD and the VSS strap of a pair. The
+memories and the sensor have horizontal M4 rails. Upright, these cross the M5
+straps, which are joined to them with V4 vias: a delay macro is crossed by six
+or seven strap pairs, a band macro by three and the sensor by nine. V6 and V7 cuts are
+placed at a pitch of 0.08 um and V8 cuts at 0.114 um, because the default via
+arrays break the 45 nm and 57 nm cut spacing of the design rules. The M8 and
+M9 straps keep 1.0 um apart, as the rule for wide M8 and M9 asks.
+
+The M5 and M7 pitches come from an estimate of static drop at placement
+(``flow/ir_estimate.tcl``). It feeds each supply over its top straps, prices
+the macros at the power of the limits (39.4 mW in all) and toggles every input
+at a fifth of the clock rate at the slow corner, which gives about 107 mW. It
+is not the sign-off figure, which takes the workload's activity.
+
+==========================  =========  =========  ==================
+M5 and M7 pitch             VDD drop   VSS drop   drop at the sensor
+==========================  =========  =========  ==================
+5.4 and 21.6 um             3.64%      3.71%      0.71%
+2.7 and 21.6 um             2.27%      2.36%      0.76%
+2.7 and 10.8 um             1.55%      1.50%      0.27%
+==========================  =========  =========  ==================
+
+The limit is 3% on each supply and 1% at the sensor's pins. The finer grid
+takes a few percent more of the M5 and M7 tracks, but the placement and its
+timing are the same for all three, and the global route is no more crowded.
+
+Scan
+----
+
+After the floorplan, every flop is replaced by the scan flop of the same
+function and drive (``DFFHQNx1`` by ``SDFHx1`` and so on), except the flops of
+the two reset synchronisers, which ``test_mode`` bypasses. These are found by
+their structure: the flops with an asynchronous clear and the two flops behind
+each of them. The kit's scan flops have only an inverted output, so the data
+inverts at every stage of a chain. After the first global placement the flops
+are stitched by location:
+
+=======  ==============  =================================================
+chain    clock           flops
+=======  ==============  =================================================
+0 to 6   ``clk``         seven stripes of equal count, west to east
+7        ``sensor_clk``  every flop of the sensor domain
+=======  ==============  =================================================
+
+Each chain runs down the west half of its stripe and back up the east half, so
+both ends lie near the north edge. No chain ends on a synchroniser's first
+stage, a flop whose data comes from a register on the other clock. The RTL
+drives ``scan_out`` through a buffer from a constant, and that buffer is
+reconnected to the last flop. ``scan_en`` reaches every scan flop and clock
+gate through a buffer tree with at most 24 loads per leaf buffer and 12 per
+buffer above it.
+
+=======================  =========================================
+figure                   value
+=======================  =========================================
+scan flops               7,977, eight synchroniser flops kept out
+``clk`` chains           1,130 or 1,131 flops each
+``sensor_clk`` chain     62 flops
+``scan_en`` tree         512, 64 and 8 buffers
+=======================  =========================================
+
+Running the layout
+------------------
+
+Each stage is a script in ``flow/`` that the layout tool runs from the project
+root, and ``make floorplan`` and ``make place`` run them in turn. The scripts
+take their settings from the environment.
+
+============  =========================================  ================================
+variable      meaning                                    default
+============  =========================================  ================================
+DESIGN        top module                                 ``sfc``
+BUILD         folder of the stage databases              ``build/sfc``
+NETLIST       synthesized netlist, floorplan only        ``build/sfc/synth.v``
+SDC           constraints, one file or a list            ``constraints/func.sdc``
+THREADS       thread count                               4
+PLATFORM_DIR  ASAP7 platform                             ``$FLOW_HOME/platforms/asap7``
+STAGE         layout that the picture and check read     ``placed``
+============  =========================================  ================================
+
+===================  ===========================  ==========================================
+script               reads                        writes to BUILD
+===================  ===========================  ==========================================
+``floorplan.tcl``    the netlist                  ``floorplan.odb``, ``floorplan.def``
+``place.tcl``        ``floorplan.odb``            ``global.*``, ``placed.*``, ``reports/``
+``picture.tcl``      ``STAGE.def``                ``STAGE.png``
+``ir_estimate.tcl``  ``STAGE.odb``                ``reports/STAGE_ir_VDD.csv`` and ``_VSS``
+===================  ===========================  ==========================================
+
+``setup.tcl``, ``pdn.tcl``, ``scan_swap.tcl`` and ``scan_stitch.tcl`` are
+sourced by the stages. ``picture.tcl`` runs in OpenROAD with
+``QT_QPA_PLATFORM=offscreen`` and reads the DEF, because OpenROAD can't read
+the layout tool's database.
+
+The place stage spreads the cells once, places the pins, stitches the chains,
+places again for timing with the clock gates in, gives each constant input its
+own tie cell, repairs slew, capacitance and setup with ideal clocks, and
+legalises. It stops when a supply pin is off its net or a supply grid is
+broken. It writes the slow-corner timing, with the constraints' derates and
+uncertainty, to ``reports/placed_timing.rpt`` and the global route congestion
+to ``reports/placed_congestion.rpt``.
+
+=======================  ==================  ====================
+result at placement      before repair       after repair
+=======================  ==================  ====================
+worst setup slack        +10.5 ps            +49.1 ps
+total negative slack     0                   0
+SLVT share of cells      -                   2.8%
+gcell edges over         -                   1, by one track
+=======================  ==================  ====================
+
+The worst paths lie inside the triangulation and reciprocal pipelines, from
+one multiplier stage to the next, with no long wire. The paths from the input
+stream pins have 100 ps to spare and those to the output stream pins 410 ps.
+The one crowded gcell edge lies at the pin edge of a band stack in bank 3.
+These figures are estimates with ideal clocks, before the clock tree.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a layout (``STAGE``, or a DEF named by
+``CHECK_DEF``) and the flow's settings to the targets below. It prints a line
+for every item and exits with 1 when any fails. The wiring items are skipped
+until the layout is routed, and the chain items until the chains are
+stitched.
+
+=======================  ===================================================
+item                     target
+=======================  ===================================================
+utilisation              56% within 2 points
+aspect                   1.4:1 within 0.01
+sensor                   centre at 40% of the width and 50% of the height,
+                         within 0.1 um
+sensor margin            no cell within 3 um, a hard blockage over it
+over the sensor          no free track on M1 to M4 in its views, no signal
+                         wire below M5
+macros                   16 band and 6 delay macros, R0, MX, MY or R180,
+                         inside the core, no overlap
+pins                     on the edges of the pin table, on M7 or below
+routing layers           settings and wires on M7 or below
+supply                   every supply pin on VDD or VSS
+scan                     every flop but the reset synchronisers swapped,
+                         eight chains from ``scan_in[i]`` to ``scan_out[i]``
+                         on their clocks, balanced within 1%, none ending
+                         on a synchroniser's first stage, every enable on
+                         the ``scan_en`` tree
+=======================  ===================================================
+
+``tests/cases/floorplan_bad.def`` is a small layout that breaks each rule that
+the check reads from a layout. With ``CHECK_DEF=tests/cases/floorplan_bad.def``
+the check must fail on every item but the settings, the sensor count and the
+sensor's obstruction, which come from the flow and the views.

@@ -1,0 +1,208 @@
+# Floorplan of sfc
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Load the synthesized netlist
+load_netlist [project_path [setting NETLIST build/sfc/synth.v]]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# Collect the instances of a master in name order
+proc instances_of {master} {
+  set insts {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend insts [list [$inst getName] $inst]
+    }
+  }
+  return [lmap item [lsort -dictionary -index 0 $insts] {lindex $item 1}]
+}
+
+set band_insts [instances_of $band_master]
+set delay_insts [instances_of $delay_master]
+set sensors [instances_of $sensor_master]
+if {[llength $band_insts] != 16 || [llength $delay_insts] != 6 || [llength $sensors] != 1} {
+  error "expected 16 $band_master, 6 $delay_master and 1 $sensor_master, found\
+    [llength $band_insts], [llength $delay_insts] and [llength $sensors]"
+}
+set sensor [lindex $sensors 0]
+set band_width [microns [[[lindex $band_insts 0] getMaster] getWidth]]
+set band_height [microns [[[lindex $band_insts 0] getMaster] getHeight]]
+set delay_width [microns [[[lindex $delay_insts 0] getMaster] getWidth]]
+set delay_height [microns [[[lindex $delay_insts 0] getMaster] getHeight]]
+set sensor_width [microns [[$sensor getMaster] getWidth]]
+set sensor_height [microns [[$sensor getMaster] getHeight]]
+
+# Measure cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "netlist: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
+
+# Size the core
+# Scan flops, taps, tie cells, repair buffers and the scan enable tree add a fifth to the
+# netlist's cell area, as measured on the first placement (5,252 to 6,342 um2).
+set cell_growth 1.21
+set row_pair 0.54
+set site_width 0.054
+set pin_grid 0.048
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $target_utilisation}]
+set core_height [expr {sqrt($core_area / $target_aspect)}]
+
+# Round to row pairs, but keep the core high enough for a bank below the sensor's margin.
+# The sensor's row may round down by one pin track.
+set core_height [expr {round($core_height / $row_pair) * $row_pair}]
+set lowest_height [expr {2 * (2 * $band_height + $sensor_height / 2 + $sensor_keepout + $pin_grid)}]
+if {$core_height < $lowest_height} {
+  set core_height [expr {ceil($lowest_height / $row_pair) * $row_pair}]
+  puts [format "core raised to %.2f um for the bank below the sensor" $core_height]
+}
+
+# Round the width to sites and add the pin margin
+set core_width [expr {round($core_height * $target_aspect / $site_width) * $site_width}]
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_layers
+puts [format "core: %.3f x %.3f um, die: %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+
+# Place the thermal sensor
+# place_macro rounds its row so that the pins on its north edge lie on M4 tracks.
+set sensor_x [expr {$sensor_x_fraction * $die_width - $sensor_width / 2}]
+set sensor_y [expr {$sensor_y_fraction * $die_height - $sensor_height / 2}]
+place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0
+$sensor setPlacementStatus FIRM
+set sensor_box [$sensor getBBox]
+set keepout_left [expr {[microns [$sensor_box xMin]] - $sensor_keepout}]
+set keepout_right [expr {[microns [$sensor_box xMax]] + $sensor_keepout}]
+set keepout_bottom [expr {[microns [$sensor_box yMin]] - $sensor_keepout}]
+set keepout_top [expr {[microns [$sensor_box yMax]] + $sensor_keepout}]
+
+# Block the sensor's margin
+odb::dbBlockage_create $block [um $keepout_left] [um $keepout_bottom] [um $keepout_right] [um $keepout_top]
+
+# Place memories with their M4 pins on tracks
+proc place_memory {inst x y orient} {
+  set y [expr {floor($y / $::pin_grid + 1e-6) * $::pin_grid}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+# Place a bank as two stacks facing the street between them
+proc place_bank {insts left right y} {
+  set east_x [expr {$right - $::band_width}]
+  set upper_y [expr {$y + $::band_height}]
+  place_memory [lindex $insts 0] $left $y MY
+  place_memory [lindex $insts 1] $left $upper_y MY
+  place_memory [lindex $insts 2] $east_x $y R0
+  place_memory [lindex $insts 3] $east_x $upper_y R0
+}
+
+# Place a delay pair back to back, its pins facing out
+proc place_delay_pair {insts left y} {
+  place_memory [lindex $insts 0] $left $y R0
+  place_memory [lindex $insts 1] [expr {$left + $::delay_width}] $y MY
+}
+
+proc bank {index} {
+  return [lrange $::band_insts [expr {4 * $index}] [expr {4 * $index + 3}]]
+}
+
+# Lay out the memory columns
+# Each column holds a delay pair at one end and a bank at the other, and neighbouring
+# columns alternate ends, so that no channel is faced by two pin edges at one height.
+# The channel between columns 2 and 3 takes both flow pairs' pins, one pair in each half,
+# and is made 2 um wider, which cleared its crowding in the global route.
+set column_width [expr {2 * $delay_width}]
+set bank_height [expr {2 * $band_height}]
+set flow_channel [expr {$pin_channel + 2.0}]
+set column_1 [expr {$keepout_left - $pin_channel - $column_width}]
+set column_2 [expr {$keepout_right + $pin_channel}]
+set column_3 [expr {$column_2 + $column_width + $flow_channel}]
+set delay_north [expr {$core_top - $delay_height}]
+set bank_north [expr {$core_top - $bank_height}]
+if {$column_1 < $core_left + $pin_channel || $column_3 + $column_width > $core_right - $pin_channel} {
+  error "the memory columns do not fit in a core $core_width um wide"
+}
+if {$core_bottom + $bank_height > $keepout_bottom || $bank_north < $core_bottom + $delay_height} {
+  error "the banks do not fit below the sensor or beside the delay pairs in a core $core_height um high"
+}
+
+# Place the disparity pair next to the unpacker and the four flow macros, which share their
+# write data and read mux, side by side east of the sensor. Banks 0 and 2 take the even
+# columns' write word and banks 1 and 3 the odd ones', so each word stays on one side.
+place_delay_pair [lrange $delay_insts 0 1] $column_1 $core_bottom
+place_bank [bank 0] $column_1 [expr {$column_1 + $column_width}] $bank_north
+place_bank [bank 2] $keepout_left $keepout_right $core_bottom
+place_delay_pair [lrange $delay_insts 2 3] $column_2 $delay_north
+place_bank [bank 1] $column_2 [expr {$column_2 + $column_width}] $core_bottom
+place_delay_pair [lrange $delay_insts 4 5] $column_3 $core_bottom
+place_bank [bank 3] $column_3 [expr {$column_3 + $column_width}] $bank_north
+puts [format "columns at x = %.3f, %.3f and %.3f um" $column_1 $column_2 $column_3]
+
+# Cut the rows under the sensor's margin
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [um $keepout_bottom] || [$box yMin] >= [um $keepout_top] ||
+      [$box xMax] <= [um $keepout_left] || [$box xMin] >= [um $keepout_right]} {
+    continue
+  }
+  set site [$row getSite]
+  set step [$row getSpacing]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {([um $keepout_left] - $row_left) / $step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $west_sites $step
+  }
+  set east_start [expr {$row_left + int(ceil(double([um $keepout_right] - $row_left) / $step)) * $step}]
+  set east_sites [expr {($row_right - $east_start) / $step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient HORIZONTAL $east_sites $step
+  }
+}
+
+# Cut the rows under the memories and insert taps
+# The rows stop 1.0 um beside a macro and one row above and below it, to keep its pin
+# access free, in place of the platform's 10 um halo.
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 1.0 -halo_width_y 0.54
+
+# Build the power grid
+source $flow_dir/pdn.tcl
+
+# Place the pins
+place_block_pins
+
+# Swap in the scan flops
+source $flow_dir/scan_swap.tcl
+
+save_stage floorplan

@@ -1,0 +1,39 @@
+# Power grid of sfc
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the standard cell grid
+# The M8 and M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+
+# Connect the layers
+# Set the V6, V7 and V8 cut pitch, because the default arrays break the 45 nm and 57 nm cut
+# spacing of the design rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Tie the memories' M4 rails to the M5 straps above them
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells [list $band_master $delay_master] -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# Tie the sensor's M4 rails to the M5 straps above it
+define_pdn_grid -name sensor -voltage_domains CORE -macro -cells $sensor_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid sensor -layers {M4 M5}
+
+pdngen

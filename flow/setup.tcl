@@ -1,0 +1,176 @@
+# Layout settings for sfc
+
+# Find the project and the stage settings
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc project_path {path} {
+  return [file normalize [file join $::project_dir $path]]
+}
+
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set design [setting DESIGN sfc]
+set build_dir [project_path [setting BUILD build/sfc]]
+set report_dir $build_dir/reports
+set thread_count [setting THREADS 4]
+
+# List the layout views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {L SL R} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [list \
+  $platform_dir/lef/fakeregfile_128x64.lef \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $project_dir/views/thermal_sensor.lef]
+
+# List the slow corner libraries
+set slow_libs {}
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+lappend slow_libs \
+  $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $project_dir/views/thermal_sensor_ss.lib
+
+# Name the masters
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set band_master fakeregfile_128x64
+set delay_master fakeram_256x128
+set sensor_master thermal_sensor
+set scan_buffer_master BUFx4_ASAP7_75t_L
+set scan_root_master BUFx12f_ASAP7_75t_L
+
+# Bar cells from repair
+# Small drive strengths, flops with no scan twin and RVT stay out. RVT is read only for the
+# clock gate cell of the RTL and the port driver of the constraints.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R}
+
+# Set the routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Set the floorplan targets
+set target_utilisation 0.56
+set target_aspect 1.4
+set sensor_x_fraction 0.40
+set sensor_y_fraction 0.50
+set sensor_keepout 3.0
+set pin_channel 10.0
+set place_density 0.60
+
+# Read libraries, layouts and constraints
+proc read_views {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_layout_views {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+proc read_constraints {} {
+  foreach sdc [setting SDC constraints/func.sdc] {
+    read_sdc [project_path $sdc]
+  }
+}
+
+# Set wire parasitics
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # Give M8 and M9 the extraction rules' resistance, which the platform leaves out and the
+  # grid analysis needs.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  # Estimate clock nets on M5, where the tree is routed, and not at the platform's 51 ohm/um.
+  set_wire_rc -clock -layer M5
+}
+
+proc set_layers {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment $::signal_layers 0.25
+}
+
+# Load a netlist or a saved stage
+proc load_netlist {netlist} {
+  read_layout_views
+  read_views
+  read_verilog $netlist
+  link_design $::design
+  read_constraints
+  set_dont_use $::dont_use_cells
+  set_parasitics
+  set_thread_count $::thread_count
+}
+
+proc load_stage {stage} {
+  read_views
+  read_db $::build_dir/$stage.odb
+  read_constraints
+  set_dont_use $::dont_use_cells
+  set_parasitics
+  set_layers
+  set_thread_count $::thread_count
+}
+
+proc save_stage {stage} {
+  file mkdir $::build_dir
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+  puts "saved $::build_dir/$stage.odb and .def"
+}
+
+# Place the pins on their edges
+# The test pins go above the sensor's column and the clock, reset and safety pins below the
+# channel west of it, where no memory stands between a pin and its logic.
+proc place_block_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::sensor_master} {
+      set box [$inst getBBox]
+    }
+  }
+  set north_left [expr {[$box xMin] / double($dbu) - $::sensor_keepout}]
+  set north_right [expr {[$box xMax] / double($dbu) + $::sensor_keepout}]
+  set south_left [expr {$north_left - $::pin_channel}]
+  set west {}
+  set east {}
+  set south {}
+  set north {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    switch -glob -- $name {
+      s_axis_* { lappend west $name }
+      m_axis_* { lappend east $name }
+      safety_* - clk - rst_n - sensor_clk - sensor_rst_n { lappend south $name }
+      scan_* - test_mode { lappend north $name }
+      default { error "port $name has no edge" }
+    }
+  }
+  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names $east -region right:*
+  set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" $south_left $north_left]
+  set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $north_left $north_right]
+  place_pins -hor_layers M4 -ver_layers M5
+}
