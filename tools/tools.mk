@@ -1,0 +1,33 @@
+# Tool commands
+
+# Synthesis: $(1) is the netlist, $(2) the folder of reports and stages,
+# $(3) the number of contexts
+define run_synthesis
+	mkdir -p $(2)
+	DESIGN=$(DESIGN) SYNTH_NETLIST=$(1) SYNTH_OUT=$(2) CONTEXTS=$(3) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) \
+	gatesyn tools/synth.tcl 2>&1 | tee $(2)/synth.log
+endef
+
+# Layout stage: $(1) is the stage script, $(2) its log
+define run_layout
+	$(STAGE_ENV) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+endef
+
+# Layout check: $(1) script, $(2) further settings, $(3) log
+define run_check
+	$(STAGE_ENV) $(2) laypnr -threads $(THREADS) -no_splash -exit -log $(3) $(1)
+endef
+
+# Layout netlist for the equivalence check: $(1) database, $(2) netlist
+define run_write_netlist
+	printf '%s\n' 'read_db $(1)' 'write_verilog -remove_cells {$(PHYSICAL_CELLS)} $(2)' > $(2).tcl
+	laypnr -threads $(THREADS) -no_splash -exit -log $(2).log $(2).tcl
+endef
+
+# Equivalence with the RTL: $(1) netlist, $(2) synthesis stages, $(3) work folder
+define run_equivalence
+	DESIGN=$(DESIGN) CONTEXTS=$(CONTEXTS) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" SCAN_OUT=scan_out \
+	tools/equiv.sh $(1) $(2) $(3)
+endef
