@@ -19,24 +19,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "sensor_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "sensor_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "sensor_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "sensor_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sfc_tb",
-    "files": ["tb/sfc_tb.sv"],
+    "files": [
+      "tb/sfc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=edges", "+test=gaps", "+test=config", "+test=streams", "+test=reset_core", "+test=reset_sensor", "+test=reset_both", "+test=thermal"]
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=gaps",
+      "+test=config",
+      "+test=streams",
+      "+test=reset_core",
+      "+test=reset_sensor",
+      "+test=reset_both",
+      "+test=thermal"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sfc_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128", "thermal_sensor"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "thermal_sensor"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
