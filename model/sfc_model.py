@@ -2,7 +2,7 @@
 
 from collections import namedtuple
 
-CONTEXTS = 8
+CONTEXTS = 16
 MAX_WIDTH = 512
 MAX_ROWS = 4096
 VERSION = 0x01

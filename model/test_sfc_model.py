@@ -119,8 +119,11 @@ class Reasons(unittest.TestCase):
     def test_priority(self):
         good = m.Pixel(160, 0, 0, 0, 1, 1)
         self.assertEqual(self.result(good), 0)
-        self.assertEqual(self.result(good, context=8), m.REASON_NO_CONTEXT)
-        self.assertEqual(self.result(good._replace(flow_ok=0), context=8), m.REASON_NO_CONTEXT)
+        # TDEST has four bits, so no context is missing at CONTEXTS = 16
+        if m.CONTEXTS < 16:
+            self.assertEqual(self.result(good, context=m.CONTEXTS), m.REASON_NO_CONTEXT)
+            self.assertEqual(self.result(good._replace(flow_ok=0), context=m.CONTEXTS), m.REASON_NO_CONTEXT)
+        self.assertEqual(self.result(good, context=m.CONTEXTS - 1), 0)
         self.assertEqual(self.result(good._replace(flow_ok=0, flow_v=200)), m.REASON_INVALID_INPUT)
         self.assertEqual(self.result(good._replace(disp_ok=0)), m.REASON_INVALID_INPUT)
         self.assertEqual(self.result(good._replace(disp_t=0)), m.REASON_INVALID_INPUT)
@@ -220,8 +223,9 @@ class Stream(unittest.TestCase):
         model.feed(m.Beat(m.config_word(m.SENSOR_CONTROL, 0xFFFFFFFF, write=True, global_page=True), 1, 0, 0), 7)
         model.feed(m.Beat(m.config_word(m.SENSOR_CONTROL, global_page=True), 1, 0, 0), 8)
         values = [(r.data, r.dest) for r in model.responses]
-        self.assertEqual(values, [(0x3FFFF, 5), (0, 9), (7 << 32, 1),
-                                  (0x0108 | 3 << 32 | 1 << 40, 12), (0xFF01 | 1 << 40, 0)])
+        context_9 = 7 if 9 < m.CONTEXTS else 0
+        self.assertEqual(values, [(0x3FFFF, 5), (context_9, 9), (7 << 32, 1),
+                                  (0x0100 | m.CONTEXTS | 3 << 32 | 1 << 40, 12), (0xFF01 | 1 << 40, 0)])
         model.reset_core()
         model.feed(m.Beat(m.config_word(m.SENSOR_CONTROL, global_page=True), 1, 0, 0), 9)
         self.assertEqual(model.responses[-1].data, 0x0401 | 1 << 40)
