@@ -90,6 +90,45 @@ set core_bottom $margin
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 
+# Align a bank's pin edge to the M5 tracks
+# The register file's M4 pins are 24 nm squares at its edge, some 24 nm from its M4 rails.
+# Where an M5 track crosses a pin, or the track outside it is taken by a strap, the router
+# enters the pin from inside the macro and its M4 touches the rails (1,500 markers in the
+# first route). So the edge is moved away from the street until the nearest M5 track lies
+# 14 nm outside it and clear of the straps.
+set m5_track_offset 0.012
+set m5_track_pitch 0.048
+set pin_track_gap 0.014
+
+proc on_strap {x} {
+  set reach [expr {$::m5_strap_width / 2 + 0.04 + 0.012}]
+  set phase [expr {fmod($x - $::core_left, $::m5_strap_pitch)}]
+  foreach centre [list $::m5_strap_offset [expr {$::m5_strap_offset + $::m5_strap_width + $::m5_strap_spacing}]] {
+    foreach shift {-1 0 1} {
+      if {abs($phase - $centre - $shift * $::m5_strap_pitch) < $reach} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc west_pin_edge {edge} {
+  set track [expr {int(floor(($edge + $::pin_track_gap - $::m5_track_offset) / $::m5_track_pitch + 1e-6))}]
+  while {[on_strap [expr {$::m5_track_offset + $track * $::m5_track_pitch}]]} {
+    incr track -1
+  }
+  return [expr {$::m5_track_offset + $track * $::m5_track_pitch - $::pin_track_gap}]
+}
+
+proc east_pin_edge {edge} {
+  set track [expr {int(ceil(($edge - $::pin_track_gap - $::m5_track_offset) / $::m5_track_pitch - 1e-6))}]
+  while {[on_strap [expr {$::m5_track_offset + $track * $::m5_track_pitch}]]} {
+    incr track
+  }
+  return [expr {$::m5_track_offset + $track * $::m5_track_pitch + $::pin_track_gap}]
+}
+
 # Place the thermal sensor
 # place_macro rounds its row so that the pins on its north edge lie on M4 tracks.
 set sensor_x [expr {$sensor_x_fraction * $die_width - $sensor_width / 2}]
@@ -101,6 +140,41 @@ set keepout_left [expr {[microns [$sensor_box xMin]] - $sensor_keepout}]
 set keepout_right [expr {[microns [$sensor_box xMax]] + $sensor_keepout}]
 set keepout_bottom [expr {[microns [$sensor_box yMin]] - $sensor_keepout}]
 set keepout_top [expr {[microns [$sensor_box yMax]] + $sensor_keepout}]
+
+# Shift the M5 straps off the sensor's pins
+# The sensor's pins lie on its north edge at a pitch that the straps do not share, so
+# with the grid's first offset one pin was left under a strap and could not be reached.
+# The offset is stepped by M5 tracks until every pin has a free track over it.
+proc sensor_pins_free {} {
+  foreach mterm [[$::sensor getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_left [expr {[microns [[$::sensor getBBox] xMin]] + [microns [$box xMin]]}]
+    set pin_right [expr {[microns [[$::sensor getBBox] xMin]] + [microns [$box xMax]]}]
+    set track [expr {int(ceil(($pin_left + 0.012 - $::m5_track_offset) / $::m5_track_pitch))}]
+    set free 0
+    while {$::m5_track_offset + $track * $::m5_track_pitch <= $pin_right - 0.012} {
+      if {![on_strap [expr {$::m5_track_offset + $track * $::m5_track_pitch}]]} {
+        set free 1
+      }
+      incr track
+    }
+    if {!$free} {
+      return 0
+    }
+  }
+  return 1
+}
+set first_offset $m5_strap_offset
+while {![sensor_pins_free]} {
+  set m5_strap_offset [expr {$m5_strap_offset + $m5_track_pitch}]
+  if {$m5_strap_offset > $first_offset + $m5_strap_pitch} {
+    error "no M5 strap offset leaves every sensor pin a free track"
+  }
+}
+puts [format "M5 strap offset %.3f um" $m5_strap_offset]
 
 # Block the sensor's margin
 odb::dbBlockage_create $block [um $keepout_left] [um $keepout_bottom] [um $keepout_right] [um $keepout_top]
@@ -114,12 +188,14 @@ proc place_memory {inst x y orient} {
 
 # Place a bank as two stacks facing the street between them
 proc place_bank {insts left right y} {
-  set east_x [expr {$right - $::band_width}]
+  set west_x [expr {[west_pin_edge [expr {$left + $::band_width}]] - $::band_width}]
+  set east_x [east_pin_edge [expr {$right - $::band_width}]]
   set upper_y [expr {$y + $::band_height}]
-  place_memory [lindex $insts 0] $left $y MY
-  place_memory [lindex $insts 1] $left $upper_y MY
+  place_memory [lindex $insts 0] $west_x $y MY
+  place_memory [lindex $insts 1] $west_x $upper_y MY
   place_memory [lindex $insts 2] $east_x $y R0
   place_memory [lindex $insts 3] $east_x $upper_y R0
+  puts [format "bank pin edges at x = %.3f and %.3f um" [expr {$west_x + $::band_width}] $east_x]
 }
 
 # Place a delay pair back to back, its pins facing out
@@ -198,6 +274,23 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 
 # Build the power grid
 source $flow_dir/pdn.tcl
+
+# Keep signal vias out of the band macros beside their pins
+# M5 tracks that pass just inside a pin edge let the router drop a via there, whose M4
+# then meets the macro's rails. An M5 blockage on a strip inside each pin edge leaves the
+# tracks outside the edge for the pins (26 markers, all such vias, in the second route).
+set m5_layer [[[ord::get_db] getTech] findLayer M5]
+foreach inst $band_insts {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set strip_left [expr {[$box xMin] + [um 0.030]}]
+    set strip_right [expr {[$box xMin] + [um 0.300]}]
+  } else {
+    set strip_left [expr {[$box xMax] - [um 0.300]}]
+    set strip_right [expr {[$box xMax] - [um 0.030]}]
+  }
+  odb::dbObstruction_create $block $m5_layer $strip_left [$box yMin] $strip_right [$box yMax]
+}
 
 # Place the pins
 place_block_pins

@@ -59,6 +59,12 @@ set scan_root_master BUFx12f_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R}
 
 # Set the routing layers
+# M5 straps of the grid, shared by the grid and the memory placement
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.7
+set m5_strap_offset 0.3
+
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
