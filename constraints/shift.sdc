@@ -55,12 +55,11 @@ set_input_delay {*}$sensor_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$sensor_clock -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$sensor_clock -min 0 [get_ports {scan_out[7]}]
 
-# Asynchronous resets
-# rst_n and sensor_rst_n have no clock. Each is bounded by one core period to
-# the flops that it clears or resets, and hold is not checked, since the
-# tester keeps them steady while it shifts.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n sensor_rst_n}]
-set_false_path -hold -from [get_ports {rst_n sensor_rst_n}]
+# Resets
+# Hold both resets inactive, as the tester does while it shifts. With
+# test_mode high they drive the internal resets straight from the ports, so
+# a reset would otherwise reach s_axis_tready within the shift budgets.
+set_case_analysis 1 [get_ports {rst_n sensor_rst_n}]
 
 # Clock domain crossings
 # The functional paths between clk and sensor_clk stay in the netlist in this

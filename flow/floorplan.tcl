@@ -55,10 +55,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
 
-# Size the core
+# Size the core for the finished block
 # Scan flops, taps, tie cells, repair buffers and the scan enable tree add a fifth to the
-# netlist's cell area, as measured on the first placement (5,252 to 6,342 um2).
-set cell_growth 1.21
+# netlist's cell area by placement (5,252 to 6,342 um2), and the hold buffers of the clock
+# tree stage another eighth: the first routed block reached 7,733 um2 from a netlist of
+# 5,630 um2 and 58.6% in a core sized for placement. So the core is sized from 1.37 times
+# the netlist, which leaves the placed block near 54% and the routed one near 56%.
+set cell_growth 1.37
 set row_pair 0.54
 set site_width 0.054
 set pin_grid 0.048

@@ -21,7 +21,8 @@ save_stage global
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 
-# Repair slew, capacitance and fanout, then setup with ideal clocks
+# Buffer every port, then repair slew, capacitance and fanout, then setup with ideal clocks
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 puts "timing before repair:"

@@ -59,13 +59,6 @@ from = ["rst_n", "sensor_rst_n"]
 modes = ["func"]
 reason = "each reset port reaches only its synchroniser, which asserts at once and releases through flops on its own clock"
 
-# Reset bypass while shifting
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "sensor_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both synchronisers so that the tester drives the internal resets, and it holds them steady while it shifts"
-
 # Handshake levels, the sensor tick and the sensor reset
 [[crossing]]
 scheme = "synchroniser"

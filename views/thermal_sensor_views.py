@@ -21,6 +21,7 @@ OBS_GAP = 0.048
 
 # Gap between the pins and the M4 obstruction around them. With one track the router's
 # via on a pin came too near the obstruction (four spacing markers in the first routes).
+# With two, one marker was left. The gaps are pockets that no wire can cross.
 PIN_OBS_GAP = 0.144
 
 # Signal pins on the north edge, west to east
