@@ -61,7 +61,8 @@
       "+test=reset_core",
       "+test=reset_sensor",
       "+test=reset_both",
-      "+test=thermal"
+      "+test=thermal",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -390,7 +390,13 @@ Test
 ----
 
 ``test_mode`` high bypasses both reset synchronisers, so that the reset ports
-drive the internal resets directly. ``scan_en`` drives the test enable of
+drive the internal resets directly. ``s_axis_tready`` then falls in the cycle
+in which ``rst_n`` falls and rises in the cycle in which it rises, and
+``m_axis_tvalid`` is low from the next cycle. This path from ``rst_n`` to
+``s_axis_tready`` exists only in test mode. ``test_mode`` changes only while
+both resets are deasserted. The ``clk`` side's copy of ``sensor_rst_n`` keeps
+its synchroniser in test mode, so ``safety_temp_valid`` falls within six
+cycles of ``clk`` after ``sensor_rst_n`` falls. ``scan_en`` drives the test enable of
 every clock gate. There are eight scan chains, seven on ``clk`` and one on
 ``sensor_clk``, with inputs ``scan_in[7:0]`` and outputs ``scan_out[7:0]``. The
 flops of the reset synchronisers are not on a chain. In the RTL the scan

@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -22,6 +23,7 @@ OP_TEXT = 10
 OP_WAIT_AFTER_CODE = 11
 OP_SENSOR_EDGE = 12
 OP_END = 13
+OP_TEST_MODE = 14
 
 FLAG_OPENS_TILE = 1
 FLAG_READ = 2
@@ -54,15 +56,17 @@ ENABLE_WINDOW = ((CONVERSION_CYCLES + 1) * SENSOR_PERIOD,
                  (CONTROL_EDGES + 1 + CONVERSION_CYCLES + 2) * SENSOR_PERIOD + CODE_TRANSFER)
 
 
-def sensor_reset_window(reset_cycles=4):
+def sensor_reset_window(reset_cycles=4, test_mode=False):
     """Code after sensor_rst_n falls, with conversions enabled.
 
     The reset is released through up to RELEASE_EDGES sensor edges, the
     scheduler then waits SETTLE_CYCLES, and the control resend runs inside
-    that wait. The upper bound adds the resend all the same.
+    that wait. The upper bound adds the resend all the same. In test mode the
+    port releases the scheduler directly, on the next sensor edge.
     """
-    low = (reset_cycles + RELEASE_EDGES - 1 + SETTLE_CYCLES + CONVERSION_CYCLES + 1) * SENSOR_PERIOD
-    high = ((reset_cycles + RELEASE_EDGES + SETTLE_CYCLES + CONTROL_EDGES + 1 + CONVERSION_CYCLES + 2)
+    release = (0, 1) if test_mode else (RELEASE_EDGES - 1, RELEASE_EDGES)
+    low = (reset_cycles + release[0] + SETTLE_CYCLES + CONVERSION_CYCLES + 1) * SENSOR_PERIOD
+    high = ((reset_cycles + release[1] + SETTLE_CYCLES + CONTROL_EDGES + 1 + CONVERSION_CYCLES + 2)
             * SENSOR_PERIOD + CODE_TRANSFER)
     return low, high
 
@@ -78,6 +82,7 @@ class Run:
         self.alternatives = {}
         self.cycles = 0
         self.current_tile = NO_TILE
+        self.test_mode = False
 
     # Operations
 
@@ -122,12 +127,13 @@ class Run:
 
         The two beats offered in the cycles before the internal reset rises are still
         accepted, so outside a tile they are pixel beats that are discarded either way.
+        In test mode the reset acts at once and no beat is accepted after rst_n falls.
         A joint reset holds rst_n until sensor_rst_n has been asserted for its length.
         """
         open_tile = self.model.tile is not None
         self.op(OP_CORE_RESET, cycles, flags=FLAG_JOINT if joint else 0, cycles=0)
         self.model.reset_core()
-        if fill and not open_tile:
+        if fill and not open_tile and not self.test_mode:
             for _ in range(2):
                 self.beat(m.pixel_word(0x155, 0x155, 0, 0), 0, 0, 0)
 
@@ -161,6 +167,10 @@ class Run:
 
     def sensor_edge(self):
         self.op(OP_SENSOR_EDGE, cycles=SENSOR_PERIOD)
+
+    def set_test_mode(self, value):
+        self.test_mode = bool(value)
+        self.op(OP_TEST_MODE, int(value), cycles=0)
 
     # Configuration beats
 
@@ -360,6 +370,130 @@ def edge_cases(width, rows):
     return cases
 
 
+class Directed:
+    """A tile with the frame t+1 disparity and each pixel's flow set by hand."""
+
+    def __init__(self, width, rows, fill=400):
+        self.width = width
+        self.rows = rows
+        self.disparity = [[fill] * width for _ in range(rows)]
+        self.flows = {}
+
+    def disparity_t1(self, column, row):
+        return self.disparity[row][column]
+
+    def endpoint(self, x, y, flow_u, flow_v):
+        xe, ye = 16 * x + flow_u, 16 * y + flow_v
+        xi, yi, fx, fy = xe >> 4, ye >> 4, xe & 15, ye & 15
+        values = {(dx, dy): self.disparity[row][column] for column, row, dx, dy in m.neighbours(xi, yi, fx, fy)}
+        return m.interpolate(values, fx, fy)
+
+    def set(self, x, y, flow_u=0, flow_v=0, disp_t=None):
+        """Pixel (x, y) with its flow; disp_t defaults to the disparity at the endpoint."""
+        if disp_t is None:
+            disp_t = self.endpoint(x, y, flow_u, flow_v)
+        self.flows[(x, y)] = (disp_t, flow_u, flow_v)
+
+    def pixel(self, x, y):
+        disp_t, flow_u, flow_v = self.flows.get((x, y), (self.disparity[y][x], 0, 0))
+        return m.pixel_word(disp_t, self.disparity[y][x], flow_u, flow_v)
+
+    def results(self, context, descriptor):
+        return [m.pixel_result(x, y, m.decode_pixel(self.pixel(x, y)), context, descriptor,
+                               self.width, self.rows - 1, self.disparity_t1)
+                for y in range(self.rows) for x in range(self.width)]
+
+
+def blind_bits(tile, context, values):
+    """Context register bits whose inversion leaves every result of the tile unchanged."""
+    descriptor = tuple(value & mask for value, mask in zip(values, m.CONTEXT_MASKS))
+    nominal = tile.results(context, descriptor)
+    blind = []
+    for register, mask in enumerate(m.CONTEXT_MASKS):
+        for bit in range(mask.bit_length()):
+            changed = list(descriptor)
+            changed[register] ^= 1 << bit
+            if tile.results(context, tuple(changed)) == nominal:
+                blind.append((register, bit))
+    return blind
+
+
+def register_tile(rng, values, width=32, rows=2):
+    """A 32 x 2 tile in which every bit of the context's registers moves some result.
+
+    Pixels sit exactly at and one past both thresholds. Low bits of a large
+    FOCAL_BASELINE show only through the rounding of Z and Z', so a row of
+    pixels with disparities near 100 and a change of one is added for them.
+    """
+    change, edge = values[m.DISP_CHANGE_MAX], values[m.EDGE_THRESHOLD]
+    tile = Directed(width, rows)
+    for y in range(rows):
+        for x in range(width):
+            tile.disparity[y][x] = int(math.exp(rng.uniform(math.log(4), math.log(60000))))
+
+    # Place the threshold pixels
+    tile.disparity[0][0] = tile.disparity[0][1] = 200
+    tile.set(0, 0, disp_t=200 + change)
+    tile.set(1, 0, disp_t=200 + change + 1)
+    tile.disparity[0][2], tile.disparity[0][3], tile.disparity[0][4] = 300, 300 + edge, 299
+    tile.set(2, 0, 8, 0)
+    tile.set(3, 0, 8, 0)
+    tile.set(4, 0)
+
+    # Add the rounding pixels
+    for x in range(width // 2, width):
+        disparity = rng.randint(60, 140)
+        tile.disparity[1][x] = disparity
+        tile.set(x, 1, disp_t=disparity + rng.choice((-1, 1)))
+
+    # Point the rest at random whole pixels of the tile
+    for y in range(rows):
+        for x in range(width):
+            if (x, y) not in tile.flows:
+                column, row = rng.randrange(width), rng.randrange(rows)
+                target = tile.disparity[row][column]
+                limit = min(change, target // 2)
+                tile.set(x, y, 16 * (column - x), 16 * (row - y),
+                         disp_t=max(1, target + rng.randint(-limit, limit)))
+    return tile
+
+
+def neighbour_tile():
+    """2 x 2 neighbourhoods with fx = fy = 8, one for each case, at even columns.
+
+    The threshold is 15. In the pair cases one pair differs by 20 and every
+    other pair by 10 or less, in both orders. Then come the spread at and one
+    past the threshold, each single neighbour 0 with all four weighted, and
+    a zero neighbour of zero weight.
+    """
+    offsets = ((0, 0), (1, 0), (0, 1), (1, 1))
+    blocks = []
+    for first in range(4):
+        for second in range(first + 1, 4):
+            for high, low in ((first, second), (second, first)):
+                values = [90] * 4
+                values[high], values[low] = 100, 80
+                blocks.append((values, (8, 8)))
+    blocks.append(([100, 85, 95, 90], (8, 8)))
+    blocks.append(([100, 84, 95, 90], (8, 8)))
+    for zero in range(4):
+        values = [90] * 4
+        values[zero] = 0
+        blocks.append((values, (8, 8)))
+    blocks.append(([90, 0, 90, 0], (0, 8)))
+    blocks.append(([90, 90, 0, 0], (8, 0)))
+    blocks.append(([90, 0, 0, 0], (0, 0)))
+    tile = Directed(2 * len(blocks), 2)
+    for number, (values, (flow_u, flow_v)) in enumerate(blocks):
+        x = 2 * number
+        for (dx, dy), value in zip(offsets, values):
+            tile.disparity[dy][x + dx] = value
+        tile.set(x, 0, flow_u, flow_v)
+        for dx, dy in offsets[1:]:
+            tile.set(x + dx, dy, disp_t=tile.disparity[dy][x + dx] or 90)
+    return tile
+
+
 # Runs
 
 def run_workload(seed):
@@ -399,6 +533,32 @@ def run_edges(seed):
     run.tile(1, 9, 1, edge_pixels(run.rng, 1, 9, edge_cases(1, 9)))
     run.tile(512, 9, 0, edge_pixels(run.rng, 512, 9, edge_cases(512, 9)))
     run.tile(2, 4, 3, edge_pixels(run.rng, 2, 4, edge_cases(2, 4)))
+
+    run.text("edges: each neighbour pair alone above EDGE_THRESHOLD, and each neighbour alone at 0")
+    values = list(context_values(run.rng, 5))
+    values[m.DISP_CHANGE_MAX] = 0x100
+    values[m.EDGE_THRESHOLD] = 15
+    run.configure_context(5, values)
+    tile = neighbour_tile()
+    run.tile(tile.width, tile.rows, 5, tile.pixel)
+
+    # The row-high test uses the last row only once it is known. Fill every
+    # descriptor with a one-row tile, then reach row r + 7 and above the top
+    # from the first rows of a tile that is still arriving.
+    run.text("edges: v = +7.0 and v < 0 in the first rows of a tile whose last row is not yet known")
+    for number in range(4):
+        run.tile(3, 1, 5)
+    tile = Directed(6, 12)
+    for y in range(12):
+        for x in range(6):
+            tile.disparity[y][x] = 400 + 3 * x + y
+    for y in range(3):
+        tile.set(0, y, 0, 112)
+        tile.set(1, y, 16, 104)
+        tile.set(2, y, 0, -16 * y - 8, disp_t=400)
+        tile.set(3, y, 0, -16 * y - 16, disp_t=400)
+        tile.set(4, y, -16, 97)
+    run.tile(tile.width, tile.rows, 5, tile.pixel)
     run.text("edges: drain after the last tile, no further input")
     return run
 
@@ -503,6 +663,22 @@ def run_config(seed):
     for number in range(16):
         run.read(number % 7, 3)
     run.tile(64, 10, 3)
+
+    run.text("config: large register values in every context, each bit seen in the results of a tile")
+    for context in range(m.CONTEXTS):
+        base = [run.rng.getrandbits(mask.bit_length()) for mask in m.CONTEXT_MASKS]
+        base[m.DISP_CHANGE_MAX] = run.rng.randint(0x400, 0xFBFF)
+        base[m.EDGE_THRESHOLD] = run.rng.randint(0x400, 0xFBFF)
+        for polarity in (0, 1):
+            values = [(value ^ (mask if polarity else 0)) & mask for value, mask in zip(base, m.CONTEXT_MASKS)]
+            for attempt in range(20):
+                tile = register_tile(run.rng, values)
+                if not blind_bits(tile, context, values):
+                    break
+            else:
+                raise RuntimeError(f"context {context}: no tile shows every register bit")
+            run.configure_context(context, values)
+            run.tile(tile.width, tile.rows, context, tile.pixel)
     run.text("config: drain")
     return run
 
@@ -729,6 +905,77 @@ def trial(run, code, offset, kind):
     run.wait_code(*ENABLE_WINDOW, fresh)
 
 
+def run_test_mode(seed):
+    run = Run("test_mode", seed)
+    run.text("test_mode: contexts and the first conversion after power-up")
+    run.configure_contexts(4)
+    run.write(m.OVERTEMP_THRESHOLD, 0x140, global_page=True)
+    run.sensor_control(1, 0)
+    run.temperature(0x155)
+    run.wait_code(*sensor_reset_window(), 0x155)
+
+    run.text("test_mode: test_mode high, scan_en low; tiles and a conversion through the bypassed resets")
+    run.set_test_mode(1)
+    run.tile(16, 10, 0)
+    run.temperature(0x1AA)
+    run.wait_code(0, SLOT_CYCLES + INTERVAL_SLACK, 0x1AA, from_arrival=True)
+
+    run.text("test_mode: rst_n in the middle of a tile acts at once")
+
+    def reset_at(point, cycles):
+        def hook(x, y):
+            if (x, y) == point:
+                run.core_reset(cycles)
+        return hook
+    run.tile(16, 12, 1, hook=reset_at((5, 9), 4))
+    run.tile(16, 9, 2)
+    run.drain(0)
+    run.text("test_mode: global page back at reset values")
+    for register in range(4):
+        run.read(register, 0, global_page=True)
+
+    run.text("test_mode: rst_n at random times in traffic")
+    for trial in range(6):
+        width = run.rng.choice((1, 3, 8, 16))
+        rows = run.rng.randint(9, 12)
+        cut = run.rng.randrange(3, width * rows - 4)
+        run.tile(width, rows, trial % 4, hook=reset_at((cut % width, cut // width), run.rng.randint(4, 7)))
+        run.tile(width, 9, (trial + 1) % 4)
+    run.core_reset(4)
+    run.temperature(0x2C3)
+    run.mark()
+    run.read(m.BLOCK_INFO, 0, global_page=True)
+    run.wait_code(0, 5 * SLOT_CYCLES + INTERVAL_SLACK, 0x2C3)
+
+    run.text("test_mode: sensor_rst_n clears the code at once, and conversions go on after it")
+    run.sensor_control(1, 0)
+    run.idle(200)
+    run.temperature(0x0F5)
+    run.sensor_reset(4)
+    run.mark()
+    run.tile(16, 9, 3)
+    run.wait_code(*sensor_reset_window(test_mode=True), 0x0F5)
+
+    run.text("test_mode: both resets together")
+    run.idle(200)
+    run.temperature(0x3C1)
+    run.both_resets()
+    run.mark()
+    for register in range(4):
+        run.read(register, 1, global_page=True)
+    run.wait_code(*sensor_reset_window(test_mode=True), 0x3C1)
+    run.tile(8, 9, 0)
+
+    run.text("test_mode: back to test_mode low, rst_n through the synchroniser again")
+    run.drain(0)
+    run.set_test_mode(0)
+    run.idle(8)
+    run.tile(8, 12, 1, hook=reset_at((2, 10), 4))
+    run.tile(8, 9, 2)
+    run.text("test_mode: drain")
+    return run
+
+
 def run_both_resets(seed):
     run = Run("reset_both", seed)
     run.text("reset_both: contexts")
@@ -881,6 +1128,7 @@ RUNS = {
     "reset_sensor": run_sensor_reset,
     "reset_both": run_both_resets,
     "thermal": run_thermal,
+    "test_mode": run_test_mode,
 }
 
 

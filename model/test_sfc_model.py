@@ -269,6 +269,40 @@ class Timing(unittest.TestCase):
         self.assertEqual(cycles[9], accepted[71] + 3 + 23 + 1)
 
 
+class DirectedTiles(unittest.TestCase):
+    def descriptor(self, edge=15, change=0x100):
+        return (256 * 16, 64 * 16, 120 * 16, 120 * 16, 1000 * 120, change, edge)
+
+    def test_neighbour_cases(self):
+        print("directed tiles: each neighbour pair alone above the threshold, and each neighbour alone at 0")
+        tile = g.neighbour_tile()
+        results = tile.results(0, self.descriptor())
+        reasons = [results[2 * block][0] for block in range(tile.width // 2)]
+        expected = [m.REASON_DEPTH_EDGE] * 12 + [0, m.REASON_DEPTH_EDGE] + [m.REASON_INVALID_ENDPOINT] * 4 + [0] * 3
+        self.assertEqual(reasons, expected)
+        for block in range(12):
+            values = [tile.disparity[dy][2 * block + dx] for dx, dy in ((0, 0), (1, 0), (0, 1), (1, 1))]
+            over = [(a, b) for a in range(4) for b in range(4) if values[a] - values[b] > 15]
+            self.assertEqual(len(over), 1)
+
+    def test_register_tile_shows_every_bit(self):
+        print("directed tiles: every context register bit moves a result of its tile")
+        rng = g.random.Random(7)
+        base = [rng.getrandbits(mask.bit_length()) for mask in m.CONTEXT_MASKS]
+        base[m.DISP_CHANGE_MAX] = 0x1234
+        base[m.EDGE_THRESHOLD] = 0x0F0F
+        for polarity in (0, 1):
+            values = [(value ^ (mask if polarity else 0)) & mask for value, mask in zip(base, m.CONTEXT_MASKS)]
+            tile = g.register_tile(rng, values)
+            self.assertEqual(g.blind_bits(tile, 3, values), [])
+
+    def test_blind_bits_found_in_a_flat_tile(self):
+        tile = g.Directed(8, 2)
+        blind = g.blind_bits(tile, 0, self.descriptor())
+        self.assertIn((m.BASELINE_Y, 14), blind)
+        self.assertIn((m.EDGE_THRESHOLD, 0), blind)
+
+
 class ThermalWindows(unittest.TestCase):
     def test_settle_window_rejects_other_schedulers(self):
         print("thermal windows: a code after a sensor reset, with and without the settling time")
@@ -279,6 +313,10 @@ class ThermalWindows(unittest.TestCase):
         earliest_settling_twice = (4 + g.RELEASE_EDGES - 1 + 2 * g.SETTLE_CYCLES + g.CONVERSION_CYCLES + 1) * period
         self.assertLess(latest_without_settling, low)
         self.assertGreater(earliest_settling_twice, high)
+
+    def test_test_mode_window_is_earlier(self):
+        self.assertLess(g.sensor_reset_window(4, test_mode=True)[0], g.sensor_reset_window(4)[0])
+        self.assertLess(g.sensor_reset_window(4, test_mode=True)[1], g.sensor_reset_window(4)[1])
 
     def test_windows_cover_the_conversion(self):
         low, high = g.ENABLE_WINDOW
