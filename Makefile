@@ -33,7 +33,7 @@ STAGE_ENV = DESIGN=$(DESIGN) BUILD=$(BUILD) NETLIST=$(SYNTH_NETLIST) \
 
 include tools/tools.mk
 
-.PHONY: all synth $(LAYOUT_STAGES) check-placed equiv early ci signoff views clean FORCE
+.PHONY: all synth $(LAYOUT_STAGES) check-placed equiv early ci signoff project-checks views clean FORCE
 all: place
 
 # Rewrite a stamp only when the checksums of its inputs change, so that every
@@ -126,9 +126,29 @@ ci:
 	$(call run_check,scripts/check_floorplan.tcl,STAGE=$(CI_STAGE),$(BUILD)/check_floorplan.log)
 	@echo "ci: PASS"
 
-# Full sign-off from a clean build
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
+# Full sign-off from a clean build, then the project's own checks of what it
+# does not measure; the verdict of the sign-off is the make target's result
+signoff: finish $(BUILD)/final.v
+	signoff run $(SIGNOFF_CONFIG) && status=0 || status=$$?; \
+	$(MAKE) --no-print-directory project-checks && checks=0 || checks=1; \
+	exit $$(( status > checks ? status : checks ))
+
+# Floorplan targets, sensor supply and interface timing in both modes at both
+# corners, the four-state reset check and the scan shift on the final netlist.
+# The sensor check runs in OpenROAD, which reads the sign-off's report with
+# tcllib's json package.
+SENSOR_CHECKS := func-slow func-fast shift-slow shift-fast
+project-checks: $(BUILD)/final.v
+	@echo "check: floorplan targets of the final layout"
+	$(call run_check,scripts/check_floorplan.tcl,STAGE=final,$(BUILD)/check_floorplan_final.log)
+	@for check in $(SENSOR_CHECKS); do \
+		echo "check: sensor, $$check"; \
+		$(STAGE_ENV) MODE=$${check%-*} CORNER=$${check#*-} openroad -no_splash -exit \
+			-log $(BUILD)/check_sensor_$$check.log scripts/check_sensor.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(BUILD)/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final.v
+	@echo "check: project checks PASS"
 
 # Hand-off views
 views:

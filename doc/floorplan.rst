@@ -21,23 +21,26 @@ taps, and the macro area M:
 
 M is 13,353 um2: 16 band macros of 8.36 x 33.6 um (4,494 um2), six delay
 macros of 16.72 x 84 um (8,427 um2) and the 24 x 18 um sensor (432 um2). The
-floorplan script takes C as 1.21 times the cell area of the synthesized
-netlist. That factor was measured on the first placement (5,252 um2 in the
-netlist, 6,342 um2 placed), and covers the scan flops, taps, tie cells and
-repair buffers and the scan enable tree. The height is rounded to two rows
-(0.54 um) and the width to one site (0.054 um). A margin of 2.16 um around the
-core carries the pins.
+target holds for the finished block, so the floorplan script takes C as 1.37
+times the cell area of the synthesized netlist. The scan flops, taps, tie
+cells, repair buffers and the scan enable tree add a fifth by placement, and
+the hold buffers of the clock tree stage another eighth. The first routed
+block reached 7,733 um2 from a netlist of 5,630 um2, and 58.6% in a core sized
+for placement alone. The height is rounded to two rows (0.54 um) and the width
+to one site (0.054 um). A margin of 2.16 um around the core carries the pins.
 
 =======================  =========================================
 figure                   value
 =======================  =========================================
-netlist cells            5,322 um2 (34,881 cells)
-placed cells and taps    6,383 um2
-core                     222.264 x 158.760 um (35,287 um2)
-die                      226.584 x 163.080 um
-utilisation              55.9%
-taps and endcaps         8,015
+netlist cells            5,625 um2 (35,654 cells)
+routed cells and taps    7,691 um2
+core                     229.824 x 164.160 um (37,728 um2)
+die                      234.144 x 168.480 um
+utilisation, routed      55.8%
 =======================  =========================================
+
+These are the figures of the layout that ``make finish`` builds from the
+frozen RTL (see the README for the run).
 
 The core must not shrink much further. The bank under the sensor needs
 2 x 33.6 um below the sensor's margin, which starts 9 + 3 um below the sensor's
@@ -63,10 +66,10 @@ delay pin edge at any height, and every bank turns its backs to the channels.
 ========  ===================  ========================  ========================
 column    x (um)               south                     north
 ========  ===================  ========================  ========================
-1         32.194 - 65.634      delay pair, disparity t   bank 0
-sensor    75.634 - 105.634     bank 2                    sensor, thermal logic
-2         115.634 - 149.074    bank 1                    delay pair, flow 0 and 1
-3         161.074 - 194.514    delay pair, flow 2 and 3  bank 3
+1         35.218 - 68.658      delay pair, disparity t   bank 0
+sensor    78.658 - 108.658     bank 2                    sensor, thermal logic
+2         118.658 - 152.098    bank 1                    delay pair, flow 0 and 1
+3         164.098 - 197.538    delay pair, flow 2 and 3  bank 3
 ========  ===================  ========================  ========================
 
 In each pair the west macro is placed R0, with its pins on its west edge, and
@@ -92,17 +95,31 @@ channel between columns 2 and 3 is 12 um wide, because it carries the pins of
 all four flow macros, which share their write data and read mux. At 10 um its
 M4 edges were the most crowded of the global route.
 
+The band macros' pins are 24 nm squares on M4 at the macro edge, 24 nm from
+the macro's own M4 supply rails. Where an M5 track crosses a pin, or the track
+just outside the edge is taken by a strap, the router enters the pin with a via
+inside the macro, and its M4 then meets the rails. The first route left 1,548
+markers there. So each stack is moved away from its street, by whole M5
+tracks, until the nearest M5 track lies 14 nm outside its pin edge and clear
+of the straps, and an M5 routing blockage covers a strip from 30 to 300 nm
+inside each pin edge. The banks' pin edges then lie at x = 43.102 and 60.314,
+86.974 and 100.298, 126.814 and 143.738, and 172.414 and 189.386 um.
+
 Thermal sensor
 --------------
 
 The sensor's centre is placed at 40% of the die width from the west edge and
-at half the die height (90.634, 81.576 um), with its row rounded to the M4 pin
+at half the die height (93.658, 84.264 um), with its row rounded to the M4 pin
 grid, so its pins on the north edge lie on tracks. A hard placement blockage
-covers the sensor and 3 um around it (75.634 - 105.634 by 69.576 - 93.576 um),
+covers the sensor and 3 um around it (78.658 - 108.658 by 72.264 - 96.264 um),
 and the rows under that area are cut, so no cell, tap or endcap is placed
 within 3 um. The sensor's own M1 to M4 obstruction keeps signals on M5 and
-above over it. Its pins face north, where the column above it is free of
-macros for the thermal logic.
+above over it, and stands 144 nm off each pin, which the router needs to
+enter the pins. Its pins face north, where the column above it is free of
+macros for the thermal logic. The sensor's pins lie 1.152 um apart, a pitch
+that the M5 straps do not share, so the floorplan script steps the straps'
+offset by M5 tracks until every pin has a free track over it (0.588 um in
+this layout, against 0.3 um at first, where one pin lay under a strap).
 
 Pins
 ----
@@ -130,7 +147,8 @@ layer  width um  spacing um      pitch um  use
 =====  ========  ==============  ========  ==================================
 M1     0.018     -               row       followpins
 M2     0.018     -               row       followpins
-M5     0.12      0.072           2.7       straps, also over the macros
+M5     0.12      0.072           2.7       straps, also over the macros, offset
+                                                 0.588 um (see Thermal sensor)
 M6     0.288     0.096           5.4       straps
 M7     0.544     0.128           10.8      straps
 M8     1.6       1.0             21.6      straps, block supply pins
@@ -186,23 +204,65 @@ both ends lie near the north edge. No chain ends on a synchroniser's first
 stage, a flop whose data comes from a register on the other clock. The RTL
 drives ``scan_out`` through a buffer from a constant, and that buffer is
 reconnected to the last flop. ``scan_en`` reaches every scan flop and clock
-gate through a buffer tree with at most 24 loads per leaf buffer and 12 per
-buffer above it.
+gate through a buffer tree with at most 12 loads per leaf buffer and 12 per
+buffer above it. With 24 loads per leaf, 42 enable pins were over the slew
+limit at the slow corner once placement had moved the flops, and with 16, two.
+The net is constant in both modes, so repair does not mend it.
 
 =======================  =========================================
 figure                   value
 =======================  =========================================
-scan flops               7,977, eight synchroniser flops kept out
-``clk`` chains           1,130 or 1,131 flops each
+scan flops               8,969, eight synchroniser flops kept out
+``clk`` chains           1,272 or 1,273 flops each
 ``sensor_clk`` chain     62 flops
-``scan_en`` tree         512, 64 and 8 buffers
+``scan_en`` tree         1,024, 128, 16 and 2 buffers
 =======================  =========================================
+
+Clock trees
+-----------
+
+``clk`` and ``sensor_clk`` each get a buffer tree from their south-edge pin,
+built by ``flow/cts.tcl`` with LVT BUFx4, BUFx8 and BUFx12f buffers and a
+BUFx12f root. The clock gates of the contexts, the descriptor entries and the
+back-end pipeline stages are sinks of the ``clk`` tree, and each gated branch
+gets a tree of its own below its gate. The 38 SRAM clock pins are sinks of the
+``clk`` tree like the flops. Clock wires are estimated on M5, where the trunk
+is routed, in place of the platform's value, and are routed on M4 to M7. After
+the tree the constraints are read again with the tree built, so that the port
+budgets count from the mean clock arrival, and setup and then hold are
+repaired at the slow and the fast corner. Hold repair keeps 15 ps of margin,
+because the SRAMs have a typical view only. It inserts about 7,400 buffers,
+most of them on the short scan paths between neighbouring flops, which are
+timed in both modes.
+
+=============================  =================================
+figure (``make finish``)        value
+=============================  =================================
+``clk`` insertion delay         about 260 to 290 ps at the slow corner
+``clk`` skew at the registers   28 ps (sign-off)
+hold buffers                    7,430 at the tree, 1,195 at routing
+=============================  =================================
+
+Routing
+-------
+
+``flow/route.tcl`` routes globally with a 25% reduction of every layer's
+capacity, repairs setup and hold again on the global routes, and routes in
+detail on M2 to M7, entering the cells' pins on M1. The rows are then filled
+with decap and filler cells of all three threshold flavours, since the clock
+gate cells are RVT. The global route ends with 84 gcell edges over the reduced
+capacity and none over the real one, and the detailed route with no marker.
+``flow/finish.tcl`` saves the final database and DEF, and
+``flow/stream_gds.py`` merges the kit's cell layouts into the GDS in KLayout.
+The SRAMs and the sensor have no layout and stay empty cells, which sign-off
+treats as black boxes.
 
 Running the layout
 ------------------
 
 Each stage is a script in ``flow/`` that the layout tool runs from the project
-root, and ``make floorplan`` and ``make place`` run them in turn. The scripts
+root, and ``make floorplan``, ``make place``, ``make cts``, ``make route`` and
+``make finish`` run them in turn. The scripts
 take their settings from the environment.
 
 ============  =========================================  ================================
@@ -239,19 +299,16 @@ broken. It writes the slow-corner timing, with the constraints' derates and
 uncertainty, to ``reports/placed_timing.rpt`` and the global route congestion
 to ``reports/placed_congestion.rpt``.
 
-=======================  ==================  ====================
-result at placement      before repair       after repair
-=======================  ==================  ====================
-worst setup slack        +10.5 ps            +49.1 ps
-total negative slack     0                   0
-SLVT share of cells      -                   2.8%
-gcell edges over         -                   1, by one track
-=======================  ==================  ====================
+=======================  ====================
+result at placement      after repair
+=======================  ====================
+worst setup slack        +47.0 ps
+total negative slack     0
+=======================  ====================
 
 The worst paths lie inside the triangulation and reciprocal pipelines, from
 one multiplier stage to the next, with no long wire. The paths from the input
 stream pins have 100 ps to spare and those to the output stream pins 410 ps.
-The one crowded gcell edge lies at the pin edge of a band stack in bank 3.
 These figures are estimates with ideal clocks, before the clock tree.
 
 Floorplan check
@@ -266,7 +323,8 @@ stitched.
 =======================  ===================================================
 item                     target
 =======================  ===================================================
-utilisation              56% within 2 points
+utilisation              56% within 2 points for the final layout, at
+                         most 56% + 2 and at least 56% - 6 before it
 aspect                   1.4:1 within 0.01
 sensor                   centre at 40% of the width and 50% of the height,
                          within 0.1 um
