@@ -11,7 +11,7 @@ BUILD := build/$(DESIGN)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 # Design files from design.json
 design_json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
@@ -111,7 +111,7 @@ early: $(BUILD)/$(CI_STAGE).odb
 
 # Continuous integration, in order, stopping at the first failure
 ci:
-	@echo "ci: sign-off of the design, the bench and its mutants"
+	@echo "ci: sign-off of the design, the bench, its mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
 	@echo "ci: synthesis"
 	$(MAKE) --no-print-directory synth

@@ -16,66 +16,66 @@ First review
 #    failing case                                 severity  fix                                           covered by
 ===  ===========================================  ========  ============================================  ==================================
 1    W = 512, u = +511.0, v = +7.0 reads column   high      Input runs every cycle. Row r's reads start   ``edges`` (W = 1, 2, 3, 8, 512,
-     511 of row r+7 before it is written, and                 at S_r = max(E + 3, S_prev + W_prev), so its   u = +/-(W-1), v = +/-7.0),
-     pixel (r-1, W-1) with v = -7.0 races row                 first band read follows row r+7's last band    ``workload``, and the RTL's band
-     r+8. Gating the input instead costs 7                    write by one cycle. RTL assertions check       assertions in every run
-     cycles a row (0.986 pixels per cycle)                    both orders
+     511 of row r+7 before it is written, and               at S_r = max(E + 3, S_prev + W_prev), so its  u = +/-(W-1), v = +/-7.0),
+     pixel (r-1, W-1) with v = -7.0 races row               first band read follows row r+7's last band   ``workload``, and the RTL's band
+     r+8. Gating the input instead costs 7                  write by one cycle. RTL assertions check      assertions in every run
+     cycles a row (0.986 pixels per cycle)                  both orders
 2    A configuration beat between two 512-wide    high      The due delay read has the macro's port and   ``gaps`` (a gap at every phase
-     tiles moves tile B's reads by one cycle,                 a pending write takes any other cycle          mod 16, configuration beats
-     so a fixed port phase misses a word                                                                     between tiles)
+     tiles moves tile B's reads by one cycle,               a pending write takes any other cycle         mod 16, configuration beats
+     so a fixed port phase misses a word                                                                  between tiles)
 3    The delay macros hold exactly 8 x 512        medium    A 16-pixel skid buffer in flops ahead of the  ``workload`` (1.000 pixels per
-     pixels, so one beat per row is refused at                macros                                         cycle at W = 512)
+     pixels, so one beat per row is refused at              macros                                        cycle at W = 512)
      W = 512 (0.998 pixels per cycle)
 4    Eight context reads between 512-wide tiles   medium    A 16-entry response FIFO, and at most 16      ``config`` (16 reads, then a 17th
-     with a 4-entry FIFO stall the input about                reads outstanding                              that waits)
+     with a 4-entry FIFO stall the input about              reads outstanding                             that waits)
      4,100 cycles
 5    One context copy serves two tiles in         high      A four-entry descriptor FIFO copies the       ``streams`` (alternating contexts,
-     flight, and a late write changes a tile                  context at a tile's first beat, and each       one-row tiles, a fifth tile that
-     already streaming                                        pixel carries its descriptor index             waits), ``config`` (a write right
-                                                                                                             after the context's tile)
+     flight, and a late write changes a tile                context at a tile's first beat, and each      one-row tiles, a fifth tile that
+     already streaming                                      pixel carries its descriptor index            waits), ``config`` (a write right
+                                                                                                          after the context's tile)
 6    Delay macros turned by 90 degrees have       high      The macros stay upright (second review, case  the placement stage's supply check
-     their M4 rails parallel to the M5 straps                 3), so M5 straps cross their M4 rails          in CI, and the sign-off grid and
-     and get no supply                                                                                       macros checks
+     their M4 rails parallel to the M5 straps               3), so M5 straps cross their M4 rails         in CI, and the sign-off grid and
+     and get no supply                                                                                    macros checks
 7    A three-high delay stack faces pins to its   medium    Upright macros in columns with their pin      ``scripts/check_floorplan.tcl``
-     neighbours and, with the 10 um halo,                     edges facing routing channels (see the         (orientation, keep-out) and the
-     overlaps the sensor keep-out by 10.7 um                  floorplan document)                            global-route overflow in runs/
+     neighbours and, with the 10 um halo,                   edges facing routing channels (see the        (orientation, keep-out) and the
+     overlaps the sensor keep-out by 10.7 um                floorplan document)                           global-route overflow in runs/
 8    Write-strobe clock gates keep registers out  medium    Every gated register that resets has the      ``reset-x`` (four-state reset
-     of reset, so safety_overtemp is unknown                  reset in its gate's enable                     check on the RTL and netlists)
+     of reset, so safety_overtemp is unknown                reset in its gate's enable                    check on the RTL and netlists)
 9    s_axis_tready accepts a beat as the          medium    Reset synchronisers assert asynchronously,    ``reset_core``, ``reset_both``
-     unpacker enters reset                                    and s_axis_tready is low while the internal
-                                                              reset is high
+     unpacker enters reset                                  and s_axis_tready is low while the internal
+                                                            reset is high
 10   A sensor reset alone fakes a conversion      high      Four-phase request and acknowledge, both      ``reset_sensor``, ``reset_both``
-     through the toggle handshake                             sides resetting to idle
+     through the toggle handshake                           sides resetting to idle
 11   Enable and interval cross as separately      medium    The control crosses as held data behind its   ``thermal``, ``reset_sensor``
-     synchronised bits                                        own handshake and is applied whole
+     synchronised bits                                      own handshake and is applied whole
 12   The 26-cycle latency has no fixed            medium    The delay read D is the cycle a pixel leaves  FIGURE latency_cycles in every run
-     reference point                                          the delay's word register, and the result     (23)
-                                                              leaves in D + 23
+     reference point                                        the delay's word register, and the result     (23)
+                                                            leaves in D + 23
 13   Resetting every register costs about 7,000   medium    Only control and valid registers reset        ``reset-x``, the cell count of the
-     gates                                                                                                   first synthesis
+     gates                                                                                                first synthesis
 ===  ===========================================  ========  ============================================  ==================================
 
 Second review
 -------------
 
-===  ===========================================  ========  ============================================  ==================================
-#    failing case                                 severity  fix                                           covered by
-===  ===========================================  ========  ============================================  ==================================
-1    The last seven rows of a tile that ends a    high      Row r starts after the last beat of row       ``streams``, ``edges`` (every run
-     frame have no later row to start them                    min(r + 7, last row) or after the previous     ends with a drain and no further
-                                                              row's reads, whichever is later                input)
-2    sensor_rst_n alone loses the sensor control  high      The clk side sends the control again after    ``reset_sensor`` (control kept,
-     and can silence the alarm for good                       either reset, and marks the code invalid       enabled and disabled)
-                                                              until a new one arrives
-3    Delay macros turned by 90 degrees cannot be  high      Every macro is upright (R0, R180, MX or MY)   ``scripts/check_floorplan.tcl``
-     made in a FinFET process                                 in the floorplan                               (orientation)
-4    rst_n falling just before an edge changes    medium    The synchroniser's output passes two more     ``reset_core``; the reset
-     s_axis_tready and clock gate enables                     clk flops without asynchronous clear, so      synchroniser's cycle counts in the
-     inside their setup window                                both edges of the internal reset are          specification
-                                                              synchronous
-5    After rst_n in mid-tile, the rest of the     medium    Pixel beats are discarded until a beat marked ``reset_core``
-     tile enters with no descriptor                           first-of-tile                                  (reset mid-tile)
-===  ===========================================  ========  ============================================  ==================================
+===  ===========================================  ========  =============================================  ==================================
+#    failing case                                 severity  fix                                            covered by
+===  ===========================================  ========  =============================================  ==================================
+1    The last seven rows of a tile that ends a    high      Row r starts after the last beat of row        ``streams``, ``edges`` (every run
+     frame have no later row to start them                  min(r + 7, last row) or after the previous     ends with a drain and no further
+                                                            row's reads, whichever is later                input)
+2    sensor_rst_n alone loses the sensor control  high      The clk side sends the control again after     ``reset_sensor`` (control kept,
+     and can silence the alarm for good                     either reset, and marks the code invalid       enabled and disabled)
+                                                            until a new one arrives
+3    Delay macros turned by 90 degrees cannot be  high      Every macro is upright (R0, R180, MX or MY)    ``scripts/check_floorplan.tcl``
+     made in a FinFET process                               in the floorplan                               (orientation)
+4    rst_n falling just before an edge changes    medium    The synchroniser's output passes two more      ``reset_core``; the reset
+     s_axis_tready and clock gate enables                   clk flops without asynchronous clear, so       synchroniser's cycle counts in the
+     inside their setup window                              both edges of the internal reset are           specification
+                                                            synchronous
+5    After rst_n in mid-tile, the rest of the     medium    Pixel beats are discarded until a beat marked  ``reset_core``
+     tile enters with no descriptor                         first-of-tile                                  (reset mid-tile)
+===  ===========================================  ========  =============================================  ==================================
 
 Found later
 -----------

@@ -204,10 +204,12 @@ both ends lie near the north edge. No chain ends on a synchroniser's first
 stage, a flop whose data comes from a register on the other clock. The RTL
 drives ``scan_out`` through a buffer from a constant, and that buffer is
 reconnected to the last flop. ``scan_en`` reaches every scan flop and clock
-gate through a buffer tree with at most 12 loads per leaf buffer and 12 per
-buffer above it. With 24 loads per leaf, 42 enable pins were over the slew
-limit at the slow corner once placement had moved the flops, and with 16, two.
-The net is constant in both modes, so repair does not mend it.
+gate through a buffer tree whose leaves drive at most 8 loads, found by
+halving the loads across their longer side, with at most 12 loads per buffer
+above them. With a limit of 24, 42 enable pins were over the slew limit at the
+slow corner once placement had moved the flops, and with 16 or 12, which both
+give groups of about nine, two. The net is constant in both modes, so repair
+does not mend it.
 
 =======================  =========================================
 figure                   value
@@ -215,7 +217,7 @@ figure                   value
 scan flops               8,969, eight synchroniser flops kept out
 ``clk`` chains           1,272 or 1,273 flops each
 ``sensor_clk`` chain     62 flops
-``scan_en`` tree         1,024, 128, 16 and 2 buffers
+``scan_en`` tree         2,048 leaf buffers and three levels above them
 =======================  =========================================
 
 Clock trees

@@ -69,7 +69,7 @@ index  register            bits   reset   acc.  function
 0x02   SENSOR_STATUS       9:0    0       ro    latest code, as on safety_temp_code
                            16     0       ro    code valid, as safety_temp_valid
                            17     0       ro    over-temperature, as safety_overtemp
-0x03   BLOCK_INFO          4:0    -       ro    CONTEXTS
+0x03   BLOCK_INFO          4:0    fixed   ro    CONTEXTS
                            15:8   0x01    ro    version
 =====  ==================  =====  ======  ====  ===============================================
 
@@ -90,9 +90,13 @@ read and write of one register, in that order  the read returns the old value
 two reads                                      responses leave in the order of the requests
 read responses against pixel results           pixel results keep their cycle; a response leaves
                                                in the first output cycle without a result
-17th outstanding read                          not accepted until a response has left
+17th outstanding read                          not accepted until a response has left; while
+                                               16 reads are outstanding every other beat
+                                               loses its first offered cycle, so pixels run at
+                                               half rate until a response leaves
 first beat of a fifth tile in flight           not accepted until the oldest tile's last result
-                                               has left
+                                               has left; meanwhile a configuration beat loses
+                                               its first offered cycle
 tile narrower than the one before              ``s_axis_tready`` is low for the cycles that the
                                                older rows still need
 tile wider than the one before                 no wait at the input; the output has idle cycles
@@ -106,6 +110,6 @@ tile wider than the one before                 no wait at the input; the output 
                                                and the control is sent again after the reset
 ``rst_n`` during a code transfer               the code is received again after the reset, or at
                                                the next conversion
-sensor code arrives with a new threshold        the alarm uses the threshold in force in the
+sensor code arrives with a new threshold       the alarm uses the threshold in force in the
                                                cycle of the comparison
 =============================================  ================================================

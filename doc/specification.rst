@@ -411,3 +411,12 @@ full design gave 34,130 standard cells at 4 contexts, 34,881 at 8 and 34,981 at
 16, so 16, the largest legal value, comes nearest to the estimate of 50,000
 cells. Because TDEST has four bits, reject reason 1 (no_context) cannot occur
 at 16 contexts. It stays in the design for smaller values of the parameter.
+
+RTL freeze
+----------
+
+The RTL is frozen. The outline measured on the final layout of the frozen RTL
+is a die of 234.144 x 168.480 um around a core of 229.824 x 164.160 um, which
+56% utilisation of the finished block and the 1.4:1 aspect give from its cells
+and macros. From the freeze on, a change to the RTL needs a reason from a
+report, a review or a failing test, and its commit names that reason.

@@ -255,17 +255,19 @@ proc cluster {sinks limit} {
 }
 
 # Build the scan_en buffer tree
-# Each group of at most 12 loads gets a buffer at its centre, and the buffers are grouped again
-# by twelves until the port drives no more than twelve. Groups of 24 left 42 scan enable pins
-# over the slew limit at the slow corner once placement had moved the flops, and groups of 16
-# left two (323 ps against 320). The net is constant in both modes, so repair does not mend it.
+# The loads are halved across their longer side until a group holds at most 8, each group
+# gets a buffer at its centre, and the buffers are grouped again by twelves until the port
+# drives no more than twelve. A limit of 24 left 42 scan enable pins over the slew limit at
+# the slow corner once placement had moved the flops, and 16 or 12, which both give groups
+# of about nine, left two (323 ps against 320). The net is constant in both modes, so repair
+# does not mend it.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set sinks {}
 foreach iterm [$scan_enable getITerms] {
   lappend sinks [list $iterm {*}[centre [$iterm getInst]]]
 }
 set level 0
-set limit 12
+set limit 8
 set master [[ord::get_db] findMaster $scan_buffer_master]
 while {[llength $sinks] > 12} {
   set next {}

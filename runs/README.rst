@@ -1,0 +1,36 @@
+Runs
+====
+
+Every layout run that decided something has a row in the table and a record
+of its own below. The figures come from the layout tool's reports of that run
+(setup and hold at placement and after the tree are its estimates at the slow
+and fast corner) or, where a sign-off run is named, from its report. WNS and
+hold are in ps, area is the routed or placed standard cell area in um2 with
+the taps, and overflow counts the gcell edges over the global route's reduced
+capacity (none of them over the real one). ``runs/signoff.csv`` holds the
+figures of the last recorded sign-off run, which the sign-off's record check
+compares.
+
+======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
+run     change                      stage     WNS     TNS  hold    overflow  DRC    area    outcome
+======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
+place1  first placement, 8          placed    +53.3   0    -       4         -      6,383   placement met
+        contexts
+route1  first route                 routed    +9.6    0    +15.0   18        1,548  -       markers at band pins
+route2  16 contexts, band pin       routed    +19.2   0    +15.0   -         26     -       markers at one bank
+        edges on M5 tracks
+route3  M5 blockage inside band     routed    +21.5   0    +14.8   -         1      -       marker at a sensor pin
+        pin edges
+route4  strap offset clear of       routed    +24.0   0    +15.0   -         5      -       markers at sensor pins
+        the sensor pins
+route5  sensor obstruction 144 nm   final     +17.3   0    +15.0   -         0      7,733   GDS, 58.6% used
+        off its pins
+so1     sign-off of route5 layout   sign-off  +30.4   0    +6.4    -         0      7,498   FAIL: shift reset path,
+                                                                                            slew, port buffers
+so2     shift resets held, ports    sign-off  +29.5   0    +6.1    84        0      7,453   FAIL: 2 scan enable
+        buffered, core for 56%                                                              pins 3 ps over slew
+so3     scan enable leaves of 12    sign-off  see      -   -       -         -      -       see so3.rst
+======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
+
+Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
+``so1.rst`` (first whole sign-off), ``so2.rst`` and ``so3.rst``.
