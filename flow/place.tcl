@@ -13,6 +13,33 @@ source $flow_dir/scan_stitch.tcl
 
 # Place for timing with the clock gates and chains in
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Move the scan enable buffers back to the centre of their loads
+# The tree is built on the first placement, and the timing-driven one moves the flops away
+# from it. Leaves move first, so that each level above follows the leaves' new places.
+set block [ord::get_db_block]
+foreach level {0 1 2 3 4} {
+  foreach inst [$block getInsts] {
+    if {![string match "scan_en_${level}_*_buffer" [$inst getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr loads
+    }
+    if {$loads > 0} {
+      $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    }
+  }
+}
 save_stage global
 
 # Give each constant input its own tie cell

@@ -50,7 +50,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set band_master fakeregfile_128x64
 set delay_master fakeram_256x128
 set sensor_master thermal_sensor
-set scan_buffer_master BUFx4_ASAP7_75t_L
+set scan_buffer_master BUFx6f_ASAP7_75t_L
 set scan_root_master BUFx12f_ASAP7_75t_L
 
 # Bar cells from repair

@@ -29,8 +29,16 @@ so1     sign-off of route5 layout   sign-off  +30.4   0    +6.4    -         0  
                                                                                             slew, port buffers
 so2     shift resets held, ports    sign-off  +29.5   0    +6.1    84        0      7,453   FAIL: 2 scan enable
         buffered, core for 56%                                                              pins 3 ps over slew
-so3     scan enable leaves of 12    sign-off  see      -   -       -         -      -       see so3.rst
+so3     scan enable leaves of 12    sign-off  +29.5   0    +6.1    84        0      7,453   same layout as so2
+so4     scan enable leaves of 8     sign-off  +29.5   0    +6.3    -         0      7,439   FAIL: 25 scan enable
+                                                                                            pins over slew
+so5     scan enable buffers moved   sign-off  +29.5   0    +6.3    -         0      7,439   FAIL: same 25 pins,
+        to their loads, BUFx6f                                                              from a repair buffer
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
-``so1.rst`` (first whole sign-off), ``so2.rst`` and ``so3.rst``.
+``so1.rst`` (first whole sign-off), ``so2.rst`` to ``so5.rst``. The last whole
+run, so5, on the layout that ``make finish`` builds from this checkout, ended
+with SIGNOFF FAIL on the one item that ``signoff/pending`` lists: 25 scan
+enable pins over the slew limit at the slow corner. Its figures are in
+``runs/signoff.csv``.

@@ -13,7 +13,7 @@ and hold buffers.
 
 The routed block, 234.1 x 168.5 um: the memory columns with the bank under the
 thermal sensor, the input stream on the west edge and the output stream on the
-east edge (`make finish`, sign-off run 3).
+east edge (`make finish`, sign-off run 5).
 
 Test command: make ci
 
@@ -25,23 +25,23 @@ The records are in `runs/`.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +29.5 ps at SS, hold +6.1 ps at FF | sign-off run 3 |
-| modes | func and shift, every corner | all 39 slack items met | sign-off run 3 |
-| throughput | 1 pixel per cycle | 1.000 | bench `workload`, sign-off run 3 |
-| latency | delay read to result at most 26 cycles | 23 cycles in every run | bench, sign-off run 3 |
-| size | about 50,000 cells (estimate) | 35,768 synthesized, 49,665 placed | sign-off run 2 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +29.5 ps at SS, hold +6.3 ps at FF | sign-off run 5 |
+| modes | func and shift, every corner | all 39 slack items met | sign-off run 5 |
+| throughput | 1 pixel per cycle | 1.000 | bench `workload`, sign-off run 5 |
+| latency | delay read to result at most 26 cycles | 23 cycles in every run | bench, sign-off run 5 |
+| size | about 50,000 cells (estimate) | 35,768 synthesized, 49,029 placed | sign-off run 5 |
 | contexts | 4 to 16, nearest the estimate | 16 | synthesis at 4, 8 and 16 |
-| utilisation | 56% | 55.8% | floorplan check, final layout |
+| utilisation | 56% | 55.7% | sign-off run 5 |
 | aspect | 1.4:1 | 1.400 (229.8 x 164.2 um core) | floorplan check |
 | sensor place | centre at 40% of width, 50% of height | 40.0%, 50.0% | floorplan check |
 | sensor keep-out | no cell within 3 um, no signal below M5 over it | met | floorplan check |
 | sensor interface | met in both modes | start, code and done met at SS and FF in func and shift | sensor check |
-| IR drop | 3% per rail | 1.665% | sign-off run 3 |
+| IR drop | 3% per rail | 1.70% | sign-off run 5 |
 | IR drop at the sensor | 1% | 0.44% VDD, 0.36% VSS | sensor check |
 | SLVT share | at most 32% | 7.6% of synthesized cells | synthesis |
 | routing layers | M1 to M7 | M2 to M7, pins on M1 | floorplan check |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off run 3 |
-| coverage | 90% of lines and branches | 944 of 944 lines, 405 of 405 branches | sign-off run 3 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off run 5 |
+| coverage | 90% of lines and branches | 944 of 944 lines, 405 of 405 branches | sign-off run 5 |
 
 ## RTL freeze
 
@@ -56,6 +56,14 @@ The project's sign-off is the installed `signoff` command, configured in
 its verdict SIGNOFF PASS signs the block off. Items that still fail are listed
 in `signoff/pending`. The verdict of the last whole run stands in
 `runs/README.rst`.
+
+**The block is not signed off.** The last whole run (sign-off run 5) passed
+27 checks and failed one, electrical: 25 scan enable pins in the
+triangulation reach 361 ps of slew at the slow corner against 320 ps, behind a
+buffer that timing repair placed on the scan enable tree. That item stands in
+`signoff/pending`. Every other check passed, among them setup and hold in both
+modes at every corner, routing, DRC, LVS, IR drop, equivalence, gate-level
+simulation, crossings, coverage and mutants.
 
 Besides the sign-off, the project's own checks measure what it does not:
 
