@@ -37,7 +37,7 @@ The records are in `runs/`.
 | sensor keep-out | no cell within 3 um, no signal below M5 over it | met | floorplan check |
 | sensor interface | met in both modes | start, code and done met at SS and FF in func and shift | sensor check |
 | IR drop | 3% per rail | 1.70% | sign-off run 5 |
-| IR drop at the sensor | 1% | 0.44% VDD, 0.36% VSS | sensor check |
+| IR drop at the sensor | 1% | 0.44% VDD, 0.35% VSS | sensor check on run 5 |
 | SLVT share | at most 32% | 7.6% of synthesized cells | synthesis |
 | routing layers | M1 to M7 | M2 to M7, pins on M1 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off run 5 |
