@@ -34,11 +34,13 @@ so4     scan enable leaves of 8     sign-off  +29.5   0    +6.3    -         0  
                                                                                             pins over slew
 so5     scan enable buffers moved   sign-off  +29.5   0    +6.3    -         0      7,439   FAIL: same 25 pins,
         to their loads, BUFx6f                                                              from a repair buffer
+so6     make signoff, clean clone   sign-off  +29.5   0    +6.3    -         0      7,439   OPEN: only the listed
+                                                                                            scan enable slew
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
-``so1.rst`` (first whole sign-off), ``so2.rst`` to ``so5.rst``. The last whole
-run, so5, on the layout that ``make finish`` builds from this checkout, ended
-with SIGNOFF FAIL on the one item that ``signoff/pending`` lists: 25 scan
-enable pins over the slew limit at the slow corner. Its figures are in
-``runs/signoff.csv``.
+``so1.rst`` (first whole sign-off), ``so2.rst`` to ``so6.rst``. The last whole
+run, so6, is ``make signoff`` from a clean checkout. It ended with SIGNOFF OPEN:
+everything passed but the one item that ``signoff/pending`` lists, 25 scan
+enable pins over the slew limit at the slow corner. Its figures equal those
+of so5 in ``runs/signoff.csv``.

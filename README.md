@@ -57,8 +57,9 @@ its verdict SIGNOFF PASS signs the block off. Items that still fail are listed
 in `signoff/pending`. The verdict of the last whole run stands in
 `runs/README.rst`.
 
-**The block is not signed off.** The last whole run (sign-off run 5) passed
-27 checks and failed one, electrical: 25 scan enable pins in the
+**The block is not signed off.** The last whole run, `make signoff` from a
+clean checkout (sign-off run 6), ended with SIGNOFF OPEN: 28 checks passed and
+one, electrical, is open: 25 scan enable pins in the
 triangulation reach 361 ps of slew at the slow corner against 320 ps, behind a
 buffer that timing repair placed on the scan enable tree. That item stands in
 `signoff/pending`. Every other check passed, among them setup and hold in both
