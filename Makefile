@@ -83,6 +83,9 @@ $(eval $(call layout_stage,route,routed,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,eco,eco,$(BUILD)/routed.odb))
 $(eval $(call layout_stage,finish,final,$(BUILD)/eco.odb))
 
+# Add the routed repair to the ECO stage's inputs
+$(BUILD)/eco.stamp: private FLOW_COMMON += tools/routed_repair.tcl
+
 # Placement checks in both modes
 $(BUILD)/check_placed.stamp: FORCE $(BUILD)/placed.odb
 	$(call stamp,$(BUILD)/placed.odb scripts/check_placed.tcl flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC))

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
+source $project_dir/tools/routed_repair.tcl
 
 # Load the routed design at both corners
 load_stage_corners routed
@@ -69,10 +70,7 @@ while {[misses_left $misses] > 0 && $round < 3} {
   incr round
   set_sram_hold_margin
   unset_dont_use $delay_cells
-  repair_routed_timing -extract_args [list -ext_model_file $rules] \
-    -hold_margin $eco_hold_margin -hold_args {-hold_missed_only -allow_setup_violations} \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-      -output_drc $report_dir/eco_drc.rpt]
+  repair_routed $rules $eco_hold_margin M2 $top_signal_layer $report_dir/eco_drc.rpt
   set_dont_use $delay_cells
   read_constraints
   extract_parasitics -for_timing -ext_model_file $rules
