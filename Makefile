@@ -86,6 +86,10 @@ $(eval $(call layout_stage,finish,final,$(BUILD)/eco.odb))
 # Add the routed repair to the ECO stage's inputs
 $(BUILD)/eco.stamp: private FLOW_COMMON += tools/routed_repair.tcl
 
+# Add the GDS writer to the finish stage's inputs
+# It is private, so that the stages that the finish stage starts from keep their own inputs.
+$(BUILD)/final.stamp: private FLOW_COMMON += flow/stream_gds.py
+
 # Placement checks in both modes
 $(BUILD)/check_placed.stamp: FORCE $(BUILD)/placed.odb
 	$(call stamp,$(BUILD)/placed.odb scripts/check_placed.tcl flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC))
@@ -209,8 +213,7 @@ MODE_SDC_shift := $(SHIFT_SDC)
 SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
 VIEW_SOURCES = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
 SENSOR_FILES := thermal_sensor.lef thermal_sensor_ss.lib thermal_sensor_tt.lib thermal_sensor_ff.lib
-VIEW_LAYOUT = $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_lvs.v $(VIEWS)/$(DESIGN).lef \
-	$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+VIEW_LAYOUT = $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_lvs.v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef
 VIEW_SDC = $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
 VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.lib))
 VIEW_SENSOR = $(SENSOR_FILES:%=$(VIEWS)/%) $(VIEWS)/thermal_sensor.v
@@ -240,13 +243,13 @@ $(VIEW_LAYOUT) &: $(VIEWS)/views.stamp
 	@echo "views: netlists, abstract and parasitics of $(BUILD)/final.odb"
 	$(call run_handoff,handoff/views.tcl,,$(VIEWS)/work/views.log)
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/views.stamp $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/views.stamp $(VIEWS)/$(DESIGN).spef
 	@echo "views: $* constraints"
 	$(call run_handoff,handoff/sdc.tcl,MODE=$* MODE_SDC=$(MODE_SDC_$*),$(VIEWS)/work/sdc_$*.log)
 
 # Liberty of a mode and corner, and its check
 define view_liberty
-$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS)/views.stamp $(VIEWS)/$(DESIGN)_$(2).spef
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS)/views.stamp $(VIEWS)/$(DESIGN).spef
 	@echo "views: $(1) Liberty at $(2)"
 	$$(call run_handoff,handoff/liberty.tcl,MODE=$(1) CORNER=$(2) MODE_SDC=$$(MODE_SDC_$(1)),$(VIEWS)/work/liberty_$(1)_$(2).log)
 

@@ -190,7 +190,8 @@ block LEF                          your floorplan and routing: outline, pins, M1
                                    the die, and the supply straps on M8 and M9
 Liberty, per mode and corner       the block's timing in your static timing, for the functional and
                                    the shift mode at SS, TT and FF
-SPEF, SS, TT and FF                the block's parasitics, for flat timing with its netlist
+SPEF                               the block's parasitics at every corner, for flat timing with
+                                   its netlist
 SDC, functional and scan shift     the constraints of the sign-off, with every value resolved
 sensor views                       LEF, Liberty per corner and Verilog of the thermal sensor
 MANIFEST                           the list of the files handed off
@@ -199,11 +200,13 @@ MANIFEST                           the list of the files handed off
 The Liberty models carry timing only, no power. Their setup and hold tables
 include the block's on-chip derate, and their clock-to-output tables do not,
 so you must derate the block's delays as you derate any cell's. Each model is
-checked against a timing run of the netlist with its SPEF at that corner
-(``make views``, within 1 ps or 0.5%). The SPEF comes from the layout tool's
-extraction with the kit's rules, which gives about 8% more net capacitance
-than the sign-off's own extraction, and the kit's one set of rules serves all
-three corners.
+checked against a timing run of the netlist with the SPEF at that corner
+(``make views``, within 1 ps or 0.5%).
+
+The kit's extraction has one RC corner, which serves the three timing corners,
+so one SPEF is delivered and you read it at SS, TT and FF alike. It comes from
+the layout tool's extraction with the kit's rules, which gives about 8% more
+net capacitance than the sign-off's own extraction.
 
 Estimates
 ---------

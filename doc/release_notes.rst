@@ -42,7 +42,7 @@ release run lists:
 =========================  ===========  ================================================================
 view                       bytes        sha256
 =========================  ===========  ================================================================
-``sfc.gds``                 70,520,032  23b6749bef23fec0c7a45841900e0bc08926901ab665510f6900606b1915efe2
+``sfc.gds``                 70,520,032  f3cba3c38f8c4d762c2291d9d2e05425d0fcd22c8fe8e675d5ac38ca9b500f10
 ``sfc.v``                    5,356,870  53385ea47961cc3df178cfceb6c3ca3b94ff7236ce65dc9496df728bd2fea07e
 ``sfc_lvs.v``               12,545,452  4f9e1f5de6785477e29c2d0f3183ebff819dab58496d46a1379b67bca956f44f
 ``sfc.lef``                     31,308  73063c58ab39c2b3d18abbd37b9df668eda6ab10f7f473391288adf42656e813
@@ -63,6 +63,11 @@ view                       bytes        sha256
 ``thermal_sensor_ff.lib``        4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
 ``thermal_sensor.v``               192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
 =========================  ===========  ================================================================
+
+The release run's GDS carried the time at which it was written in its header,
+so the checksum in that run's manifest (``23b6749b...``) can't be reproduced.
+The GDS row above gives the same layout written from the release DEF with zero
+header times by the writer of release 1.1.
 
 The three SPEF files are one extraction under three names, since the kit has
 one set of RC rules. The manifest gives the commit ``4cdd5d1`` with a clean

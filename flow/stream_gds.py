@@ -46,5 +46,11 @@ if unexpected:
     print(f"stream: error: standard cells without layout: {' '.join(unexpected[:10])}")
     sys.exit(1)
 
-result.write(out_gds)
-print(f"stream: wrote {out_gds}")
+# Write the GDS with zero header times
+# By default every BGNLIB and BGNSTR record carries the time of writing, which changes the
+# checksum of each write of the same layout.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(out_gds, save_options)
+print(f"stream: wrote {out_gds} without time stamps")

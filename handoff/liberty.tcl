@@ -14,7 +14,7 @@ foreach lib [corner_libs $corner] {
 }
 read_db $build_dir/final.odb
 set_thread_count $thread_count
-read_spef $views_dir/${design}_$corner.spef
+read_spef $views_dir/$design.spef
 
 # Read the constraints without the port driver
 # The top puts its own driver on each port, so no arc may carry the delay of this one.

@@ -13,7 +13,7 @@ foreach lib [corner_libs $corner] {
 }
 read_verilog $views_dir/$design.v
 link_design $design
-read_spef $views_dir/${design}_$corner.spef
+read_spef $views_dir/$design.spef
 
 # Find the clock of each budgeted port
 set in [open $view_sdc]

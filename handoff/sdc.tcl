@@ -6,9 +6,10 @@ set mode [setting MODE func]
 set constraints [project_path [setting MODE_SDC constraints/$mode.sdc]]
 set corners {ss tt ff}
 
-# Load every corner with its parasitics
+# Load every corner with the parasitics
 # The port budgets count from the register nearest the mean clock arrival at every corner
-# at once, so one file serves all three.
+# at once, so one file serves all three. Each corner reads the same SPEF, since the kit has
+# one RC model.
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [corner_libs $corner] {
@@ -18,7 +19,7 @@ foreach corner $corners {
 read_db $build_dir/final.odb
 set_thread_count $thread_count
 foreach corner $corners {
-  read_spef -corner $corner $views_dir/${design}_$corner.spef
+  read_spef -corner $corner $views_dir/$design.spef
 }
 
 # Resolve the constraints

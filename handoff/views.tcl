@@ -102,16 +102,15 @@ foreach supply {VDD VSS} {
 puts "abstract: $pin_count pins, blockage on [join $blocked { }]"
 
 # Extract the routed wires
-# The kit's rules hold one model, so every corner's SPEF comes from the same extraction.
+# The kit's rules hold one RC model, which serves the three timing corners, so one SPEF is
+# written. Rules with more models would need an extraction and a SPEF for each corner.
 set rules $platform_dir/rcx_patterns.rules
 set in [open $rules]
 set model_count [regexp -all -line {^DensityModel\s} [read $in]]
 close $in
 if {$model_count != 1} {
-  error "$rules holds $model_count models, and each corner needs its own index"
+  error "$rules holds $model_count models, so one SPEF can't serve every corner"
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-foreach corner {ss tt ff} {
-  write_spef $views_dir/${design}_$corner.spef
-}
+write_spef $views_dir/$design.spef
