@@ -7,11 +7,14 @@ SHELL := /bin/bash
 
 DESIGN := sfc
 THREADS := 8
-BUILD := build/$(DESIGN)
+MAIN_BUILD := build/$(DESIGN)
+BUILD := $(MAIN_BUILD)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_ARGS :=
+SIGNOFF_NAME := $(DESIGN)
+FLOORPLAN_NOTE_CHECK := yes
 CI_CHECKS := lock,design,bench,mutants,coverage
 
 # Design files from design.json
@@ -76,12 +79,16 @@ $(BUILD)/$(2).v: $(BUILD)/$(2).odb
 $(1): $(BUILD)/$(2).odb
 endef
 
+# The stages build only the main layout. An ECO's folder, given as BUILD to its checks
+# and views, holds no stages, and its rules stand in its own make include.
+ifeq ($(BUILD),$(MAIN_BUILD))
 $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,place,placed,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,cts,cts,$(BUILD)/placed.odb))
 $(eval $(call layout_stage,route,routed,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,eco,eco,$(BUILD)/routed.odb))
 $(eval $(call layout_stage,finish,final,$(BUILD)/eco.odb))
+endif
 
 # Add the routed repair to the ECO stage's inputs
 $(BUILD)/eco.stamp: private FLOW_COMMON += tools/routed_repair.tcl
@@ -122,6 +129,9 @@ early: $(BUILD)/$(CI_STAGE).odb
 ci:
 	@echo "ci: sign-off of the design, the bench, its mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
+	@echo "ci: the same for the patched sources of ECO $(ECO)"
+	$(MAKE) --no-print-directory eco-sources
+	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-$(ECO)
 	@echo "ci: synthesis"
 	$(MAKE) --no-print-directory synth
 	@echo "ci: layout through placement"
@@ -135,14 +145,19 @@ ci:
 	$(call run_check,scripts/check_floorplan.tcl,STAGE=$(CI_STAGE),$(BUILD)/check_floorplan.log)
 	@echo "ci: PASS"
 
-# Full sign-off from a clean build, then the project's own checks of what it
-# does not measure and the hand-off views; the verdict of the sign-off is the
-# make target's result unless a check or a view fails
-signoff: finish $(BUILD)/final.v sensor-views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) && status=0 || status=$$?; \
-	$(MAKE) --no-print-directory project-checks && checks=0 || checks=1; \
-	$(MAKE) --no-print-directory views && views=0 || views=1; \
-	exit $$(( status > checks ? status : (checks > views ? checks : views) ))
+# Full sign-off from a clean build, of release 1.0 and of its ECO, each followed by the
+# project's own checks of what the sign-off does not measure and by the hand-off views.
+# The worst of the verdicts, checks and views is the make target's result.
+signoff: finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v
+	worst=0; \
+	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory project-checks FLOORPLAN_NOTE_CHECK= || note 1; \
+	$(MAKE) --no-print-directory views || note 1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) || note 1; \
+	exit $$worst
 
 # Floorplan targets, sensor supply and interface timing in both modes at both
 # corners, the four-state reset check and the scan shift on the final netlist.
@@ -154,12 +169,12 @@ project-checks: $(BUILD)/final.v
 	$(call run_check,scripts/check_floorplan.tcl,STAGE=final,$(BUILD)/check_floorplan_final.log)
 	@for check in $(SENSOR_CHECKS); do \
 		echo "check: sensor, $$check"; \
-		$(STAGE_ENV) MODE=$${check%-*} CORNER=$${check#*-} openroad -no_splash -exit \
+		$(STAGE_ENV) SIGNOFF_RUN=build/signoff/$(SIGNOFF_NAME) MODE=$${check%-*} CORNER=$${check#*-} openroad -no_splash -exit \
 			-log $(BUILD)/check_sensor_$$check.log scripts/check_sensor.tcl || exit 1; \
 	done
 	$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final.v
-	$(MAKE) --no-print-directory floorplan-note-check
+	$(if $(FLOORPLAN_NOTE_CHECK),$(MAKE) --no-print-directory floorplan-note-check BUILD=$(BUILD),@echo "check: floorplan note skipped, since it describes the layout of the ECO")
 	@echo "check: SLVT share of the final netlist"
 	python3 scripts/vt_share.py $(BUILD)/final.v
 	@echo "check: SLVT share check on a netlist over the limit"
@@ -210,7 +225,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 MODE_SDC_func := $(FUNC_SDC)
 MODE_SDC_shift := $(SHIFT_SDC)
-SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT := build/signoff/$(SIGNOFF_NAME)/report.json
 VIEW_SOURCES = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
 SENSOR_FILES := thermal_sensor.lef thermal_sensor_ss.lib thermal_sensor_tt.lib thermal_sensor_ff.lib
 VIEW_LAYOUT = $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_lvs.v $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef
@@ -296,6 +311,9 @@ check-liberty-fault: $(VIEWS)/work/check_func_ss.log
 	test $$status -eq 1 && grep -q "expected ':' or '('" $(VIEWS)/work/garbled.log \
 		|| { echo "check: FAIL, the Liberty check read the broken line"; exit 1; }
 	@echo "check: Liberty check caught every altered copy, PASS"
+
+# ECOs on the released layout
+include eco/band_write_delay/eco.mk
 
 # Testbench
 include tb/bench.mk

@@ -1118,6 +1118,53 @@ def run_thermal(seed):
     return run
 
 
+def handoff_tile(rng, width, rows):
+    """A tile of random disparities whose pixels all point at their own place."""
+    tile = Directed(width, rows)
+    for y in range(rows):
+        for x in range(width):
+            tile.disparity[y][x] = rng.randint(200, 3000)
+    return tile
+
+
+def run_handoff(seed):
+    run = Run("handoff", seed)
+    run.text("handoff: contexts with both thresholds open")
+    for context in range(4):
+        values = list(context_values(run.rng, context))
+        values[m.DISP_CHANGE_MAX] = 0xFFFF
+        values[m.EDGE_THRESHOLD] = 0xFFFF
+        run.configure_context(context, values)
+    run.idle(8)
+
+    # At W = 1 a pixel of row y that reads row y - 7 does so on the edge next
+    # to the first write of row y + 9, which replaces that word.
+    run.text("handoff: 1 x 40 with a beat every cycle, rows 7, 12 and 17 reading seven rows up")
+    tile = handoff_tile(run.rng, 1, 40)
+    for y in range(1, 40):
+        if y in (7, 12, 17):
+            tile.set(0, y, 0, (-112, -104, -97)[(y - 7) // 5])
+        else:
+            tile.set(0, y, 0, 16 * run.rng.randint(-min(y, 6), min(39 - y, 7)))
+    run.tile(1, 40, 0, tile.pixel)
+
+    # The row stall paces the 1-wide rows at the reads of the wide rows, so
+    # the last read of a wide row comes on the edge next to the first write of
+    # the row nine below it.
+    run.text("handoff: 1-wide tiles after 16, 512 and 3 columns, through the row stall, last columns of rows 7 and last reading seven rows up")
+    for number, (width, rows) in enumerate(((16, 12), (512, 9), (3, 12))):
+        wide = handoff_tile(run.rng, width, rows)
+        for y in (7, rows - 1):
+            wide.set(width - 1, y, -16 * (width - 1), -112)
+        run.tile(width, rows, 1 + number, wide.pixel)
+        narrow = handoff_tile(run.rng, 1, 12)
+        for y in range(12):
+            narrow.set(0, y, 0, 16 * run.rng.randint(-min(y, 7), min(11 - y, 7)))
+        run.tile(1, 12, 1 + number, narrow.pixel)
+    run.text("handoff: drain")
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -1129,6 +1176,7 @@ RUNS = {
     "reset_both": run_both_resets,
     "thermal": run_thermal,
     "test_mode": run_test_mode,
+    "handoff": run_handoff,
 }
 
 

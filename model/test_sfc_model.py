@@ -296,6 +296,23 @@ class DirectedTiles(unittest.TestCase):
             tile = g.register_tile(rng, values)
             self.assertEqual(g.blind_bits(tile, 3, values), [])
 
+    def test_handoff_pixels_read_seven_rows_up(self):
+        print("directed tiles: the hand-off pixels read column 0 seven rows up, and are not rejected")
+        run = g.run_handoff(1)
+        run.model.finish()
+        tiles = run.model.tiles
+        hazards = [result for result in run.model.results
+                   if (result.tile == 0 and result.row in (7, 12, 17))
+                   or (result.tile in (1, 3, 5) and result.column == tiles[result.tile].width - 1
+                       and result.row in (7, tiles[result.tile].last_row))]
+        self.assertEqual(len(hazards), 9)
+        for result in hazards:
+            pixel = tiles[result.tile].rows[result.row][result.column]
+            self.assertEqual((result.data >> 48) & 7, 0)
+            self.assertEqual((16 * result.row + pixel.flow_v) >> 4, result.row - 7)
+            self.assertEqual(16 * result.column + pixel.flow_u, 0)
+        self.assertEqual([tile.width for tile in tiles], [1, 16, 1, 512, 1, 3, 1])
+
     def test_blind_bits_found_in_a_flat_tile(self):
         tile = g.Directed(8, 2)
         blind = g.blind_bits(tile, 0, self.descriptor())
