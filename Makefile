@@ -49,8 +49,11 @@ define stamp
 endef
 
 # Synthesis
+# Synthesis and the layout stages build only the main layout. An ECO's folder, given as
+# BUILD to its checks and views, has its own rules in the ECO's make include.
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(wildcard views/thermal_sensor_ss.lib views/thermal_sensor.v)
 
+ifeq ($(BUILD),$(MAIN_BUILD))
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(SYNTH_INPUTS),CONTEXTS=$(CONTEXTS))
 
@@ -60,6 +63,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth.stamp
 	$(call run_synthesis,$@,$(BUILD)/synth,$(CONTEXTS))
 
 synth: $(SYNTH_NETLIST)
+endif
 
 # Layout stages: the target and script NAME, the database that it writes and
 # the file that it starts from
@@ -79,8 +83,6 @@ $(BUILD)/$(2).v: $(BUILD)/$(2).odb
 $(1): $(BUILD)/$(2).odb
 endef
 
-# The stages build only the main layout. An ECO's folder, given as BUILD to its checks
-# and views, holds no stages, and its rules stand in its own make include.
 ifeq ($(BUILD),$(MAIN_BUILD))
 $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,place,placed,$(BUILD)/floorplan.odb))
