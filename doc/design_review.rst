@@ -109,15 +109,52 @@ are recorded in ``runs/closure.rst``.
                                                             HB delay cells serve hold repair
 ===  ===========================================  ========  =============================================  ==================================
 
+Review of ECO band_write_delay
+------------------------------
+
+The plan of the first ECO on the released layout was reviewed in the same way
+before its script was written, and its fixes are part of the ECO.
+
+===  ===========================================  ========  =============================================  ==================================
+#    failing case                                 severity  fix                                            covered by
+===  ===========================================  ========  =============================================  ==================================
+1    The inserted flops invert every bit, and     high      An inverter ahead of each data flop's D, and   sign-off equiv and rtl on the
+     the valid bit has no reset: the kit's scan             a NOR2 of the old inverted valid net and the   ECO's netlist against the patched
+     flops give only QN, so a disparity of                  core reset ahead of the valid flop             RTL; every bench run on the ECO's
+     0x0010 is stored as 0xFFEF, and the                                                                   netlists (gatesim);
+     assembly sees a pixel in every idle cycle                                                             ``make reset-x-netlist`` on the
+     and none in a real one                                                                                ECO's netlist
+2    The scan enable and clock pins of the new    medium    Each group of new enable pins gets a copy of   sign-off electrical and routing on
+     flops join nets that the plan neither                  its leaf's driver on the same branch, at most  the ECO's database; ``make
+     buffers nor routes again: 33 enable pins               24 pins each. Every net whose pins change is   scan-shift`` through every chain
+     on one leaf pass 24 loads and the 320 ps               routed again, and the router keeps the other   of the ECO's netlist
+     slew limit, and the clock and reset pins               wires
+     are left without wires
+3    The formula P = Lw - Lr + 1 gives 4 with     low       The specification states P = 3 as a number,    FIGURE latency_cycles 23 in every
+     Lw = 6, while the scheduler still starts               and the zero margin between the last write of  bench run on the patched RTL
+     at E + 3, so a bench written from the                  row r + 7 and the first read of row r          (``runs/eco_bench.rst``)
+     formula reports 22 for a pixel at 23
+4    The 1.0 layout has no free sites, since      low       The ECO takes out the fill and lays it again.  sign-off frozen on the ECO's
+     its ECO stage fills every row, and a                   The placement freeze covers every 1.0 cell     database (no 1.0 cell moved, fill
+     placement freeze that counts fill fails                but fill, which the check does not compare     not compared)
+===  ===========================================  ========  =============================================  ==================================
+
+The register file's missing order for a read and a write of one word on one
+edge, which the ECO fixes, is covered by the bench run ``handoff`` and the
+edges run with the patched register file model, which fail on release 1.0 and
+pass on the ECO (``runs/eco_bench.rst``, and the fault of the ECO's sign-off
+configuration).
+
 Found later
 -----------
 
-These weaknesses were found in the implementation and are open.
+These weaknesses were found in the implementation, each with what became of
+it.
 
 - At W = 1 the last band read of row r - 1 and the write that replaces its
-  row fall on the same edge. The design relies on the register file
-  returning the old word, which is the behaviour of its model. A real
-  register file may not promise it.
+  row fell on the same edge in release 1.0, which relied on the register file
+  returning the old word. Fixed in release 1.1 by ECO band_write_delay, which
+  writes one edge later (see the review of the ECO above).
 - While 16 configuration reads are outstanding, every pixel beat loses one
   cycle, because ``s_axis_tready`` cannot depend on the offered beat within
   the port budgets. Pixels then run at half rate until responses leave.
@@ -131,8 +168,8 @@ These weaknesses were found in the implementation and are open.
   handshake could be taken. ``rst_n`` must now stay asserted until
   ``sensor_rst_n`` has been asserted for four sensor clocks (``bench-random``).
 
-Surviving mutant
-----------------
+Surviving mutants
+-----------------
 
 The bench catches every mutant of the sign-off's draw but one of the 20 in
 control logic (mutant 107 of sign-off run 5's mutant log). The survivor sits in
@@ -170,3 +207,18 @@ changes either, for the reasons below, so no test can catch the mutant.
 The guard is redundant in this design. While the last row is unknown, the
 scheduler's lead of eight rows keeps every endpoint inside the band within the
 rows already received.
+
+The ECO's sign-off draws its mutants from the patched RTL. Its draw keeps
+mutant 107, and adds one survivor among the 30 over all modules, mutant 4 in
+the new stage of ``sfc_band``::
+
+    wire stage_close = stage_row_end | (stage_lane == 2'd3);
+
+Stuck at 1, it closes the word at every pixel, so each word is also written
+early with its first lanes and stale upper lanes, and ``other_closes`` never
+fires. The last write of every word carries the same data as in the design, at
+the same edge or one edge earlier. The early writes change no output, because
+by the read schedule every read of the slot's old row is issued by edge A + 4,
+where A is the acceptance of the first beat of the new row, and the new row is
+read only after its last write. No test can catch the mutant, and none was
+added for it (``runs/eco_bench.rst``).

@@ -282,6 +282,52 @@ DEF, and ``flow/stream_gds.py`` merges the kit's cell layouts into the GDS in
 KLayout. The SRAMs and the sensor have no layout and stay empty cells, which
 sign-off treats as black boxes.
 
+ECO band_write_delay
+--------------------
+
+Release 1.1 is the release 1.0 layout changed by an ECO, which adds one register
+stage on the band's input (see the specification, section Band hand-off).
+``eco/band_write_delay/eco.tcl`` starts from the routed, filled and signed-off
+1.0 database, ``build/sfc/final.odb``, and writes ``build/sfc_band_write_delay``.
+It finds every object by query, in this order:
+
+- It reads the stage registers' names from the netlist that synthesis makes of
+  the patched RTL, and pairs each with the input register whose name it
+  follows (``u_band.stage_col[3]`` with ``u_band.input_col[3]``). Synthesis
+  keeps 31 of the stage's 33 bits, because bits 5 and 4 of the band row feed
+  only the RTL's hand-off assertion, as they do in the input register.
+- It takes out the fill, so that the new cells find free sites beside the
+  input registers.
+- Each stage is an ``SDFHx1`` scan flop of its input register's master, placed
+  at that register. The scan flops give only QN, so an ``INVx1`` between the
+  input register's QN and the stage's D keeps the stored polarity. Every load
+  of that QN moves to the stage's QN, which carries the same polarity one edge
+  later. The valid stage takes a ``NOR2x1`` of the input register's QN and the
+  core reset in place of the inverter, which gives both the polarity and the
+  synchronous reset. The core reset is found as the output of the gate that
+  the synchroniser's kept ``bypass`` net feeds, and the NOR2 takes the
+  buffered copy of it that is driven nearest to the valid register.
+- Each stage is clocked from the clock tree leaf of its input register.
+- Each stage joins the scan chain of its input register, right behind it, so
+  that the chain's hop to the next flop now leaves from the stage. Where that
+  chain would then break the balance target of the floorplan check, the stage
+  joins the nearest flop of a ``clk`` chain that has room, whose hop can be
+  moved apart from its functional loads.
+- The new scan enable pins are grouped by the leaf driver of their input
+  registers, and each group, of at most 24 pins, gets a copy of that driver on
+  the same branch, so that the polarity is kept and no existing leaf takes
+  more loads.
+- The 1.0 cells are locked while the new cells are legalised, so that only the
+  new cells move, and the nets whose pins changed have their wires removed and
+  are routed again in an incremental global route and a detailed route, which
+  keeps the other wires.
+- The routed repair and the fill then run as in the 1.0 flow's ECO stage.
+
+The stage registers, the new cells and the new nets beside the band's input
+registers are drawn in ``doc/eco_band.png``, and the whole block with them in
+``doc/eco_block.png`` (``make eco-pictures``). The record of the ECO's layout
+run is ``runs/eco1.rst``.
+
 Running the layout
 ------------------
 
@@ -393,9 +439,12 @@ channels and the macros that face them, every signal pin, the supply pins on M8
 and M9, the wiring layers and the scan chains. ``make floorplan-note`` writes
 the tables to ``build/doc/floorplan_tables.rst``, and
 ``make floorplan-note-check`` compares them with the copy in ``doc/`` and
-fails on any difference, printing the first lines of it. The project checks of
-``make signoff`` end with that comparison, so a new layout fails them until its
-tables are copied into ``doc/`` and committed with it.
+fails on any difference, printing the first lines of it. The copy in ``doc/``
+describes the released layout, which is the ECO's from release 1.1 on. The
+project checks of ``make signoff`` make that comparison on the ECO's layout,
+so a new layout fails them until its tables are copied into ``doc/`` and
+committed with it. ``make floorplan-note BUILD=build/sfc`` still writes the
+tables of the 1.0 layout.
 
 The script stops with an error and writes nothing when the DEF or the netlist
 is missing, a DEF section ends early, a component is not placed, a master is

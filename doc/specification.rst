@@ -288,13 +288,14 @@ Band hand-off
 Rows are counted over all tiles (the band row g). The band keeps 16 rows, row
 g in slot g mod 16.
 
-- Lw = 5. A pixel accepted in cycle A is written into its band word so that a
-  read issued at edge A + 5 or later returns it. The word is written when its
+- Lw = 6. A pixel accepted in cycle A is written into its band word so that a
+  read issued at edge A + 6 or later returns it. The word is written when its
   fourth pixel arrives or the row ends.
 - Lr = 3. The band read for a pixel is issued at edge D + 3, where D is the
   pixel's delay read.
-- P = Lw - Lr + 1 = 3. Row r of a tile has its delay reads in consecutive
-  cycles S_r, S_r + 1, ... S_r + W - 1, with
+- P = 3. This is the offset from a port event to the delay read, and it is a
+  number of its own, not Lw - Lr + 1. Row r of a tile has its delay reads in
+  consecutive cycles S_r, S_r + 1, ... S_r + W - 1, with
 
   ``S_r = max(E + 3, S_prev + W_prev)``
 
@@ -302,16 +303,28 @@ g in slot g mod 16.
   the tile) is accepted, and S_prev and W_prev are the start and width of the
   row read before it, in this tile or the previous one.
 
-So the first band read of row r follows the last band write of row r + 7 by
-one cycle, and the last seven rows of a tile drain on their own after the
-tile's last beat. At W = 1 the last band read of row r - 1 and the first band
-write of row r + 8, which replaces row r - 8 in the same word, fall on the same
-edge. The band register file then returns the old word, which is the
-read-before-write behaviour of its model. At W = 2 and wider they are at least
-one cycle apart. The skid buffer of 16 pixels holds the P pixels beyond eight
-rows at W = 512, where the delay macros are exactly full. An assertion in the
-RTL checks that no band read of a word precedes its last write, and that no
-band write overwrites a word that a pending read still needs.
+The last band write of row r + 7 lands at edge E + 5, and the first band read
+of row r is issued at edge E + 6 at the earliest, so the read follows the write
+by one edge with no cycle to spare. The last seven rows of a tile drain on
+their own after the tile's last beat.
+
+A band read and a band write of one word never fall on the same edge, because
+the register file gives no order for that case. At W = 1 the last band read of
+row r - 1 is issued at edge E + 5, and the first band write of row r + 8, which
+replaces row r - 8 in the same word, lands at edge E + 6. At W of 2 and more the
+last read of a slot and the write that replaces it are min(7, W) edges apart.
+The same holds where a narrow tile follows a wide one through the row stall.
+The skid buffer of 16 pixels holds the P pixels beyond eight rows at W = 512,
+where the delay macros are exactly full. An assertion in the RTL checks that no
+band read of a word precedes its last write, that no band write overwrites a
+word that a pending read still needs, and that no read and write of one word
+of one register file fall on one edge.
+
+Release 1.0 had Lw = 5, with the band write of row r + 8 and the last read of
+row r - 1 on the same edge at W = 1. It relied on the register file returning
+the old word. Release 1.1 adds one register stage on the band's input, which
+moves every band write one edge later and leaves the read schedule, P, the
+latency and the throughput as they were.
 
 Latency
 ~~~~~~~
