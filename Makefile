@@ -37,6 +37,9 @@ STAGE_ENV = DESIGN=$(DESIGN) BUILD=$(BUILD) NETLIST=$(SYNTH_NETLIST) \
 
 include tools/tools.mk
 
+# ECOs on the released layout
+include eco/band_write_delay/eco.mk
+
 .PHONY: all synth $(LAYOUT_STAGES) check-placed equiv early ci signoff project-checks views clean FORCE
 all: place
 
@@ -313,9 +316,6 @@ check-liberty-fault: $(VIEWS)/work/check_func_ss.log
 	test $$status -eq 1 && grep -q "expected ':' or '('" $(VIEWS)/work/garbled.log \
 		|| { echo "check: FAIL, the Liberty check read the broken line"; exit 1; }
 	@echo "check: Liberty check caught every altered copy, PASS"
-
-# ECOs on the released layout
-include eco/band_write_delay/eco.mk
 
 # Testbench
 include tb/bench.mk
