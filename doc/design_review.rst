@@ -132,7 +132,7 @@ before its script was written, and its fixes are part of the ECO.
      are left without wires
 3    The formula P = Lw - Lr + 1 gives 4 with     low       The specification states P = 3 as a number,    FIGURE latency_cycles 23 in every
      Lw = 6, while the scheduler still starts               and the zero margin between the last write of  bench run on the patched RTL
-     at E + 3, so a bench written from the                  row r + 7 and the first read of row r          (``runs/eco_bench.rst``)
+     at E + 3, so a bench written from the                  row r + 7 and the first read of row r
      formula reports 22 for a pixel at 23
 4    The 1.0 layout has no free sites, since      low       The ECO takes out the fill and lays it again.  sign-off frozen on the ECO's
      its ECO stage fills every row, and a                   The placement freeze covers every 1.0 cell     database (no 1.0 cell moved, fill
@@ -142,8 +142,8 @@ before its script was written, and its fixes are part of the ECO.
 The register file's missing order for a read and a write of one word on one
 edge, which the ECO fixes, is covered by the bench run ``handoff`` and the
 edges run with the patched register file model, which fail on release 1.0 and
-pass on the ECO (``runs/eco_bench.rst``, and the fault of the ECO's sign-off
-configuration).
+pass on the ECO (*ECO band_write_delay: bench runs with an unordered band
+register file*, and the fault of the ECO's sign-off configuration).
 
 Found later
 -----------
@@ -221,4 +221,4 @@ the same edge or one edge earlier. The early writes change no output, because
 by the read schedule every read of the slot's old row is issued by edge A + 4,
 where A is the acceptance of the first beat of the new row, and the new row is
 read only after its last write. No test can catch the mutant, and none was
-added for it (``runs/eco_bench.rst``).
+added for it.

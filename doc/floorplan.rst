@@ -325,8 +325,8 @@ It finds every object by query, in this order:
 
 The stage registers, the new cells and the new nets beside the band's input
 registers are drawn in ``doc/eco_band.png``, and the whole block with them in
-``doc/eco_block.png`` (``make eco-pictures``). The record of the ECO's layout
-run is ``runs/eco1.rst``.
+``doc/eco_block.png`` (``make eco-pictures``). The ECO's layout runs are recorded in *ECO
+band_write_delay: layout runs e1 and e2*.
 
 Running the layout
 ------------------

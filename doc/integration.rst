@@ -5,9 +5,11 @@ The ``sfc`` block is a flat ASAP7 macro with 16 band and 6 delay SRAM macros
 and the thermal sensor inside it. You connect two AXI4-Stream ports (pixels in
 on the west edge, results out on the east edge), two clocks with their resets,
 the safety outputs and the scan ports, and you feed its supply from your grid
-on M8 and M9. The figures below come from sign-off run 7, which signed the
-block off, unless another run is named. Those taken from the layout (the outline, every pin, the supply
-straps and the scan chains) are not repeated here. They are given in
+on M8 and M9. These notes describe release 1.1, which is the layout of
+release 1.0 changed by ECO band_write_delay. The figures below come from the
+ECO's sign-off in sign-off run 9 unless another run is named. Those taken from
+the layout (the outline, every pin, the supply straps and the scan chains) are
+not repeated here. They are given in
 *Harzburgite-SFC floorplan tables*, which are generated from the final layout.
 
 Ports and budgets
@@ -102,6 +104,13 @@ takes the falling edge of ``sensor_clk`` (the sensor's ``start``), so
 ``scan_out[7]`` changes on the falling edge, half a shift period after the
 rising edge on which the other chains move.
 
+Release 1.1 adds the 31 stage registers of the ECO to the ``clk`` chains.
+Each follows its input register on that register's chain, except two that
+follow a nearby flop of a shorter chain, so that the chains stay within one
+flop and 1% of each other. Chains 0 to 4 grew by 2 to 13 flops, so your scan
+patterns must be generated from the 1.1 netlist. The stages' enable pins hang
+on eight new leaf buffers of the ``scan_en`` tree.
+
 ===========  ===========  =============  ==============================  ===============================
 mode         ``scan_en``  ``test_mode``  ``rst_n``, ``sensor_rst_n``     clocks
 ===========  ===========  =============  ==============================  ===============================
@@ -133,13 +142,13 @@ Measured against the 0.63 V of the slow corner, the same 11.2 mV is 1.77%. Of
 the drop that you allow at the cells, the block's own takes these shares, and
 the rest is left for your grid up to the block's M9 pins. At the sensor's
 supply pins the drop is 0.45% on ``VDD`` and 0.37% on ``VSS`` (sensor check on
-sign-off run 7).
+sign-off run 9).
 
 Power
 -----
 
 At the bench's workload, one pixel per cycle in the functional mode, the block
-takes 163.4 mW at the typical corner, 145.0 mW of it in the macros. Most of it is the power
+takes 163.5 mW at the typical corner, 145.0 mW of it in the macros. Most of it is the power
 of the SRAM macros, which comes from their typical Liberty views and the
 figures that the sign-off limits give for them, so both this figure and the
 IR drop above are estimates.
@@ -174,10 +183,13 @@ are handed off with the block.
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/sfc/views/`` from the final
-database, DEF and GDS that the sign-off read, and ``make signoff`` builds them
-after the sign-off. ``MANIFEST`` lists each file with its checksum, the commit
-and the sign-off verdict. ``handoff/README.rst`` describes each file.
+``make signoff`` builds the views of release 1.1 into
+``build/sfc_band_write_delay/views/`` from the ECO's final database, DEF and
+GDS that its sign-off read, and those of release 1.0 into ``build/sfc/views/``.
+``make views BUILD=build/sfc_band_write_delay SIGNOFF_NAME=sfc_band_write_delay``
+builds the first alone, and ``make views`` the second. ``MANIFEST`` lists each
+file with its checksum, the commit and the sign-off verdict. *Hand-off views*,
+the guide beside the view scripts, describes each file.
 
 =================================  ==================================================================
 view                               use

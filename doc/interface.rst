@@ -101,6 +101,9 @@ tile narrower than the one before              ``s_axis_tready`` is low for the 
                                                older rows still need
 tile wider than the one before                 no wait at the input; the output has idle cycles
                                                until the new tile's eighth row has arrived
+band read and write of one word, at W = 1      never on one edge: the write of row r + 8 lands
+or a narrow tile after a wide one              one edge after the last read of row r - 1 (see
+                                               the specification, section Band hand-off)
 ``rst_n`` in the middle of a tile              the open tile, the pixels in flight, the
                                                descriptors and pending responses are dropped;
                                                pixel beats are discarded until a first-of-tile

@@ -50,14 +50,22 @@ so7     make signoff, clean clone   sign-off  +25.1   0    +1.5    -         0  
                                                                                             falling-edge arc
 so8     release run, make signoff   sign-off  +25.1   0    +1.5    -         0      6,761   PASS under the release
         --release, clean clone                                                              bars, views built
+e1      ECO band_write_delay, each  eco       +27.7   0    +1.3    -         0      6,775   chain 3 over the
+        stage behind its input                                                              balance target
+e2      chains kept within the      eco       +26.2   0    +1.35   -         0      6,775   every ECO check
+        balance target                                                                      passed, record open
+so9     make signoff --record,      sign-off  +26.2   0    +1.35   -         0      6,775   PASS on both
+        both configurations                                                                 configurations
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
 ``so1.rst`` (first whole sign-off), ``so2.rst`` to ``so6.rst``,
 ``closure.rst`` (layout runs x1 to x7: hold repair, the scan enable tree, the
-ECO stage and the outline), ``so7.rst`` and ``so8.rst`` (the release run). For x1 to x6, WNS and hold are
+ECO stage and the outline), ``so7.rst`` and ``so8.rst`` (the release run of
+1.0), ``eco_bench.rst`` (the bench of ECO band_write_delay on 1.0 and on the
+ECO), ``eco_layout.rst`` (ECO layout runs e1 and e2) and ``so9.rst``. For x1 to x6, WNS and hold are
 the ECO stage's own figures on extracted wires, except x4 and x6, whose
-figures are sign-off's (``--only slack,electrical``). The last whole run,
-so8, is the release run of release 1.0: ``make signoff`` from a clean
-checkout under the release bars, which ended with SIGNOFF PASS and built the
-views. so7, the same layout, recorded ``runs/signoff.csv``.
+figures are sign-off's (``--only slack,electrical``). For e1, e2 and so9 the
+figures are those of the ECO's sign-off, and the area is the ECO's cell area.
+so8 is the release run of release 1.0. so9, ``make signoff`` from a clean
+checkout, signed off both configurations and recorded ``runs/signoff.csv``.

@@ -15,3 +15,19 @@ sfc,setup_slack_ns,0.02508
 sfc,synth_cells,35768
 sfc,timed_endpoints,40599
 sfc,wire_length_um,414560
+sfc_band_write_delay,bench_cycles,29046
+sfc_band_write_delay,bench_latency_cycles,23
+sfc_band_write_delay,bench_pixels_per_cycle,1
+sfc_band_write_delay,cell_area_um2,6774.99
+sfc_band_write_delay,core_area_um2,36531.4
+sfc_band_write_delay,die_area_um2,38226
+sfc_band_write_delay,excepted_endpoints,114
+sfc_band_write_delay,exceptions,15
+sfc_band_write_delay,hold_slack_ns,0.00135
+sfc_band_write_delay,max_delays_ns,1
+sfc_band_write_delay,period_ns,1
+sfc_band_write_delay,power_mw,163.477
+sfc_band_write_delay,setup_slack_ns,0.026167
+sfc_band_write_delay,synth_cells,35395
+sfc_band_write_delay,timed_endpoints,40723
+sfc_band_write_delay,wire_length_um,414791

@@ -5,95 +5,134 @@ ADAS camera SoC. It follows each pixel's optical-flow vector to the next
 frame, interpolates the disparity there, rejects pixels that fail the
 consistency checks and returns the 3-D motion of every accepted pixel, one
 pixel per cycle at 1.0 GHz (SS, 0.63 V, 100 C). It holds 16 band and 6 delay
-SRAM macros, the thermal sensor black box and, at 16 stream contexts, 35,768
-standard cells after synthesis and 40,618 in the final layout with scan,
-clock trees and hold buffers.
+SRAM macros, the thermal sensor black box and, at 16 stream contexts, 40,693
+standard cells in the final layout of release 1.1 with scan, clock trees and
+hold buffers. Release 1.1 is the layout of release 1.0 (35,768 cells after
+synthesis, 40,618 placed) changed by ECO `band_write_delay`, which adds one
+register stage on the band's input.
 
 ![Final layout](doc/layout.png)
 
-The final block, 231.3 x 165.2 um, drawn with its cells and macros and without
-wires: the memory columns with the bank under the thermal sensor (the small
-box left of centre), the unpacker along the west edge, where the input stream
-enters, and the back end along the east edge, where the output stream leaves
-(sign-off run 7). The routing is drawn in `doc/layout_routing.png`.
+The final block of release 1.1, 231.3 x 165.2 um, drawn with its cells and
+macros and without wires: the memory columns with the bank under the thermal
+sensor (the small box left of centre), the unpacker along the west edge, where
+the input stream enters, and the back end along the east edge, where the
+output stream leaves (sign-off run 9). The routing is drawn in
+`doc/layout_routing.png`, and the ECO's cells beside the band's input
+registers in `doc/eco_band.png`.
 
 Test command: make ci
 
 ## Targets and results
 
-**The block is signed off.** Sign-off run 7, `make signoff` from a clean
-checkout of commit `7d02e32` with an empty HOME, ended with SIGNOFF PASS: 29
-checks passed, none failed, and frozen, antenna, levels, faults and record had
-nothing to judge. Every project check passed on the same layout. Every figure
-below comes from that run, from the project check named, or from the
-testbench inside it. The records are in `runs/`.
+**Release 1.1 is signed off.** Sign-off run 9, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit `3a98dd2` with an empty
+HOME, ended with SIGNOFF PASS on both configurations:
+`signoff/sfc_band_write_delay.toml` (the ECO's layout, 31 checks passed) and
+`signoff/sfc.toml` (the 1.0 layout, rebuilt exactly, 29 passed). Every project
+check passed on both layouts, and the views of both were built and checked.
+Every figure below is the ECO's, from that run, from the project check named,
+or from the testbench inside it. The records are in `runs/`.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +25.1 ps at SS, hold +1.5 ps at FF | sign-off run 7 |
-| modes | func and shift, every corner | all 39 slack items met | sign-off run 7 |
-| throughput | 1 pixel per cycle | 1.000 | bench `workload`, sign-off run 7 |
-| latency | delay read to result at most 26 cycles | 23 cycles in every run | bench, sign-off run 7 |
-| size | about 50,000 cells (estimate) | 35,768 synthesized, 40,618 placed | sign-off run 7 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +26.2 ps at SS, hold +1.35 ps at FF | sign-off run 9 |
+| modes | func and shift, every corner | all 39 slack items met | sign-off run 9 |
+| throughput | 1 pixel per cycle | 1.000 | bench `workload`, sign-off run 9 |
+| latency | delay read to result at most 26 cycles | 23 cycles in every run | bench, sign-off run 9 |
+| size | about 50,000 cells (estimate) | 40,693 placed (1.0: 35,768 synthesized, 40,618 placed) | sign-off run 9 |
 | contexts | 4 to 16, nearest the estimate | 16 | synthesis at 4, 8 and 16 |
-| utilisation | 56% | 55.7% | sign-off run 7 |
-| aspect | 1.4:1 | 1.400, die 231.336 x 165.240 um | floorplan check, run 7 |
-| outline | die area at most 39,449 um2 | 38,226 um2 | sign-off run 7 |
-| sensor place | centre at 40% of width, 50% of height | 40.0%, 50.0% | floorplan check, run 7 |
-| sensor keep-out | no cell within 3 um, no signal below M5 over it | met | floorplan check, run 7 |
-| sensor interface | met in both modes | start, code and done met at SS and FF in func and shift, code hold +8.5 ps at FF | sensor check, run 7 |
-| IR drop | 3% per rail | 1.60% VDD, 1.45% VSS | sign-off run 7 |
-| IR drop at the sensor | 1% | 0.45% VDD, 0.37% VSS | sensor check, run 7 |
-| SLVT share | at most 32% | 1.7% of the final netlist's cells | SLVT check, run 7 |
-| routing layers | M1 to M7 | M2 to M7, pins on M1 | floorplan check, run 7 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off run 7 |
-| coverage | 90% of lines and branches | 100% of lines and branches | sign-off run 7 |
-| power | (workload, TT) | 163.4 mW, 145.0 mW of it in the macros (estimate) | sign-off run 7 |
+| utilisation | 56% | 55.7% | sign-off run 9 |
+| aspect | 1.4:1 | 1.400, die 231.336 x 165.240 um | floorplan check, run 9 |
+| outline | die area at most 39,449 um2 | 38,226 um2 | sign-off run 9 |
+| sensor place | centre at 40% of width, 50% of height | 40.0%, 50.0% | floorplan check, run 9 |
+| sensor keep-out | no cell within 3 um, no signal below M5 over it | met | floorplan check, run 9 |
+| sensor interface | met in both modes | start, code and done met at SS and FF in func and shift, code hold +8.5 ps at FF | sensor check, run 9 |
+| IR drop | 3% per rail | 1.60% VDD, 1.45% VSS | sign-off run 9 |
+| IR drop at the sensor | 1% | 0.45% VDD, 0.37% VSS | sensor check, run 9 |
+| SLVT share | at most 32% | 1.7% of the final netlist's cells | SLVT check, run 9 |
+| routing layers | M1 to M7 | M2 to M7, pins on M1 | floorplan check, run 9 |
+| scan chains | balanced within 1% | 1,272 to 1,285 flops on `clk` | floorplan check, run 9 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off run 9 |
+| coverage | 90% of lines and branches | 100% of lines and branches | sign-off run 9 |
+| power | (workload, TT) | 163.5 mW, 145.0 mW of it in the macros (estimate) | sign-off run 9 |
+| ECO frozen | ports, pins, pin order, outline, 1.0 placement | unchanged, no 1.0 cell moved | sign-off run 9 |
+| ECO size | at most 80 cells added, 0 moved, 160 nets rerouted | 75 added, 0 moved, 143 rerouted | sign-off run 9 |
 
 The block has fewer cells than the estimate of 50,000 at the largest number of
-contexts that the requirements accept. Hold repair now adds 800 buffers where
-it added 8,599 before (`runs/closure.rst`).
+contexts that the requirements accept.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `4cdd5d1`. Its release run, sign-off run 8 (`make
-signoff SIGNOFF_ARGS=--release` from a clean checkout), ended with SIGNOFF
-PASS under the release bars, rebuilt the layout of run 7 exactly, and built
-the hand-off views, whose checksums `build/sfc/views/MANIFEST` and
-`doc/release_notes.rst` list with the known limitations.
+Release 1.1 is the layout of ECO `band_write_delay`, and its views come from
+the ECO's database in `build/sfc_band_write_delay/views/`. In it, a band read
+and a band write of one word never meet on one edge, where release 1.0 relied
+on the register file returning the old word at W = 1. The GDS is written
+without header times, so a rebuild gives the same checksum, and one SPEF
+serves the three corners.
+
+Release 1.0 is commit `4cdd5d1`, signed off by sign-off run 8. `make` still
+rebuilds its database exactly (final DEF sha256 `8fa43ad5...`), and run 9
+signed it off again. `make views` builds its views into `build/sfc/views/`.
+
+`doc/release_notes.rst` lists the releases with their views' checksums and the
+known limitations.
+
+## ECO band_write_delay
+
+The ECO is a patch and a script on the released layout, as the requirements
+ask of a change after release. `eco/band_write_delay/` holds the RTL patch, the
+test patch and the layout script. `make` applies both patches to a copy of the
+frozen sources in `build/sfc_band_write_delay/src`, synthesizes the copy with
+the frozen synthesis script as the reference for equivalence, and runs the
+script on the routed 1.0 database. The script inserts the 31 stage registers
+with their inverters and reset gate beside the band's input registers, clocks
+and stitches them, gives their enable pins new leaf buffers, routes the
+changed nets and repairs and fills as the 1.0 flow does. It is described in
+`doc/floorplan.rst`, section ECO band_write_delay, and its runs in
+`runs/eco_layout.rst` and `runs/eco_bench.rst`.
 
 ## What is closed and open
 
-Closed: the scan enable slew (repair now sees the tree), the hold repair cost,
-the die's aspect ratio and outline, the sensor outputs' hold from the clock
-edge, the ECO stage on the routed database, the floorplan figures taken from
-the final DEF, the SLVT share of the final netlist, and the hand-off views.
+Closed in release 1.1: the band's same-edge read and write at W = 1 (ECO
+`band_write_delay`, with a register file model that returns an unknown word
+in that case, which fails release 1.0 and passes the ECO), the GDS checksum
+that could not be reproduced, and the three identical SPEF views.
 `signoff/pending` is empty.
 
-Open, and listed in `doc/design_review.rst`: the band's same-edge read and
-write at W = 1 relies on the register file's read-before-write; pixels run at
-half rate while 16 configuration reads are outstanding; the RTL's assertions
-can fire in the first two cycles of a random two-state start; capture with
-`scan_en` low and `test_mode` high is timed in neither mode. The SRAMs have
-typical views only, so their paths, the power and the IR drop are estimates.
-Hold at the fast corner is met by 1.5 ps.
+Open, and listed in `doc/design_review.rst`: pixels run at half rate while 16
+configuration reads are outstanding; the RTL's assertions can fire in the
+first two cycles of a random two-state start; capture with `scan_en` low and
+`test_mode` high is timed in neither mode. Two mutants survive, each shown
+there to change no output: mutant 107 in `sfc_gather`, and mutant 4 in the
+ECO's new stage. The SRAMs have typical views only, so their paths, the power
+and the IR drop are estimates. Hold at the fast corner is met by 1.35 ps. The
+kit has no antenna rules. Several of the ECO's new leaf buffers drive only one
+or two pins.
 
 ## RTL freeze
 
-The RTL is frozen, as the specification's RTL freeze section states. The
-outline measured at the freeze, 234.144 x 168.480 um, is a ceiling on the die
-area, and the die follows 56% utilisation below it. A later RTL change names
-its reason in its commit.
+The RTL is frozen, as the specification's RTL freeze section states, and
+`rtl/` is locked at its release 1.0 content: the sign-off's lock check fails
+if one of its files changes. A functional change is made as an ECO, as above.
+The outline measured at the freeze, 234.144 x 168.480 um, is a ceiling on the
+die area, and the die follows 56% utilisation below it.
 
 ## Sign-off
 
-The project's sign-off is the installed `signoff` command, configured in
-`signoff/sfc.toml` with the locked limits in `signoff/sfc.limits.toml`. Only
-its verdict SIGNOFF PASS signs the block off. Items that still fail would be
-listed in `signoff/pending`, which holds none. The verdict of each whole run
-stands in `runs/README.rst`.
+The project's sign-off is the installed `signoff` command. It is configured
+in `signoff/sfc.toml` for the 1.0 layout and in
+`signoff/sfc_band_write_delay.toml` for the ECO's, both with the locked limits
+in `signoff/sfc.limits.toml` and the settings they share in
+`signoff/sfc.block.toml`. The ECO's configuration adds the frozen table with
+the 1.0 DEF as its start, its goals on the size of the change, and the fault
+that plants the 1.0 band in a copy. Only the verdict SIGNOFF PASS signs a
+layout off. Items that still fail would be listed in `signoff/pending`, which
+holds none. The verdict of each whole run stands in `runs/README.rst`.
 
-Besides the sign-off, the project's own checks measure what it does not:
+Besides the sign-off, the project's own checks measure what it does not.
+`make signoff` runs them on both layouts, and the floorplan tables only on the
+ECO's, which they describe:
 
 | check | what it holds | command |
 |---|---|---|
@@ -109,11 +148,13 @@ Besides the sign-off, the project's own checks measure what it does not:
 
 | command | what it does | time here |
 |---|---|---|
-| `make ci` | sign-off of the design, bench and mutants, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off, floorplan check | about 6 minutes |
-| `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO and GDS in `build/sfc` | about 3 minutes |
-| `make signoff` | the above, the whole sign-off, the project's checks and the views | about 20 minutes |
-| `make views` | the hand-off views of the final layout, their Liberty check and manifest (`handoff/README.rst`) | about a minute |
-| `make bench` | every testbench run in the simulator | under a minute |
+| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off, floorplan check | under 15 minutes |
+| `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
+| `make eco-layout` | the patched copy, its synthesis, the ECO on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
+| `make signoff` | both layouts, the whole sign-off of each, the project's checks and the views of each | about 40 minutes (38 in run 9) |
+| `make views` | the hand-off views of a final layout, their Liberty check and manifest (`handoff/README.rst`) | about a minute |
+| `make pictures`, `make eco-pictures` | the layout pictures, and those of the ECO's cells | under a minute |
+| `make bench` | every testbench run of the frozen sources in the simulator | under a minute |
 
 Each stage is redone only when the content of its inputs changes. The tools
 that run each step, and their versions, are listed in `tools/README.rst`.
@@ -128,9 +169,9 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 | `doc/specification.rst` | the block's behaviour, formats, arithmetic, timing, resets and test |
 | `doc/interface.rst` | ports, registers and the outcome of requests that meet |
 | `doc/microarchitecture.rst` | units, pipeline stages and the signals between them |
-| `doc/floorplan.rst` | die, macro, sensor and pin placement, power grid, scan, clock trees and routing |
-| `doc/floorplan_tables.rst` | the figures of the final layout, generated by `make floorplan-note` |
+| `doc/floorplan.rst` | die, macro, sensor and pin placement, power grid, scan, clock trees, routing and the ECO |
+| `doc/floorplan_tables.rst` | the figures of the released layout, the ECO's, generated by `make floorplan-note` |
 | `doc/integration.rst` | how the SoC connects the block: budgets, clocks, resets, scan, supply and views |
-| `doc/release_notes.rst` | release 1.0: commit, release run, views and known limitations |
+| `doc/release_notes.rst` | releases 1.0 and 1.1: commits, release runs, views and known limitations |
 | `doc/design_review.rst` | the findings of the design reviews and the tests that cover them |
 | `runs/README.rst` | the run table and the records of the runs that decided something |
