@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] .. .. flow setup.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/repair_fill.tcl
 source $project_dir/tools/routed_repair.tcl
 
 set start_dir [file dirname [project_path [setting ECO_START build/sfc/final.odb]]]
@@ -22,32 +23,7 @@ set db [ord::get_db]
 # Count the misses on the extracted wires
 set rules $platform_dir/rcx_patterns.rules
 set_extraction_rules_file $rules
-
-proc count_misses {name} {
-  extract_parasitics -for_timing -ext_model_file $::rules
-  set report $::report_dir/eco_$name.rpt
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  report_worst_slack -max -digits 1 > $report
-  report_worst_slack -min -digits 1 >> $report
-  report_tns -digits 1 >> $report
-  report_check_types -violators -max_slew -max_capacitance -max_fanout -digits 1 >> $report
-  report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report
-  report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
-  set misses [dict create \
-    setup [sta::endpoint_violation_count max] \
-    hold [sta::endpoint_violation_count min] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
-  puts [format "eco %s: setup %.1f ps, hold %.1f ps, failing ends %d setup and %d hold,\
-    limits broken %d slew, %d capacitance, %d fanout" $name $setup $hold \
-    [dict get $misses setup] [dict get $misses hold] \
-    [dict get $misses slew] [dict get $misses capacitance] [dict get $misses fanout]]
-  dict set misses worst_hold $hold
-  return $misses
-}
-
+extract_parasitics -for_timing -ext_model_file $rules
 set before [count_misses before]
 
 # Find the new registers in the patched netlist
@@ -429,7 +405,6 @@ foreach inst $old_insts {
   }
 }
 check_placement
-set moved 0
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
   puts [format "eco: %-40s %-22s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
@@ -448,43 +423,14 @@ puts "eco: [llength $touched_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
   -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+extract_parasitics -for_timing -ext_model_file $rules
 set routed [count_misses routed]
 
 # Repair timing on the extracted wires, as the 1.0 flow does
-# The port budgets follow the mean clock arrival, so the constraints are read again after
-# each round.
-proc misses_left {misses} {
-  set left 0
-  foreach kind {setup hold slew capacitance fanout} {
-    incr left [dict get $misses $kind]
-  }
-  if {[dict get $misses worst_hold] < $::eco_hold_margin} {
-    incr left
-  }
-  return $left
-}
-
-set misses $routed
-set round 0
-while {[misses_left $misses] > 0 && $round < 3} {
-  incr round
-  set_sram_hold_margin
-  unset_dont_use $delay_cells
-  repair_routed $rules $eco_hold_margin M2 $top_signal_layer $report_dir/eco_repair_drc.rpt
-  set_dont_use $delay_cells
-  read_constraints
-  set misses [count_misses repaired_$round]
-}
+set round [repair_rounds $routed $rules]
 puts "eco: $round repair rounds, [expr {[llength [$block getInsts]] - $cells_before + $fill_removed}] cells added in all"
 
 # Fill the rows again
-set filler_masters {}
-foreach vt {L SL R} {
-  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend filler_masters ${size}_ASAP7_75t_${vt}
-  }
-}
-filler_placement $filler_masters
-global_connect
+fill_rows
 check_placement
 save_stage eco
