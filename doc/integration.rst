@@ -7,7 +7,8 @@ on the west edge, results out on the east edge), two clocks with their resets,
 the safety outputs and the scan ports, and you feed its supply from your grid
 on M8 and M9. These notes describe release 1.1, which is the layout of
 release 1.0 changed by ECO band_write_delay. The figures below come from the
-ECO's sign-off in sign-off run 9 unless another run is named. Those taken from
+ECO's sign-off in sign-off run 10, the release run of release 1.1, unless
+another run is named. Those taken from
 the layout (the outline, every pin, the supply straps and the scan chains) are
 not repeated here. They are given in
 *Harzburgite-SFC floorplan tables*, which are generated from the final layout.
@@ -142,7 +143,7 @@ Measured against the 0.63 V of the slow corner, the same 11.2 mV is 1.77%. Of
 the drop that you allow at the cells, the block's own takes these shares, and
 the rest is left for your grid up to the block's M9 pins. At the sensor's
 supply pins the drop is 0.45% on ``VDD`` and 0.37% on ``VSS`` (sensor check on
-sign-off run 9).
+sign-off run 10).
 
 Power
 -----

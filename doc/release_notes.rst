@@ -1,6 +1,96 @@
 Harzburgite-SFC release notes
 =============================
 
+Release 1.1
+-----------
+
+Release 1.1 of the ``sfc`` block is commit ``ca65a78``, signed off by sign-off
+run 10: ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty
+HOME. The run rebuilt the 1.0 layout exactly (final DEF sha256
+``8fa43ad5...``), ran ECO band_write_delay on it and signed off both
+configurations under the release bars. ``signoff/sfc_band_write_delay.toml``
+passed 32 checks, among them frozen, goals, the fault and the record (18 of
+18), and ``signoff/sfc.toml`` passed 30, among them the record (18 of 18).
+Every project check passed on both layouts, and ``make views`` built and
+checked the views of both. The run took 37 minutes 21 s.
+
+The block of release 1.1 is the layout of release 1.0 with one register stage
+on the band's input, so that a band read and a band write of one word never
+fall on one edge (see the specification, section Band hand-off). The ECO
+added 75 cells (31 stage registers, 30 inverters, one NOR2, 8 scan enable leaf
+buffers and 5 hold buffers of the routed repair), moved no 1.0 cell and routed
+143 nets again. The ports, pins, pin order and outline are those of release
+1.0, and so are the block LEF and the SDC views, byte for byte.
+
+=====================  =========================================================
+figure                 release 1.1 (sign-off run 10)
+=====================  =========================================================
+die                    231.336 x 165.240 um, 38,226 um2, 1.400:1
+cells                  40,693 placed, 16 stream contexts
+utilisation            55.7%
+setup                  +26.2 ps at SS (1.0 GHz), every corner and mode met
+hold                   +1.35 ps at FF, every corner and mode met
+IR drop                1.60% VDD, 1.45% VSS (3% allowed)
+power                  163.5 mW at the workload, TT (estimate)
+throughput, latency    1.000 pixel per cycle, 23 cycles (26 allowed)
+scan chains            7 on ``clk`` of 1,272 to 1,285 flops, 62 on ``sensor_clk``
+=====================  =========================================================
+
+Changes from release 1.0:
+
+- Lw is 6, and P stays 3. The read schedule, the latency and the throughput
+  are unchanged.
+- Chains 0 to 4 are longer, so scan patterns must come from the 1.1 netlist.
+- The GDS is written with zero header times, so a rebuild of the same layout
+  gives the same checksum.
+- One SPEF, ``sfc.spef``, serves the three timing corners, since the kit's
+  extraction has one RC corner. Release 1.0 shipped the same extraction under
+  three names.
+
+``make signoff`` writes the views of release 1.1 to
+``build/sfc_band_write_delay/views/``. The manifest of the release run lists:
+
+==========================  ===========  ================================================================
+view                        bytes        sha256
+==========================  ===========  ================================================================
+``sfc.gds``                  70,598,346  2069be5e469522bef097d7db301c02ffb95a56f643965fe8cf8903f8369ef302
+``sfc.v``                     5,370,213  16469f22132c3e84479a8f77984ae6364cd5d2eed6499ba8111fdd13c26751eb
+``sfc_lvs.v``                12,559,306  61da7c1e26c5670a0d58c8369507639a0ffe4511115b1701265d1867a705c707
+``sfc.lef``                      31,308  73063c58ab39c2b3d18abbd37b9df668eda6ab10f7f473391288adf42656e813
+``sfc.spef``                 59,867,255  d8eb72de5b0e746fdc1b54d364cef65f0f67f70ca01714b3cfbbf6b9e512012b
+``sfc_func.sdc``                 84,596  b92e81021db39f2e51e41af9ecfad26f0c7262869f1848b9fad465190fcdd50e
+``sfc_shift.sdc``                84,634  cc14aafebfcdc52f8e1e6ac2519841180a7b3a5bcc0daabf7e5714842e4e023b
+``sfc_func_ss.lib``             455,648  ef63806f66c503a5b5667b2228fe3ae7389e1a6e4c2da0daafcd1804df1f5e94
+``sfc_func_tt.lib``             470,617  23bf8951d1a0ceaf0c8f62d3033868cf6614fc61339c5800c49008942e9e820f
+``sfc_func_ff.lib``             459,880  7db649afd36f1a4f56a5d7a6400b004b2740147e6a62b39d97a1560b5de24dc3
+``sfc_shift_ss.lib``            453,921  cfc6c9f032598997f6ba8ce8bcb485fdbc65d7052677af3606d0eaf4d83ea796
+``sfc_shift_tt.lib``            468,871  01f073f42a788c0c35d311d1092a501bd0a1a27d898a0ac2bdb10ca81931a5d2
+``sfc_shift_ff.lib``            458,107  6d0d2df25a1273c4b57011dda5948e48fcabe2c99e6ec264cfed95084a284340
+``thermal_sensor.lef``            6,818  f11b5c575ee0aa5ca8be50d2519a6d116c19e0ca604e9cf9c65da57614f00987
+``thermal_sensor_ss.lib``         4,037  d2773de253d79c8f022547dcd1be30b49424b393a07a0c5813f8fbdda07a029f
+``thermal_sensor_tt.lib``         4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
+``thermal_sensor_ff.lib``         4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
+``thermal_sensor.v``                192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
+==========================  ===========  ================================================================
+
+The manifest gives the commit ``ca65a78`` with a clean work tree and the
+verdict PASS. The views of release 1.0 are still built, into
+``build/sfc/views/``.
+
+Known limitations of release 1.1 are those of release 1.0 below, but for the
+band's same-edge access at W = 1, which is fixed, and these:
+
+- Hold at the fast corner is met by 1.35 ps.
+- Two mutants survive, each shown in the design review to change no output:
+  mutant 107 of ``sfc_gather`` and mutant 4, which holds the new stage's word
+  close at 1.
+- The sign-off's rtl check left 838 of 30,282 compare points to random
+  cycles. The equivalence check proved the ECO's netlist against the patched
+  RTL with ``scan_en`` at 0.
+- Several of the new scan enable leaf buffers drive only one or two pins,
+  and they keep the sizes of the leaf drivers that they copy.
+- The block has 40,693 cells against the estimate of about 50,000.
+
 Release 1.0
 -----------
 

@@ -56,6 +56,8 @@ e2      chains kept within the      eco       +26.2   0    +1.35   -         0  
         balance target                                                                      passed, record open
 so9     make signoff --record,      sign-off  +26.2   0    +1.35   -         0      6,775   PASS on both
         both configurations                                                                 configurations
+so10    release run, make signoff   sign-off  +26.2   0    +1.35   -         0      6,775   PASS on both under the
+        --release, clean clone                                                              release bars, views
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -63,9 +65,11 @@ Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
 ``closure.rst`` (layout runs x1 to x7: hold repair, the scan enable tree, the
 ECO stage and the outline), ``so7.rst`` and ``so8.rst`` (the release run of
 1.0), ``eco_bench.rst`` (the bench of ECO band_write_delay on 1.0 and on the
-ECO), ``eco_layout.rst`` (ECO layout runs e1 and e2) and ``so9.rst``. For x1 to x6, WNS and hold are
+ECO), ``eco_layout.rst`` (ECO layout runs e1 and e2), ``so9.rst`` and ``so10.rst``
+(the release run of 1.1). For x1 to x6, WNS and hold are
 the ECO stage's own figures on extracted wires, except x4 and x6, whose
 figures are sign-off's (``--only slack,electrical``). For e1, e2 and so9 the
 figures are those of the ECO's sign-off, and the area is the ECO's cell area.
 so8 is the release run of release 1.0. so9, ``make signoff`` from a clean
-checkout, signed off both configurations and recorded ``runs/signoff.csv``.
+checkout, signed off both configurations and recorded ``runs/signoff.csv``,
+and so10 is the release run of release 1.1.

@@ -17,7 +17,7 @@ The final block of release 1.1, 231.3 x 165.2 um, drawn with its cells and
 macros and without wires: the memory columns with the bank under the thermal
 sensor (the small box left of centre), the unpacker along the west edge, where
 the input stream enters, and the back end along the east edge, where the
-output stream leaves (sign-off run 9). The routing is drawn in
+output stream leaves (sign-off run 10). The routing is drawn in
 `doc/layout_routing.png`, and the ECO's cells beside the band's input
 registers in `doc/eco_band.png`.
 
@@ -25,55 +25,57 @@ Test command: make ci
 
 ## Targets and results
 
-**Release 1.1 is signed off.** Sign-off run 9, `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit `3a98dd2` with an empty
-HOME, ended with SIGNOFF PASS on both configurations:
-`signoff/sfc_band_write_delay.toml` (the ECO's layout, 31 checks passed) and
-`signoff/sfc.toml` (the 1.0 layout, rebuilt exactly, 29 passed). Every project
-check passed on both layouts, and the views of both were built and checked.
-Every figure below is the ECO's, from that run, from the project check named,
-or from the testbench inside it. The records are in `runs/`.
+**Release 1.1 is signed off.** Sign-off run 10, its release run, `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca65a78` with
+an empty HOME, ended with SIGNOFF PASS under the release bars on both
+configurations: `signoff/sfc_band_write_delay.toml` (the ECO's layout, 32
+checks passed) and `signoff/sfc.toml` (the 1.0 layout, rebuilt exactly, 30
+passed). Every project check passed on both layouts, and the views of both
+were built and checked. Every figure below is the ECO's, from that run, from
+the project check named, or from the testbench inside it, and equals that of
+sign-off run 9, which recorded `runs/signoff.csv`. The records are in `runs/`.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +26.2 ps at SS, hold +1.35 ps at FF | sign-off run 9 |
-| modes | func and shift, every corner | all 39 slack items met | sign-off run 9 |
-| throughput | 1 pixel per cycle | 1.000 | bench `workload`, sign-off run 9 |
-| latency | delay read to result at most 26 cycles | 23 cycles in every run | bench, sign-off run 9 |
-| size | about 50,000 cells (estimate) | 40,693 placed (1.0: 35,768 synthesized, 40,618 placed) | sign-off run 9 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +26.2 ps at SS, hold +1.35 ps at FF | sign-off run 10 |
+| modes | func and shift, every corner | all 39 slack items met | sign-off run 10 |
+| throughput | 1 pixel per cycle | 1.000 | bench `workload`, sign-off run 10 |
+| latency | delay read to result at most 26 cycles | 23 cycles in every run | bench, sign-off run 10 |
+| size | about 50,000 cells (estimate) | 40,693 placed (1.0: 35,768 synthesized, 40,618 placed) | sign-off run 10 |
 | contexts | 4 to 16, nearest the estimate | 16 | synthesis at 4, 8 and 16 |
-| utilisation | 56% | 55.7% | sign-off run 9 |
-| aspect | 1.4:1 | 1.400, die 231.336 x 165.240 um | floorplan check, run 9 |
-| outline | die area at most 39,449 um2 | 38,226 um2 | sign-off run 9 |
-| sensor place | centre at 40% of width, 50% of height | 40.0%, 50.0% | floorplan check, run 9 |
-| sensor keep-out | no cell within 3 um, no signal below M5 over it | met | floorplan check, run 9 |
-| sensor interface | met in both modes | start, code and done met at SS and FF in func and shift, code hold +8.5 ps at FF | sensor check, run 9 |
-| IR drop | 3% per rail | 1.60% VDD, 1.45% VSS | sign-off run 9 |
-| IR drop at the sensor | 1% | 0.45% VDD, 0.37% VSS | sensor check, run 9 |
-| SLVT share | at most 32% | 1.7% of the final netlist's cells | SLVT check, run 9 |
-| routing layers | M1 to M7 | M2 to M7, pins on M1 | floorplan check, run 9 |
-| scan chains | balanced within 1% | 1,272 to 1,285 flops on `clk` | floorplan check, run 9 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off run 9 |
-| coverage | 90% of lines and branches | 100% of lines and branches | sign-off run 9 |
-| power | (workload, TT) | 163.5 mW, 145.0 mW of it in the macros (estimate) | sign-off run 9 |
-| ECO frozen | ports, pins, pin order, outline, 1.0 placement | unchanged, no 1.0 cell moved | sign-off run 9 |
-| ECO size | at most 80 cells added, 0 moved, 160 nets rerouted | 75 added, 0 moved, 143 rerouted | sign-off run 9 |
+| utilisation | 56% | 55.7% | sign-off run 10 |
+| aspect | 1.4:1 | 1.400, die 231.336 x 165.240 um | floorplan check, run 10 |
+| outline | die area at most 39,449 um2 | 38,226 um2 | sign-off run 10 |
+| sensor place | centre at 40% of width, 50% of height | 40.0%, 50.0% | floorplan check, run 10 |
+| sensor keep-out | no cell within 3 um, no signal below M5 over it | met | floorplan check, run 10 |
+| sensor interface | met in both modes | start, code and done met at SS and FF in func and shift, code hold +8.5 ps at FF | sensor check, run 10 |
+| IR drop | 3% per rail | 1.60% VDD, 1.45% VSS | sign-off run 10 |
+| IR drop at the sensor | 1% | 0.45% VDD, 0.37% VSS | sensor check, run 10 |
+| SLVT share | at most 32% | 1.7% of the final netlist's cells | SLVT check, run 10 |
+| routing layers | M1 to M7 | M2 to M7, pins on M1 | floorplan check, run 10 |
+| scan chains | balanced within 1% | 1,272 to 1,285 flops on `clk` | floorplan check, run 10 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off run 10 |
+| coverage | 90% of lines and branches | 100% of lines and branches | sign-off run 10 |
+| power | (workload, TT) | 163.5 mW, 145.0 mW of it in the macros (estimate) | sign-off run 10 |
+| ECO frozen | ports, pins, pin order, outline, 1.0 placement | unchanged, no 1.0 cell moved | sign-off run 10 |
+| ECO size | at most 80 cells added, 0 moved, 160 nets rerouted | 75 added, 0 moved, 143 rerouted | sign-off run 10 |
 
 The block has fewer cells than the estimate of 50,000 at the largest number of
 contexts that the requirements accept.
 
 ## Releases
 
-Release 1.1 is the layout of ECO `band_write_delay`, and its views come from
-the ECO's database in `build/sfc_band_write_delay/views/`. In it, a band read
-and a band write of one word never meet on one edge, where release 1.0 relied
-on the register file returning the old word at W = 1. The GDS is written
-without header times, so a rebuild gives the same checksum, and one SPEF
-serves the three corners.
+Release 1.1 is commit `ca65a78`, signed off by sign-off run 10. It is the
+layout of ECO `band_write_delay`, and its views come from the ECO's database
+in `build/sfc_band_write_delay/views/`. In it, a band read and a band write of
+one word never meet on one edge, where release 1.0 relied on the register
+file returning the old word at W = 1. The GDS is written without header
+times, so a rebuild gives the same checksum, and one SPEF serves the three
+corners.
 
 Release 1.0 is commit `4cdd5d1`, signed off by sign-off run 8. `make` still
-rebuilds its database exactly (final DEF sha256 `8fa43ad5...`), and run 9
-signed it off again. `make views` builds its views into `build/sfc/views/`.
+rebuilds its database exactly (final DEF sha256 `8fa43ad5...`), and runs 9
+and 10 signed it off again. `make views` builds its views into `build/sfc/views/`.
 
 `doc/release_notes.rst` lists the releases with their views' checksums and the
 known limitations.
@@ -151,7 +153,7 @@ ECO's, which they describe:
 | `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off, floorplan check | under 15 minutes |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, the ECO on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
-| `make signoff` | both layouts, the whole sign-off of each, the project's checks and the views of each | about 40 minutes (38 in run 9) |
+| `make signoff` | both layouts, the whole sign-off of each, the project's checks and the views of each | about 40 minutes (37 in run 10) |
 | `make views` | the hand-off views of a final layout, their Liberty check and manifest (`handoff/README.rst`) | about a minute |
 | `make pictures`, `make eco-pictures` | the layout pictures, and those of the ECO's cells | under a minute |
 | `make bench` | every testbench run of the frozen sources in the simulator | under a minute |
