@@ -150,7 +150,7 @@ ECO's, which they describe:
 
 | command | what it does | time here |
 |---|---|---|
-| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off, floorplan check | under 15 minutes |
+| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off, floorplan check | about 5 minutes (4 min 56 s from a clean clone) |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, the ECO on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
 | `make signoff` | both layouts, the whole sign-off of each, the project's checks and the views of each | about 40 minutes (37 in run 10) |
