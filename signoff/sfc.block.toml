@@ -29,13 +29,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Scan ports in the functional mode
-# The specification budgets them only in scan shift. In the functional mode
-# they stay timed, with 30% of their clock's period, since the stitched
-# chains start and end on them.
+# Scan ports in the functional and capture modes
+# The specification budgets them only in scan shift. In the functional and
+# capture modes they stay timed, with 30% of their clock's period, since the
+# stitched chains start and end on them.
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
