@@ -6,6 +6,9 @@ SIM_THREADS ?= 4
 # Compile and run in four states: log, top, files and options
 sim_run = $(SIM) sim $(3) --top $(2) --threads $(SIM_THREADS) $(4) > $(1) 2>&1
 
+# Cap the threads of the compile as well, which otherwise takes every core
+SIM_BUILD_LIMIT := --build-threads $(SIM_THREADS)
+
 # Gate-level runs take the cell models without their timing
 SIM_NETLIST_OPTIONS := -nospecify
 
