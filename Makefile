@@ -40,7 +40,14 @@ include tools/tools.mk
 # ECOs on the released layout
 include eco/band_write_delay/eco.mk
 
-.PHONY: all synth $(LAYOUT_STAGES) check-placed equiv early ci signoff project-checks views clean FORCE
+# Release 1.2: the layout of release 1.1, signed off in the capture mode as well
+CAPTURE_SDC := constraints/capture.sdc
+CAPTURE_NAME := $(DESIGN)_capture
+CAPTURE_BUILD := build/$(CAPTURE_NAME)
+CAPTURE_CONFIG := signoff/$(CAPTURE_NAME).toml
+CAPTURE_FILES := final.odb final.def final.gds final.v
+
+.PHONY: all synth $(LAYOUT_STAGES) capture-layout check-placed equiv early ci signoff project-checks views clean FORCE
 all: place
 
 # Rewrite a stamp only when the checksums of its inputs change, so that every
@@ -126,9 +133,10 @@ $(BUILD)/equiv.pass: $(BUILD)/equiv.stamp
 
 equiv: $(BUILD)/equiv.pass
 
-# Early sign-off of the placed layout
+# Early sign-off of the placed layout, in the modes of release 1.0 and in capture
 early: $(BUILD)/$(CI_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(CI_STAGE).def --out build/signoff-early
+	signoff run $(CAPTURE_CONFIG) --early $(BUILD)/$(CI_STAGE).def --out build/signoff-early-capture
 
 # Continuous integration, in order, stopping at the first failure
 ci:
@@ -137,6 +145,8 @@ ci:
 	@echo "ci: the same for the patched sources of ECO $(ECO)"
 	$(MAKE) --no-print-directory eco-sources
 	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-$(ECO)
+	@echo "ci: the limits of release 1.2"
+	signoff run $(CAPTURE_CONFIG) --only lock --out build/signoff-ci-capture
 	@echo "ci: synthesis"
 	$(MAKE) --no-print-directory synth
 	@echo "ci: layout through placement"
@@ -150,10 +160,21 @@ ci:
 	$(call run_check,scripts/check_floorplan.tcl,STAGE=$(CI_STAGE),$(BUILD)/check_floorplan.log)
 	@echo "ci: PASS"
 
-# Full sign-off from a clean build, of release 1.0 and of its ECO, each followed by the
-# project's own checks of what the sign-off does not measure and by the hand-off views.
+# Layout of release 1.2
+# Capture meets on the routed layout of release 1.1, so release 1.2 takes its files
+# unchanged. The sign-off's frozen check compares them with the 1.1 DEF.
+$(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%) &: $(CAPTURE_FILES:%=$(ECO_BUILD)/%)
+	@mkdir -p $(CAPTURE_BUILD)
+	@echo "capture: release 1.2 takes the layout of $(ECO_BUILD)"
+	cp $(CAPTURE_FILES:%=$(ECO_BUILD)/%) $(CAPTURE_BUILD)/
+
+capture-layout: $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%)
+
+# Full sign-off from a clean build, of release 1.0, of its ECO (release 1.1) and of release
+# 1.2 in the capture mode, each followed by the project's own checks of what the sign-off
+# does not measure and by the hand-off views.
 # The worst of the verdicts, checks and views is the make target's result.
-signoff: finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v
+signoff: finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layout
 	worst=0; \
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
@@ -162,6 +183,9 @@ signoff: finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
 	$(MAKE) --no-print-directory project-checks BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) || note 1; \
 	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) || note 1; \
+	signoff run $(CAPTURE_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(CAPTURE_BUILD) SIGNOFF_NAME=$(CAPTURE_NAME) || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(CAPTURE_BUILD) SIGNOFF_NAME=$(CAPTURE_NAME) || note 1; \
 	exit $$worst
 
 # Floorplan targets, sensor supply and interface timing in both modes at both
@@ -169,6 +193,10 @@ signoff: finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v
 # The sensor check runs in OpenROAD, which reads the sign-off's report with
 # tcllib's json package.
 SENSOR_CHECKS := func-slow func-fast shift-slow shift-fast
+ifeq ($(SIGNOFF_NAME),$(CAPTURE_NAME))
+SENSOR_CHECKS += capture-slow capture-fast
+CAPTURE_CHECKS := yes
+endif
 project-checks: $(BUILD)/final.v
 	@echo "check: floorplan targets of the final layout"
 	$(call run_check,scripts/check_floorplan.tcl,STAGE=final,$(BUILD)/check_floorplan_final.log)
@@ -179,12 +207,39 @@ project-checks: $(BUILD)/final.v
 	done
 	$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final.v
+	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-test CAPTURE_NETLIST=$(BUILD)/final.v)
+	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-modes BUILD=$(BUILD) SIGNOFF_NAME=$(SIGNOFF_NAME))
 	$(if $(FLOORPLAN_NOTE_CHECK),$(MAKE) --no-print-directory floorplan-note-check BUILD=$(BUILD),@echo "check: floorplan note skipped, since it describes the layout of the ECO")
 	@echo "check: SLVT share of the final netlist"
 	python3 scripts/vt_share.py $(BUILD)/final.v
 	@echo "check: SLVT share check on a netlist over the limit"
 	! python3 scripts/vt_share.py tests/cases/vt_share_over.v
 	@echo "check: project checks PASS"
+
+# Capture against function, from the sign-off's endpoint slacks at each corner
+# No endpoint may be worse in capture. Endpoints that are better, other than by losing a
+# path from the reset network, must have a cell on their functional path with an input
+# that only the capture mode holds constant.
+CAPTURE_RESET_STARTS := rst_n sensor_rst_n u_core_reset. u_sensor_reset.
+CAPTURE_COMPARE := $(BUILD)/capture_modes
+
+.PHONY: capture-modes
+capture-modes:
+	@mkdir -p $(CAPTURE_COMPARE)
+	@for corner in SS TT FF; do \
+		echo "check: capture against function at $$corner"; \
+		python3 scripts/mode_slack_diff.py build/signoff/$(SIGNOFF_NAME)/timing/func/$$corner/sta.tsv \
+			build/signoff/$(SIGNOFF_NAME)/timing/capture/$$corner/sta.tsv \
+			$(CAPTURE_RESET_STARTS:%=--reset-start %) --path-list $(CAPTURE_COMPARE)/paths_$$corner.tsv || exit 1; \
+	done
+	@for corner in slow fast; do \
+		spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+		echo "check: functional paths of the changed endpoints in capture, $$corner"; \
+		$(STAGE_ENV) SIGNOFF_RUN=build/signoff/$(SIGNOFF_NAME) CORNER=$$corner PATH_LIST=$(CAPTURE_COMPARE)/paths_$$spef.tsv \
+			openroad -no_splash -exit -log $(CAPTURE_COMPARE)/paths_$$corner.log scripts/check_capture_paths.tcl > /dev/null \
+			|| { grep FAIL $(CAPTURE_COMPARE)/paths_$$corner.log | head -n 5; exit 1; }; \
+		tail -n 1 $(CAPTURE_COMPARE)/paths_$$corner.log; \
+	done
 
 # Floorplan tables and pictures of the final layout, written to DOC_BUILD
 # The committed tables must equal those of the layout in BUILD, so that a table left
@@ -321,4 +376,4 @@ check-liberty-fault: $(VIEWS)/work/check_func_ss.log
 include tb/bench.mk
 
 clean:
-	rm -rf $(BUILD) build/signoff-ci build/signoff-early
+	rm -rf $(BUILD) build/signoff-ci build/signoff-early build/signoff-early-capture

@@ -1,11 +1,11 @@
 include = ["signoff/sfc.limits.toml", "signoff/sfc_capture.limits.toml", "signoff/sfc.block.toml"]
 design = "build/sfc_band_write_delay/src/design.json"
 
-# The layout of release 1.1, signed off in a third mode
+# The patched RTL's netlist, and the layout of release 1.1 as release 1.2 takes it
 [files]
 synth = "build/sfc_band_write_delay/synth.v"
-def = "build/sfc_band_write_delay/final.def"
-gds = "build/sfc_band_write_delay/final.gds"
+def = "build/sfc_capture/final.def"
+gds = "build/sfc_capture/final.gds"
 
 # SRAM macros, with the patched register file model
 [[macro]]
@@ -46,3 +46,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 0
+
+# Clock gates opened by test_mode
+# The copy's final netlist has test_mode on every clock gate's test enable in place of
+# scan_en, so gated registers load in capture while their gates are closed in function.
+[[fault]]
+name = "clock_gate_test_enable_on_test_mode"
+build = "python3 scripts/capture_fault.py build/sfc_capture/final.v build/sfc_capture/final.v"
+command = "make capture-test CAPTURE_NETLIST=build/sfc_capture/final.v"
+says = "CAPTURE FAIL"
+needs = ["build/sfc_capture/final.v"]
