@@ -144,6 +144,99 @@ model returns X, and on 1.0 the results of ``handoff`` carry it
 (``got 0000xxxxxxxxxxxx``). The ECO passes ``edges`` and ``handoff`` there with
 no failed assertion.
 
+Assertions on the read schedule
+-------------------------------
+
+The argument that mutant 4 changes no output rested on two properties of the
+read schedule that no check held. The test patch now adds them to the band's
+assertion block, after the hand-off assertions, so that every bench run checks
+them in each bank:
+
+- Every read of band row g is issued by edge A + 4, where A is the edge that
+  accepts the first pixel of row g + 16, which takes the same slot
+  (``pixel_valid`` with ``pixel_col`` 0 in cycle A). A read is issued at the
+  edge that samples its ``read_enable``.
+- Every read of a word for row g finds the word last written for row g, and
+  no write of the word for row g comes at the edge of the read or later. A
+  word is one address of one macro, and the row of a write is taken from
+  ``written_band_row`` in the cycle after the write.
+
+The checker keeps the row and acceptance edge of the newest row in each slot,
+and the row of the last write and a read flag for each of the bank's 512
+words. It reads only signals that release 1.0 also has, so the test patch
+still applies to the frozen sources for the sign-off's fault. Synthesis of the
+copy with both patches
+(``make eco-synth ECO_BUILD=build/work/eco-synth-new THREADS=4``, 7 s) still
+gives MD5 ``b58b913e9f0bbf7eaab708a51f44e36a`` with 35,395 cells, so the
+checker adds nothing that is built.
+
+``signoff run signoff/sfc_band_write_delay.toml --only design,bench,mutants,coverage -j 4 --out build/so-mut4``
+passed every item in 2 min 21 s (design 4 s, bench 24 s, coverage 30 s,
+mutants 140 s)::
+
+    PASS  coverage     3 of 3 items passed, 30 s
+    PASS  mutants      2 of 2 items passed, 140 s
+            note: survivor 4 (all): .../sfc_band_write_delay/src/rtl/sfc_band.v:79: u_band.stage_close stuck at 1
+
+=====================  ==================  ==================
+item                   before              with the checker
+=====================  ==================  ==================
+bench runs passed      11 of 11            11 of 11
+cycles and figures     as in the table     the same in every run
+coverage, lines        955 of 955          985 of 985
+coverage, branches     407 of 407          421 of 421
+mutants, all           29 of 30            29 of 30
+mutants, control       19 of 20            19 of 20
+survivors              4 and 107           4 and 107
+=====================  ==================  ==================
+
+The 30 new lines and 14 new branches are all reached. A run of the same draw
+on a copy with the old test patch gave the same mutants, verdicts and catching
+runs, line for line in ``mutants.csv``. The eleven runs also pass in the
+four-state simulator with no failed assertion.
+
+In a copy with ``stage_close`` tied to 1, all eleven runs pass with no failed
+assertion, under Verilator and, for ``edges``, ``handoff`` and ``workload``,
+the four-state simulator. In ``edges`` the mutant writes a word again for the
+same row 13,861 times, and no read falls between two such writes. Mutant 4
+therefore still survives. Only ``edges`` (9 reads) and ``handoff`` (17) read
+an old row at edge A + 2 or later, the latest of them at exactly A + 4, and in
+both the closest read follows the last write of its word by one edge. These
+counts come from a copy with print statements that is not part of the project.
+
+Each assertion was seen to fail on a broken copy in the build folder, with the
+bench stopping at the first failed assertion. Line numbers are those of the
+patched ``sfc_band.v``: 312 for the old row, 314 for the last write seen by a
+read, and 318 for a write after a read (320 in the last copy, which adds two
+lines above it).
+
+========================================  ==========================================
+broken copy                               first failed assertion
+========================================  ==========================================
+row stall one row short: row g starts     ``edges``: line 312 at 501 ns, bank 3, before
+once the reads of row g - 10 are issued   any other; ``handoff``: line 229
+                                          (overwritten), with 312 and 314 on that edge
+write address with slot bit 2 in place    every run: line 314, before any wrong result
+of bit 1
+every band write repeated two edges       ``edges``: line 320 at 349 ns, bank 3; the
+later, with the word then in the write    other ten runs pass
+register
+========================================  ==========================================
+
+Run on past the first error, ``edges`` of the first copy fails line 312 14
+times, 229 and 314 three times each, and gives one wrong result. The
+four-state simulator fires the same assertions in these copies.
+
+The copy with the test patch alone
+(``make eco-sources ECO_PATCHES=eco/band_write_delay/test.patch ECO_BUILD=build/work/eco-frozen``)
+still fails ``edges`` and ``handoff`` at line 208 alone, where the read and
+the write of one word meet, and passes the other nine runs. The read schedule
+of release 1.0 is the same, so the new assertions hold there.
+``signoff run signoff/sfc_band_write_delay.toml -j 4 --only faults --out build/work/so-faults``
+passed in 32 s::
+
+    pass band_write_stage_removed: caught by bench:run/test=handoff: %Error: sfc_band.v:208: Assertion failed in sfc_tb.dut.u_band.g_bank[0]: 'assert' failed.
+
 Not checked
 -----------
 
@@ -151,4 +244,6 @@ Not checked
   at the time of these runs.
 - The four-state branch of the model in a sign-off check, since every sign-off
   simulation runs under Verilator.
-- A proof for mutant 4, which the sign-off left undecided.
+- A proof for mutant 4, which the sign-off left undecided. The assertions
+  check the two properties in the bench's cases only, and the first of them is
+  reached only in ``edges`` and ``handoff``.

@@ -32,7 +32,7 @@
  
              always @(posedge clk) begin
                  if (!core_reset && read_enable[b]) begin
-@@ -201,6 +204,8 @@
+@@ -201,8 +204,95 @@
                      assert (!overwritten);
                      // row parity matches the bank
                      assert (check_row[0] == ROW[0]);
@@ -40,7 +40,94 @@
 +                    assert (!same_edge);
                  end
              end
++
++            // check the read schedule against row starts and last writes
++            // Row g + 16 takes slot g[3:0] from row g. Its first pixel is accepted
++            // at edge A, which loads it into the port register (pixel_valid with
++            // pixel_col 0), and the band can write it from edge A + 5 on, so every
++            // read of row g must be issued by edge A + 4. A read or write is issued
++            // at the edge that samples its enable, and a word is one address of one
++            // macro. The row of a write shows as written_band_row in the cycle
++            // after it. The last write of a word for row g is the last write to it
++            // with that row, and every read of the word for row g must follow it:
++            // the word was last written for row g, and no write for row g comes at
++            // the edge of the read or later.
++            reg [31:0]  edge_number;
++            reg [7:0]   start_seen;
++            reg [5:0]   start_row [0:7];
++            reg [31:0]  start_edge [0:7];
++            reg         write_seen;
++            reg [8:0]   written_location;
++            reg [511:0] word_valid;
++            reg [511:0] word_read;
++            reg [5:0]   word_row [0:511];
++
++            wire       row_start = pixel_valid & (pixel_col == 9'd0) & (pixel_band_row[0] == ROW[0]);
++            wire [2:0] start_slot = pixel_band_row[3:1];
++            wire [2:0] read_slot = check_row[3:1];
++            wire [5:0] slot_lead = start_row[read_slot] - check_row;
++            wire       replaced = start_seen[read_slot] & ((slot_lead == 6'd16) | (slot_lead == 6'd32));
++            wire       in_time = (slot_lead == 6'd16) & (edge_number + 32'd1 <= start_edge[read_slot] + 32'd4);
++
++            wire [5:0] written_row = written_band_row[6*COLUMN +: 6];
++            wire [8:0] read_location = {read_macro[2*b +: 2], read_address[7*b +: 7]};
++            wire       same_location = write_seen & (written_location == read_location);
++            wire       last_written = (same_location & (written_row == check_row))
++                                      | (~same_location & word_valid[read_location]
++                                         & (word_row[read_location] == check_row));
++            wire       read_too_early = word_valid[written_location] & word_read[written_location]
++                                        & (word_row[written_location] == written_row);
++
++            // record the newest row start of each slot
++            always @(posedge clk) begin
++                if (core_reset) begin
++                    edge_number <= 32'd0;
++                    start_seen <= 8'd0;
++                end else begin
++                    edge_number <= edge_number + 32'd1;
++                    if (row_start) begin
++                        start_seen[start_slot] <= 1'b1;
++                        start_row[start_slot] <= pixel_band_row;
++                        start_edge[start_slot] <= edge_number;
++                    end
++                end
++            end
++
++            // record the row of each word's last write, and its reads
++            always @(posedge clk) begin
++                if (core_reset) begin
++                    write_seen <= 1'b0;
++                    word_valid <= 512'd0;
++                    word_read <= 512'd0;
++                end else begin
++                    write_seen <= write_here;
++                    written_location <= {write_slot[3:2], write_address};
++                    if (write_seen) begin
++                        word_valid[written_location] <= 1'b1;
++                        word_row[written_location] <= written_row;
++                        word_read[written_location] <= 1'b0;
++                    end
++                    if (read_enable[b] & last_written) begin
++                        word_read[read_location] <= 1'b1;
++                    end
++                end
++            end
++
++            always @(posedge clk) begin
++                if (!core_reset && read_enable[b]) begin
++                    // old row read by edge A + 4 of the row replacing it
++                    assert (!replaced || in_time);
++                    // word last written for the row of the read
++                    assert (last_written);
++                end
++                if (!core_reset && write_seen) begin
++                    // no read of the word for this row before this write
++                    assert (!read_too_early);
++                end
++            end
          end
+     endgenerate
+ 
 --- a/tb/models/fakeregfile_128x64.v
 +++ b/tb/models/fakeregfile_128x64.v
 @@ -22,12 +22,27 @@
