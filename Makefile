@@ -207,6 +207,7 @@ project-checks: $(BUILD)/final.v
 	done
 	$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final.v
+	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-unchanged BUILD=$(BUILD))
 	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-test CAPTURE_NETLIST=$(BUILD)/final.v)
 	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-modes BUILD=$(BUILD) SIGNOFF_NAME=$(SIGNOFF_NAME))
 	$(if $(FLOORPLAN_NOTE_CHECK),$(MAKE) --no-print-directory floorplan-note-check BUILD=$(BUILD),@echo "check: floorplan note skipped, since it describes the layout of the ECO")
@@ -215,6 +216,18 @@ project-checks: $(BUILD)/final.v
 	@echo "check: SLVT share check on a netlist over the limit"
 	! python3 scripts/vt_share.py tests/cases/vt_share_over.v
 	@echo "check: project checks PASS"
+
+# Layout of release 1.2 against release 1.1
+# The sign-off's frozen check does not run on a layout that equals its start, so the
+# final DEF and GDS are compared with the checksums of release 1.1 in its place.
+RELEASE_1_1_SUMS := handoff/release_1.1.sha256
+
+.PHONY: capture-unchanged
+capture-unchanged:
+	@echo "check: the layout in $(BUILD) is that of release 1.1"
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/$(RELEASE_1_1_SUMS)
+	@echo "check: the same comparison on the layout of release 1.0, which must fail"
+	! { cd $(MAIN_BUILD) && sha256sum --strict --quiet -c $(CURDIR)/$(RELEASE_1_1_SUMS); }
 
 # Capture against function, from the sign-off's endpoint slacks at each corner
 # No endpoint may be worse in capture. Endpoints that are better, other than by losing a
@@ -240,6 +253,13 @@ capture-modes:
 			|| { grep FAIL $(CAPTURE_COMPARE)/paths_$$corner.log | head -n 5; exit 1; }; \
 		tail -n 1 $(CAPTURE_COMPARE)/paths_$$corner.log; \
 	done
+	@echo "check: the comparison of function with shift, which must fail"
+	! python3 scripts/mode_slack_diff.py build/signoff/$(SIGNOFF_NAME)/timing/func/SS/sta.tsv \
+		build/signoff/$(SIGNOFF_NAME)/timing/shift/SS/sta.tsv $(CAPTURE_RESET_STARTS:%=--reset-start %) --examples 0
+	@echo "check: the path check on endpoints that capture leaves unchanged, which must fail"
+	! $(STAGE_ENV) SIGNOFF_RUN=build/signoff/$(SIGNOFF_NAME) CORNER=slow PATH_LIST=tests/cases/capture_paths_unchanged.tsv \
+		openroad -no_splash -exit -log $(CAPTURE_COMPARE)/paths_unchanged.log scripts/check_capture_paths.tcl > /dev/null
+	@tail -n 1 $(CAPTURE_COMPARE)/paths_unchanged.log
 
 # Floorplan tables and pictures of the final layout, written to DOC_BUILD
 # The committed tables must equal those of the layout in BUILD, so that a table left
