@@ -145,6 +145,32 @@ edges run with the patched register file model, which fail on release 1.0 and
 pass on the ECO (*ECO band_write_delay: bench runs with an unordered band
 register file*, and the fault of the ECO's sign-off configuration).
 
+Review of at-speed capture
+--------------------------
+
+The plan for release 1.2, which adds the capture mode to the sign-off of the
+1.1 layout, was reviewed with its limits before the constraints were written.
+
+===  ===========================================  ========  =============================================  ==================================
+#    failing case                                 severity  fix                                            covered by
+===  ===========================================  ========  =============================================  ==================================
+1    Two-pulse patterns cannot launch from the    high      Two to four pulses at the functional period,   capture sign-off at SS, TT and FF;
+     macros or the sensor. The macros are                   memory-sequential patterns for the macro       the capture endpoint list among the
+     clocked with shifting addresses during                 paths, the macros' simulation models handed    views of release 1.2, each
+     the load, so the interpolator register                 off as memory models, and each endpoint of     endpoint marked with its class
+     fed by band bank 0 captures an unknown                 the long-path list marked as reached by
+     word, and the endpoint list would offer                two-pulse patterns, by memory-sequential
+     such endpoints as small-delay targets                  patterns only, or by no scan pattern
+2    The limits do not require a capture mode:    medium    The capture entries stand in a locked limits   sign-off sdc check of
+     with optional entries, a configuration                 file of their own, which the release 1.2       ``signoff/sfc_capture.toml``
+     without a capture mode, or a capture SDC               configuration includes. The 1.0 and 1.1
+     that defines only ``clk``, passes                      configurations are unchanged
+3    The safety outputs lose their 20 fF load     low       A ``safety_*`` entry with a 20 fF load and     sign-off sdc check in every mode of
+     in shift, where the ``safety_*`` entry                 no mode, ahead of the catch-all entries. The   the three configurations
+     holds for function only and the catch-all              SDC of every mode already loads them with
+     binds 10 fF                                            20 fF
+===  ===========================================  ========  =============================================  ==================================
+
 Found later
 -----------
 
@@ -220,5 +246,11 @@ fires. The last write of every word carries the same data as in the design, at
 the same edge or one edge earlier. The early writes change no output, because
 by the read schedule every read of the slot's old row is issued by edge A + 4,
 where A is the acceptance of the first beat of the new row, and the new row is
-read only after its last write. No test can catch the mutant, and none was
-added for it.
+read only after its last write. Assertions in the band's assertion block check
+both facts in every bench run: each read of a slot's old row is issued by edge
+A + 4, and each read of a word finds it last written for the row of the read,
+with no write for that row at the edge of the read or later. They hold in all
+11 runs of the ECO, and also with the mutant in place, so mutant 4 still
+survives the sign-off's draw and no test can catch it (*ECO band_write_delay:
+bench runs with an unordered band register file*, section Assertions on the
+read schedule).

@@ -118,14 +118,48 @@ mode         ``scan_en``  ``test_mode``  ``rst_n``, ``sensor_rst_n``     clocks
 functional   0            0              as in Resets                    ``clk`` 1 GHz, ``sensor_clk``
                                                                          25 MHz
 scan shift   1            1              held high                       both at 10 ns or slower
+capture      0            1              held high                       2 to 4 pulses, ``clk`` 1.0 ns
+                                                                         or ``sensor_clk`` 40 ns apart
 ===========  ===========  =============  ==============================  ===============================
 
 ``scan_en`` also drives the test enable of every clock gate, so all gated
-clocks run during shift. ``test_mode`` high bypasses both reset synchronisers,
-so that the reset pins drive the internal resets directly, and it may change
-only while both resets are deasserted. The sign-off times the functional and
-the shift mode alone. A capture cycle with ``scan_en`` low and ``test_mode``
-high is timed by neither, so capture at speed has not been verified.
+clocks run during shift, and in capture every gate follows its functional
+enable. ``test_mode`` high bypasses both reset synchronisers, so that the reset
+pins drive the internal resets directly, and it may change only while both
+resets are deasserted. Release 1.2 signs off all three modes on the layout of
+release 1.1.
+
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+Transition and small-delay patterns are launched on capture, one clock domain
+per pattern, in the order that the specification's Test section gives. You
+load the chains at the shift period with ``scan_en`` high, drop ``scan_en``
+and wait at least one shift period with no clock, then let the SoC's at-speed
+clock controller give two to four pulses on ``clk`` at 1.0 ns from rising edge
+to rising edge (or on ``sensor_clk`` at 40 ns, for a chain 7 pattern), wait at
+least one shift period again, raise ``scan_en`` and unload. The tester holds
+``test_mode`` and both resets high and the stream inputs constant through the
+whole pattern. ``scan_en`` is timed only against the shift period, so launch on
+shift is not supported, and the controller must not pulse a clock while
+``scan_en`` changes.
+
+The block's 22 SRAM macros and the thermal sensor are on no chain, and the
+block has no memory BIST. During the load the macros are clocked with addresses
+and enables from the shifting flops, so their read data is unknown at the
+start of a capture. A two-pulse pattern therefore tests no path from a macro's
+outputs, the band's four read buses among them. Those paths, and the paths into
+the macros' inputs, which no flop observes, are reached only by
+memory-sequential patterns of three or four pulses that write a word, read it
+and capture it. The hand-off includes the macros' simulation models for your
+pattern generator. The sensor is analog and asynchronous to ``clk``, so the
+paths from its ``code`` and ``done`` outputs and into its ``start`` input are
+tested by no scan pattern. The capture endpoint list among the views marks each
+endpoint near the period accordingly.
+
+In the SoC the stream and safety ports connect to other blocks' flops, which
+flat patterns launch and capture at speed, so the capture mode keeps the
+functional port budgets.
 
 Supply
 ------

@@ -318,7 +318,10 @@ The skid buffer of 16 pixels holds the P pixels beyond eight rows at W = 512,
 where the delay macros are exactly full. An assertion in the RTL checks that no
 band read of a word precedes its last write, that no band write overwrites a
 word that a pending read still needs, and that no read and write of one word
-of one register file fall on one edge.
+of one register file fall on one edge. In release 1.1 a second check in the
+testbench requires every read of a slot's old row to be issued by edge A + 4,
+where A accepts the first pixel of the row that replaces it, and every read of
+a word to find it last written for the row of the read.
 
 Release 1.0 had Lw = 5, with the band write of row r + 8 and the last read of
 row r - 1 on the same edge at W = 1. It relied on the register file returning
@@ -416,6 +419,37 @@ every clock gate. There are eight scan chains, seven on ``clk`` and one on
 ``sensor_clk``, with inputs ``scan_in[7:0]`` and outputs ``scan_out[7:0]``. The
 flops of the reset synchronisers are not on a chain. In the RTL the scan
 outputs are tied low, and the chains are stitched during layout.
+
+At-speed patterns are launched on capture (broadside), with one clock domain
+in each pattern. ``test_mode`` stays high and both resets stay deasserted
+through every step:
+
+==================  ===========  ==============================================  ===========================
+step                ``scan_en``  clocks                                          duration
+==================  ===========  ==============================================  ===========================
+load                1            ``clk`` and ``sensor_clk`` at the shift period  one shift per chain flop
+                                 (10 ns or slower)
+settle              falls to 0   none                                            at least one shift period
+launch and capture  0            2 to 4 pulses on ``clk`` 1.0 ns apart, or on    1 to 3 functional periods
+                                 ``sensor_clk`` 40 ns apart
+settle              rises to 1   none                                            at least one shift period
+unload              1            as for the load                                 one shift per chain flop
+==================  ===========  ==============================================  ===========================
+
+The tester holds ``test_mode`` and both resets high and the stream inputs
+constant from the load to the unload. ``scan_en`` is timed only against the
+shift period, so a pattern must never launch on the last shift edge, and launch
+on shift is not supported.
+
+The 22 SRAM macros and the thermal sensor are on no chain, and the block has no
+memory BIST. The macros are clocked during the load with addresses and enables
+from shifting flops, so their read data is unknown when a capture starts. Paths
+from a macro's outputs, and paths into its inputs, are therefore reached only by
+memory-sequential patterns of three or four pulses, which write a word on one
+pulse, read it on the next and capture it on the last. The sensor is analog and
+asynchronous to ``clk``, so no scan pattern reaches the paths from its outputs
+or into its inputs. Every pulse pair of a pattern is one functional period
+apart, so the capture timing is the same for two, three or four pulses.
 
 Sizing
 ------
