@@ -134,7 +134,7 @@ $(BUILD)/equiv.pass: $(BUILD)/equiv.stamp
 equiv: $(BUILD)/equiv.pass
 
 # Early sign-off of the placed layout, in the modes of release 1.0 and in capture
-early: $(BUILD)/$(CI_STAGE).odb
+early: $(BUILD)/$(CI_STAGE).odb $(ECO_SRC)/design.json
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(CI_STAGE).def --out build/signoff-early
 	signoff run $(CAPTURE_CONFIG) --early $(BUILD)/$(CI_STAGE).def --out build/signoff-early-capture
 
@@ -305,6 +305,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 MODE_SDC_func := $(FUNC_SDC)
 MODE_SDC_shift := $(SHIFT_SDC)
+MODE_SDC_capture := $(CAPTURE_SDC)
 SIGNOFF_REPORT := build/signoff/$(SIGNOFF_NAME)/report.json
 VIEW_SOURCES = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds
 SENSOR_FILES := thermal_sensor.lef thermal_sensor_ss.lib thermal_sensor_tt.lib thermal_sensor_ff.lib
@@ -312,10 +313,28 @@ VIEW_LAYOUT = $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_lvs.v $(VIEWS)/$(DESIGN).l
 VIEW_SDC = $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
 VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.lib))
 VIEW_SENSOR = $(SENSOR_FILES:%=$(VIEWS)/%) $(VIEWS)/thermal_sensor.v
-VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_SENSOR)
-VIEW_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/work/check_$(mode)_%.log))
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_SENSOR) $(VIEW_TEST_FILES)
+VIEW_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/work/check_$(mode)_%.log)) $(VIEW_TEST_CHECKS)
 
-.PHONY: sensor-views check-liberty-fault
+# Views for pattern generation
+# Release 1.2 is the layout of release 1.1 signed off in capture mode as well. Its views,
+# in its own build folder, add the delay files, the SRAM models and the capture endpoints
+# near the clock period.
+SRAM_MODELS := fakeregfile_128x64 fakeram_256x128
+VIEW_SDF = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.sdf)
+VIEW_MODELS = $(SRAM_MODELS:%=$(VIEWS)/%.v)
+VIEW_ENDPOINTS = $(VIEWS)/$(DESIGN)_capture_endpoints.tsv
+VIEW_TEST_FILES :=
+VIEW_TEST_SOURCES :=
+VIEW_TEST_CHECKS :=
+ifeq ($(SIGNOFF_NAME),$(CAPTURE_NAME))
+VIEW_MODES := func shift capture
+VIEW_TEST_FILES = $(VIEW_SDF) $(VIEW_MODELS) $(VIEW_ENDPOINTS)
+VIEW_TEST_SOURCES = $(SRAM_MODELS:%=$(ECO_SRC)/tb/models/%.v)
+VIEW_TEST_CHECKS = $(VIEWS)/work/check_sdf.log
+endif
+
+.PHONY: sensor-views check-liberty-fault check-sdf-fault
 
 # Sensor views from their generator, for the sign-off's comparison with the committed ones
 sensor-views:
@@ -328,7 +347,7 @@ $(VIEWS)/views.stamp: FORCE
 		test -f $$source || { echo "views: FAIL, $$source is missing, so the layout is not finished"; exit 1; }; \
 	done
 	@mkdir -p $(VIEWS)/work
-	$(call stamp,$(VIEW_SOURCES) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl $(wildcard handoff/*.tcl views/*.lib),DESIGN=$(DESIGN))
+	$(call stamp,$(VIEW_SOURCES) $(foreach mode,$(VIEW_MODES),$(MODE_SDC_$(mode))) flow/setup.tcl $(wildcard handoff/*.tcl views/*.lib),DESIGN=$(DESIGN))
 
 $(VIEWS)/$(DESIGN).gds: $(VIEWS)/views.stamp
 	@echo "views: GDS"
@@ -366,10 +385,32 @@ $(VIEW_SENSOR) &: sensor-views
 	done
 	cp $(SENSOR_FILES:%=views/%) views/thermal_sensor.v $(VIEWS)/
 
-# The manifest is written even without a verdict, and the target then fails.
+# Delays of a corner, for simulation in every mode
+$(VIEW_SDF): $(VIEWS)/$(DESIGN)_%.sdf: $(VIEWS)/views.stamp $(VIEWS)/$(DESIGN).spef
+	@echo "views: delays at $*"
+	$(call run_handoff,handoff/sdf.tcl,CORNER=$* MODE_SDC=$(FUNC_SDC),$(VIEWS)/work/sdf_$*.log)
+
+# Check the delay files against the netlist view and each other, slowest corner first
+$(VIEWS)/work/check_sdf.log: $(VIEW_SDF) $(VIEW_LAYOUT) handoff/check_sdf.py
+	@echo "views: delay file check"
+	python3 handoff/check_sdf.py $(VIEWS)/$(DESIGN).v \
+		$(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS)/$(DESIGN)_$(corner).sdf $(VIEWS)/work/sdf_$(corner).libs) \
+		| tee $@.new
+	mv $@.new $@
+
+# SRAM models as the sign-off simulated them
+$(VIEW_MODELS): $(VIEWS)/%.v: $(ECO_SRC)/tb/models/%.v $(VIEWS)/views.stamp
+	cp $< $@
+
+# Capture endpoints near the clock period, at the slow corner
+$(VIEW_ENDPOINTS): $(VIEWS)/views.stamp $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_capture.sdc
+	@echo "views: capture endpoints near the clock period"
+	$(call run_handoff,handoff/endpoints.tcl,MODE_SDC=$(CAPTURE_SDC),$(VIEWS)/work/endpoints.log)
+
+# The manifest is written even without a verdict of PASS, and the target then fails.
 views: $(VIEW_FILES) $(VIEW_CHECKS)
 	python3 handoff/manifest.py --output $(VIEWS)/MANIFEST --report $(SIGNOFF_REPORT) \
-		--sources $(VIEW_SOURCES) --signed $(BUILD)/final.def $(BUILD)/final.gds \
+		--sources $(VIEW_SOURCES) $(VIEW_TEST_SOURCES) --signed $(BUILD)/final.def $(BUILD)/final.gds \
 		--checks $(VIEW_CHECKS) --views $(VIEW_FILES)
 
 # Show that the Liberty check fails on altered copies of a model that passes it
@@ -391,6 +432,26 @@ check-liberty-fault: $(VIEWS)/work/check_func_ss.log
 	test $$status -eq 1 && grep -q "expected ':' or '('" $(VIEWS)/work/garbled.log \
 		|| { echo "check: FAIL, the Liberty check read the broken line"; exit 1; }
 	@echo "check: Liberty check caught every altered copy, PASS"
+
+# Show that the delay file check fails on a copy with a cell and a wire taken out, and on
+# the slow file given as the fast one
+check-sdf-fault: $(VIEW_TEST_CHECKS)
+	@test -n "$(VIEW_TEST_CHECKS)" || { echo "check: FAIL, only SIGNOFF_NAME=$(CAPTURE_NAME) has delay files"; exit 1; }
+	@echo "check: delay file check on altered copies"
+	python3 handoff/alter_sdf.py $(VIEWS)/$(DESIGN)_tt.sdf $(VIEWS)/work/altered_tt.sdf \
+		--drop-cell u_sensor --drop-interconnect m_axis_tvalid
+	python3 handoff/check_sdf.py $(VIEWS)/$(DESIGN).v \
+		--corner ss $(VIEWS)/$(DESIGN)_ss.sdf $(VIEWS)/work/sdf_ss.libs \
+		--corner tt $(VIEWS)/work/altered_tt.sdf $(VIEWS)/work/sdf_tt.libs \
+		--corner ff $(VIEWS)/$(DESIGN)_ss.sdf $(VIEWS)/work/sdf_ff.libs \
+		> $(VIEWS)/work/altered_sdf.log && status=0 || status=$$?; \
+	grep -E '^(tt|ff): (MISSING|HEADER)|^ORDER .*in all|^order|sdf check' $(VIEWS)/work/altered_sdf.log; \
+	test $$status -eq 1 && grep -q '^tt: MISSING cell u_sensor ' $(VIEWS)/work/altered_sdf.log \
+		&& grep -q '^tt: MISSING interconnect .* to m_axis_tvalid$$' $(VIEWS)/work/altered_sdf.log \
+		&& grep -q '^ff: HEADER voltage' $(VIEWS)/work/altered_sdf.log \
+		&& grep -q '^ORDER arc ' $(VIEWS)/work/altered_sdf.log \
+		|| { echo "check: FAIL, the delay file check did not catch every fault"; exit 1; }
+	@echo "check: delay file check caught the missing cell and wire and the swapped corner, PASS"
 
 # Testbench
 include tb/bench.mk

@@ -41,9 +41,9 @@ def main():
     parser = argparse.ArgumentParser(description="Write the manifest of the hand-off views")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True, help="the sign-off's report.json")
-    parser.add_argument("--sources", nargs="+", required=True, help="final database, DEF and GDS")
+    parser.add_argument("--sources", nargs="+", required=True, help="final database, DEF and GDS, and the other sources of views")
     parser.add_argument("--signed", nargs="+", default=[], help="sources that must equal what sign-off read")
-    parser.add_argument("--checks", nargs="*", default=[], help="logs of the Liberty checks")
+    parser.add_argument("--checks", nargs="*", default=[], help="logs of the view checks")
     parser.add_argument("--views", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -67,6 +67,9 @@ def main():
         problems.append(f"no sign-off verdict: {missing}")
     else:
         lines.append(f"sign-off verdict: {verdict} (last verdict in {args.report})")
+        if verdict != "PASS":
+            lines.append("these views are NOT signed off, since only PASS signs a layout off")
+            problems.append(f"the sign-off verdict is {verdict}, not PASS")
     lines.append("")
 
     # Compare the sources with what sign-off read
@@ -101,9 +104,9 @@ def main():
         lines.append(f"  {sha256(view)}  {os.path.getsize(view):>10}  {os.path.basename(view)}")
     lines.append("")
 
-    # Add the Liberty checks
+    # Add the view checks
     if args.checks:
-        lines.append("Liberty checks:")
+        lines.append("checks:")
         for log in args.checks:
             with open(log) as handle:
                 last = handle.read().strip().splitlines()[-1:] or ["(empty log)"]

@@ -16,21 +16,7 @@ link_design $design
 read_spef $views_dir/$design.spef
 
 # Find the clock of each budgeted port
-set in [open $view_sdc]
-set sdc_text [read $in]
-close $in
-set port_clocks {}
-foreach line [split $sdc_text \n] {
-  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{([^\}]+)\}\]\s*$} \
-      $line -> direction clock ports]} {
-    foreach port $ports {
-      dict set port_clocks $port [list $direction $clock]
-    }
-  }
-}
-if {[dict size $port_clocks] == 0} {
-  error "$view_sdc budgets no port"
-}
+set port_clocks [budgeted_ports $view_sdc]
 
 # Read the view constraints without budgets, drivers and margins
 # Each port then counts from its clock's edge at the clock port with no slew, as the

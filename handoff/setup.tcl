@@ -54,3 +54,23 @@ proc copy_sdc_without {source target commands} {
   close $out
   puts "copied $source to $target without [join $commands {, }] ($dropped commands left out)"
 }
+
+# Find the direction and clock of each budgeted port in view constraints
+proc budgeted_ports {view_sdc} {
+  set in [open $view_sdc]
+  set sdc_text [read $in]
+  close $in
+  set port_clocks {}
+  foreach line [split $sdc_text \n] {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{([^\}]+)\}\]\s*$} \
+        $line -> direction clock ports]} {
+      foreach port $ports {
+        dict set port_clocks $port [list $direction $clock]
+      }
+    }
+  }
+  if {[dict size $port_clocks] == 0} {
+    error "$view_sdc budgets no port"
+  }
+  return $port_clocks
+}

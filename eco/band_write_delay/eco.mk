@@ -61,7 +61,7 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
 $(ECO_BUILD)/final.stamp: FORCE $(ECO_BUILD)/eco.odb
 	$(call stamp,flow/finish.tcl flow/stream_gds.py $(ECO_BUILD)/eco.odb,THREADS=$(THREADS))
 
-$(ECO_BUILD)/final.odb: private BUILD = $(ECO_BUILD)
+$(ECO_BUILD)/final.odb: private override BUILD = $(ECO_BUILD)
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
 	@echo "eco: final layout of $(ECO)"
 	$(call run_layout,flow/finish.tcl,$(ECO_BUILD)/finish.log)

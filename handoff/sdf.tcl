@@ -1,0 +1,37 @@
+# Delays of one corner
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+set corner [setting CORNER ss]
+set constraints [project_path [setting MODE_SDC constraints/func.sdc]]
+set name ${design}_$corner
+
+# Load this corner alone
+# With several corners loaded, the fast file can take the slow corner's delays.
+set libs [corner_libs $corner]
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $build_dir/final.odb
+set_thread_count $thread_count
+read_spef $views_dir/$design.spef
+
+# List the libraries for the check
+set out [open $work_dir/sdf_$corner.libs w]
+puts $out [join $libs \n]
+close $out
+
+# Read the constraints without case analysis
+# The file serves simulation in every mode, so no arc may be left out because a mode holds
+# its input constant. The constraints give only the propagated clocks and the port drivers
+# and loads, which are the same in every mode.
+copy_sdc_without $constraints $work_dir/sdf_$corner.sdc {set_case_analysis}
+set ::clock_tree_built 1
+read_sdc $work_dir/sdf_$corner.sdc
+
+# Write the delays
+# Set and clear arcs of the flops are left out of timing by default, and would be written
+# as 0 without this.
+set sta_preset_clear_arcs_enabled 1
+write_sdf -divider . -digits 3 -no_timestamp $views_dir/$name.sdf
+puts "wrote $views_dir/$name.sdf"
