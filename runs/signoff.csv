@@ -31,3 +31,19 @@ sfc_band_write_delay,setup_slack_ns,0.026167
 sfc_band_write_delay,synth_cells,35395
 sfc_band_write_delay,timed_endpoints,40723
 sfc_band_write_delay,wire_length_um,414791
+sfc_capture,bench_cycles,29046
+sfc_capture,bench_latency_cycles,23
+sfc_capture,bench_pixels_per_cycle,1
+sfc_capture,cell_area_um2,6774.99
+sfc_capture,core_area_um2,36531.4
+sfc_capture,die_area_um2,38226
+sfc_capture,excepted_endpoints,162
+sfc_capture,exceptions,22
+sfc_capture,hold_slack_ns,0.00135
+sfc_capture,max_delays_ns,1
+sfc_capture,period_ns,1
+sfc_capture,power_mw,163.477
+sfc_capture,setup_slack_ns,0.026167
+sfc_capture,synth_cells,35395
+sfc_capture,timed_endpoints,61080
+sfc_capture,wire_length_um,414791
