@@ -218,13 +218,16 @@ are handed off with the block.
 Hand-off views
 --------------
 
-``make signoff`` builds the views of release 1.1 into
-``build/sfc_band_write_delay/views/`` from the ECO's final database, DEF and
-GDS that its sign-off read, and those of release 1.0 into ``build/sfc/views/``.
-``make views BUILD=build/sfc_band_write_delay SIGNOFF_NAME=sfc_band_write_delay``
-builds the first alone, and ``make views`` the second. ``MANIFEST`` lists each
-file with its checksum, the commit and the sign-off verdict. *Hand-off views*,
-the guide beside the view scripts, describes each file.
+``make signoff`` builds the views of release 1.2 into
+``build/sfc_capture/views/``, those of release 1.1 into
+``build/sfc_band_write_delay/views/`` and those of release 1.0 into
+``build/sfc/views/``, each from the final database, DEF and GDS that its
+sign-off read. Release 1.2 has the layout of release 1.1. ``make views
+BUILD=build/sfc_capture SIGNOFF_NAME=sfc_capture``, ``make views
+BUILD=build/sfc_band_write_delay SIGNOFF_NAME=sfc_band_write_delay`` and ``make
+views`` build each alone. ``MANIFEST`` lists each file with its checksum, the
+commit and the sign-off verdict. *Hand-off views*, the guide beside the view
+scripts, describes each file.
 
 =================================  ==================================================================
 view                               use
@@ -236,10 +239,20 @@ netlist without physical cells     simulation, equivalence and static timing
 block LEF                          your floorplan and routing: outline, pins, M1 to M7 blocked over
                                    the die, and the supply straps on M8 and M9
 Liberty, per mode and corner       the block's timing in your static timing, for the functional and
-                                   the shift mode at SS, TT and FF
+                                   the shift mode at SS, TT and FF, and in release 1.2 for capture
 SPEF                               the block's parasitics at every corner, for flat timing with
                                    its netlist
-SDC, functional and scan shift     the constraints of the sign-off, with every value resolved
+SDC, per mode                      the constraints of the sign-off, with every value resolved
+                                   (functional, scan shift, and capture in release 1.2)
+SDF, per corner (1.2)              the delays of the netlist without physical cells with its SPEF,
+                                   for gate-level timing simulation and timing-aware pattern
+                                   generation
+SRAM models (1.2)                  the simulation models of ``fakeregfile_128x64`` and
+                                   ``fakeram_256x128`` that the sign-off simulated, as memory models
+                                   for memory-sequential patterns
+capture endpoints (1.2)            the capture endpoints at SS within 20% of their clock's period,
+                                   each marked as reached by two-pulse patterns, by
+                                   memory-sequential patterns only, or by no scan pattern
 sensor views                       LEF, Liberty per corner and Verilog of the thermal sensor
 MANIFEST                           the list of the files handed off
 =================================  ==================================================================
