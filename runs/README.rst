@@ -58,6 +58,12 @@ so9     make signoff --record,      sign-off  +26.2   0    +1.35   -         0  
         both configurations                                                                 configurations
 so10    release run, make signoff   sign-off  +26.2   0    +1.35   -         0      6,775   PASS on both under the
         --release, clean clone                                                              release bars, views
+c1      capture mode on the 1.1     sign-off  +26.2   0    +1.35   -         0      6,775   all timing met in three
+        layout, timing checks                                                               modes
+c2      frozen check on the         sign-off  -       -    -       -         -      -       tool: start equals the
+        unchanged 1.1 layout                                                                final layout
+so11    capture configuration,      sign-off  +26.2   0    +1.35   -         0      6,775   all but frozen and goals
+        --record                                                                            passed, figures recorded
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -65,11 +71,15 @@ Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
 ``closure.rst`` (layout runs x1 to x7: hold repair, the scan enable tree, the
 ECO stage and the outline), ``so7.rst`` and ``so8.rst`` (the release run of
 1.0), ``eco_bench.rst`` (the bench of ECO band_write_delay on 1.0 and on the
-ECO), ``eco_layout.rst`` (ECO layout runs e1 and e2), ``so9.rst`` and ``so10.rst``
+ECO, and the assertions on the read schedule), ``eco_layout.rst`` (ECO layout runs e1 and e2), ``so9.rst`` and ``so10.rst``
 (the release run of 1.1). For x1 to x6, WNS and hold are
 the ECO stage's own figures on extracted wires, except x4 and x6, whose
 figures are sign-off's (``--only slack,electrical``). For e1, e2 and so9 the
 figures are those of the ECO's sign-off, and the area is the ECO's cell area.
 so8 is the release run of release 1.0. so9, ``make signoff`` from a clean
 checkout, signed off both configurations and recorded ``runs/signoff.csv``,
-and so10 is the release run of release 1.1.
+and so10 is the release run of release 1.1. ``capture.rst`` records the
+capture mode on the 1.1 layout (c1, c2), the comparison with function and the
+capture test, ``so11.rst`` the recorded run of the capture configuration and
+``so12.rst`` the release run of release 1.2. Their figures are those of the
+capture configuration.
