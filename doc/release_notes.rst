@@ -1,6 +1,109 @@
 Harzburgite-SFC release notes
 =============================
 
+Release 1.2
+-----------
+
+Release 1.2 of the ``sfc`` block is commit ``fdbaf2c``, released by sign-off
+run 12, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty
+HOME, with one item open in the sign-off tool. The run rebuilt the 1.0 layout and the ECO exactly, copied the
+1.1 layout into ``build/sfc_capture`` and signed off the three
+configurations. ``signoff/sfc.toml`` and ``signoff/sfc_band_write_delay.toml`` passed as in
+release 1.1 (30 and 32 checks, record 18 of 18 each). ``signoff/sfc_capture.toml``
+passed 30 checks, among them the capture mode's timing at every corner, the
+fault and the record (18 of 18), and failed only on its frozen check and the
+three goals that need its figures, which ``signoff/pending`` lists as tool
+rows because the check does not run on a layout that equals its start. Its
+verdict is therefore FAIL under the release bars. Every project check passed
+on the three layouts, among them the capture test, the comparison of capture
+with function and the checksums of the 1.2 layout against release 1.1. The run took 50 minutes 44 s.
+
+The block of release 1.2 is the layout of release 1.1, signed off in a third
+mode, at-speed capture (``constraints/capture.sdc``), with the locked capture
+limits. No cell, wire, port or pin changed. The capture mode holds
+``scan_en`` at 0 and ``test_mode`` and both resets at 1, and keeps the
+functional clocks, budgets and crossing bounds.
+
+=====================  =========================================================
+figure                 release 1.2 (sign-off run 12)
+=====================  =========================================================
+setup, function        +26.2 ps at SS (1.0 GHz), +174.6 at TT, +256.2 at FF
+setup, capture         +26.2 ps at SS (1.0 GHz), +174.6 at TT, +256.2 at FF
+setup, shift           +830.7 ps at SS (10 ns)
+hold                   +12.7 ps at SS, +6.2 at TT, +1.35 at FF, in every mode
+capture test           4 loads, 8,999 bits each, no mismatch, no unknown bit
+capture endpoints      1,208 within 20% of their period at SS: 1,197 two-pulse,
+                       11 by no scan pattern, none memory-sequential only
+=====================  =========================================================
+
+The other figures are those of release 1.1.
+
+Changes from release 1.1:
+
+- The sign-off times the capture mode at SS, TT and FF, and the sensor check
+  runs in it at SS and FF.
+- The specification's Test section gives the launch-on-capture procedure,
+  which the integration notes repeat for the SoC's clock controller and the
+  tester.
+- The bench checks, in every run, the read schedule that surviving mutant 4
+  is argued against.
+- New views: Liberty and SDC of the capture mode, SDF at SS, TT and FF, the
+  SRAM models, and the capture endpoint list.
+
+``make signoff`` writes the views of release 1.2 to
+``build/sfc_capture/views/``. The manifest of the release run lists:
+
+==============================  ===========  ================================================================
+view                            bytes        sha256
+==============================  ===========  ================================================================
+``sfc.gds``                      70,598,346  2069be5e469522bef097d7db301c02ffb95a56f643965fe8cf8903f8369ef302
+``sfc.v``                         5,370,213  16469f22132c3e84479a8f77984ae6364cd5d2eed6499ba8111fdd13c26751eb
+``sfc_lvs.v``                    12,559,306  61da7c1e26c5670a0d58c8369507639a0ffe4511115b1701265d1867a705c707
+``sfc.lef``                          31,308  73063c58ab39c2b3d18abbd37b9df668eda6ab10f7f473391288adf42656e813
+``sfc.spef``                     59,867,255  d8eb72de5b0e746fdc1b54d364cef65f0f67f70ca01714b3cfbbf6b9e512012b
+``sfc_func.sdc``                     84,596  b92e81021db39f2e51e41af9ecfad26f0c7262869f1848b9fad465190fcdd50e
+``sfc_shift.sdc``                    84,634  cc14aafebfcdc52f8e1e6ac2519841180a7b3a5bcc0daabf7e5714842e4e023b
+``sfc_capture.sdc``                  84,462  3e8a46b45e1395bb399e01126437bb9b8c73d6d935d938812fd05a19820e8d8b
+``sfc_func_ss.lib``                 455,648  ef63806f66c503a5b5667b2228fe3ae7389e1a6e4c2da0daafcd1804df1f5e94
+``sfc_func_tt.lib``                 470,617  23bf8951d1a0ceaf0c8f62d3033868cf6614fc61339c5800c49008942e9e820f
+``sfc_func_ff.lib``                 459,880  7db649afd36f1a4f56a5d7a6400b004b2740147e6a62b39d97a1560b5de24dc3
+``sfc_shift_ss.lib``                453,921  cfc6c9f032598997f6ba8ce8bcb485fdbc65d7052677af3606d0eaf4d83ea796
+``sfc_shift_tt.lib``                468,871  01f073f42a788c0c35d311d1092a501bd0a1a27d898a0ac2bdb10ca81931a5d2
+``sfc_shift_ff.lib``                458,107  6d0d2df25a1273c4b57011dda5948e48fcabe2c99e6ec264cfed95084a284340
+``sfc_capture_ss.lib``              453,926  c42964329db17ebc5c3e0ccc8a371b773fbc70f21f4e9d9bcdaac3d85fc807b3
+``sfc_capture_tt.lib``              468,876  1076012902a247a46b8c8937c46d32abec5e68091a35e9ee20f56ab42abdfafd
+``sfc_capture_ff.lib``              458,107  043c65be99cba46053ec501516192d8d83bc4b631c006118646ecb8186632eef
+``thermal_sensor.lef``                6,818  f11b5c575ee0aa5ca8be50d2519a6d116c19e0ca604e9cf9c65da57614f00987
+``thermal_sensor_ss.lib``             4,037  d2773de253d79c8f022547dcd1be30b49424b393a07a0c5813f8fbdda07a029f
+``thermal_sensor_tt.lib``             4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
+``thermal_sensor_ff.lib``             4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
+``thermal_sensor.v``                    192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
+``sfc_ss.sdf``                  132,363,742  2bb623fcdbd04f149a25afddb6bbcc1be3436b40bf4f726ef6d8cf49943ad9a2
+``sfc_tt.sdf``                  132,303,986  3ab9c97fdc609bc958181cca4d345a4941200ddc1dab4af818bb88e6fdc3d583
+``sfc_ff.sdf``                  132,208,246  d1324fe4c513da77afaf64371f0aab820662c057fdf1c89c6a55b0345feca5cf
+``fakeregfile_128x64.v``              1,625  33cad801eb9da8e8d1bedd8d3d81bbf27dbfda03e614bcbafa353eefccdab666
+``fakeram_256x128.v``                   615  d7a281f9b6bd9e0109b551edba5d8c8eaa83a71f1a92bd2ee30131608ce31964
+``sfc_capture_endpoints.tsv``       111,552  7c85b11e1cc767987a56957738e83597545d1787d00e26e78cc1e491767f2d4a
+==============================  ===========  ================================================================
+
+The manifest gives the commit ``fdbaf2c`` with a clean work tree and the
+verdict FAIL, since the release bars count the two tool rows, so it marks
+the views as not signed off. The views that release 1.1 also has are byte for
+byte those of release 1.1.
+
+Known limitations of release 1.2 are those of release 1.1 below, and these:
+
+- The sign-off's frozen check does not run on a layout that equals its start,
+  so the frozen table and the goals of no change are listed in
+  ``signoff/pending`` as tool rows. ``make capture-unchanged`` shows that the
+  1.2 DEF and GDS equal those of release 1.1.
+- Paths from and into the SRAMs are reached only by memory-sequential
+  patterns, the sensor's paths and the crossings between the clocks by no scan
+  pattern, and the block has no memory BIST.
+- The SDF and the endpoint list use the views' extraction, which gives about
+  8% more net capacitance than the sign-off's. The SDF leaves out the full
+  adders' arcs between outputs.
+
 Release 1.1
 -----------
 

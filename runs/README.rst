@@ -64,6 +64,8 @@ c2      frozen check on the         sign-off  -       -    -       -         -  
         unchanged 1.1 layout                                                                final layout
 so11    capture configuration,      sign-off  +26.2   0    +1.35   -         0      6,775   all but frozen and goals
         --record                                                                            passed, figures recorded
+so12    release run, make signoff   sign-off  +26.2   0    +1.35   -         0      6,775   1.0 and 1.1 PASS; 1.2
+        --release, clean clone                                                              FAIL on its tool rows
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),

@@ -9,11 +9,13 @@ SRAM macros, the thermal sensor black box and, at 16 stream contexts, 40,693
 standard cells in the final layout of release 1.1 with scan, clock trees and
 hold buffers. Release 1.1 is the layout of release 1.0 (35,768 cells after
 synthesis, 40,618 placed) changed by ECO `band_write_delay`, which adds one
-register stage on the band's input.
+register stage on the band's input. Release 1.2 is the same layout, signed off
+in a third mode, at-speed capture, and handed off with what at-speed pattern
+generation needs.
 
 ![Final layout](doc/layout.png)
 
-The final block of release 1.1, 231.3 x 165.2 um, drawn with its cells and
+The final block of releases 1.1 and 1.2, 231.3 x 165.2 um, drawn with its cells and
 macros and without wires: the memory columns with the bank under the thermal
 sensor (the small box left of centre), the unpacker along the west edge, where
 the input stream enters, and the back end along the east edge, where the
@@ -25,45 +27,64 @@ Test command: make ci
 
 ## Targets and results
 
-**Release 1.1 is signed off.** Sign-off run 10, its release run, `make
-signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca65a78` with
-an empty HOME, ended with SIGNOFF PASS under the release bars on both
-configurations: `signoff/sfc_band_write_delay.toml` (the ECO's layout, 32
-checks passed) and `signoff/sfc.toml` (the 1.0 layout, rebuilt exactly, 30
-passed). Every project check passed on both layouts, and the views of both
-were built and checked. Every figure below is the ECO's, from that run, from
-the project check named, or from the testbench inside it, and equals that of
-sign-off run 9, which recorded `runs/signoff.csv`. The records are in `runs/`.
+**Release 1.2 passes every check but one that the sign-off tool can't run.**
+Sign-off run 12, its release run, `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of commit `fdbaf2c` with an empty HOME, ended with SIGNOFF PASS
+on `signoff/sfc.toml` (30 checks passed) and
+`signoff/sfc_band_write_delay.toml` (32 passed). `signoff/sfc_capture.toml`
+passed 30 checks, the capture mode's timing at every corner among them, and
+failed only on its frozen check and the three goals that need its figures,
+which are tool rows of `signoff/pending` (see What is closed and open). The
+release bars count those rows, so its verdict is SIGNOFF FAIL, and release 1.2
+is not signed off. Every project check passed on the three layouts, and the
+views of each were built and checked. Every figure
+below is from that run, from the project check named, or from the testbench
+inside it, and equals that of sign-off run 11, which recorded the capture
+configuration's rows of `runs/signoff.csv`. The records are in `runs/`.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +26.2 ps at SS, hold +1.35 ps at FF | sign-off run 10 |
-| modes | func and shift, every corner | all 39 slack items met | sign-off run 10 |
-| throughput | 1 pixel per cycle | 1.000 | bench `workload`, sign-off run 10 |
-| latency | delay read to result at most 26 cycles | 23 cycles in every run | bench, sign-off run 10 |
-| size | about 50,000 cells (estimate) | 40,693 placed (1.0: 35,768 synthesized, 40,618 placed) | sign-off run 10 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +26.2 ps at SS, hold +1.35 ps at FF | sign-off run 12 |
+| function | every corner | setup +26.2 ps SS, +174.6 TT, +256.2 FF; hold +12.7 ps SS, +6.2 TT, +1.35 FF | sign-off run 12 |
+| shift | 10 ns, every corner | setup +830.7 ps SS; hold +12.7 ps SS, +1.35 FF | sign-off run 12 |
+| capture | 1.0 ns on `clk`, 40 ns on `sensor_clk`, every corner | setup +26.2 ps SS, +174.6 TT, +256.2 FF; hold +12.7 ps SS, +6.2 TT, +1.35 FF | sign-off run 12 |
+| modes | func, shift and capture, every corner | all 57 slack items met | sign-off run 12 |
+| capture against function | differs only in the reset network | no endpoint worse; 206 of 40,718 endpoint checks better, each traced to the constant resets | `make capture-modes`, run 12 |
+| capture test | two pulses equal two functional cycles | 4 loads of 8,999 bits, 0 mismatches, 0 unknown bits | `make capture-test`, run 12 |
+| throughput | 1 pixel per cycle | 1.000 | bench `workload`, sign-off run 12 |
+| latency | delay read to result at most 26 cycles | 23 cycles in every run | bench, sign-off run 12 |
+| size | about 50,000 cells (estimate) | 40,693 placed (1.0: 35,768 synthesized, 40,618 placed) | sign-off run 12 |
 | contexts | 4 to 16, nearest the estimate | 16 | synthesis at 4, 8 and 16 |
-| utilisation | 56% | 55.7% | sign-off run 10 |
-| aspect | 1.4:1 | 1.400, die 231.336 x 165.240 um | floorplan check, run 10 |
-| outline | die area at most 39,449 um2 | 38,226 um2 | sign-off run 10 |
-| sensor place | centre at 40% of width, 50% of height | 40.0%, 50.0% | floorplan check, run 10 |
-| sensor keep-out | no cell within 3 um, no signal below M5 over it | met | floorplan check, run 10 |
-| sensor interface | met in both modes | start, code and done met at SS and FF in func and shift, code hold +8.5 ps at FF | sensor check, run 10 |
-| IR drop | 3% per rail | 1.60% VDD, 1.45% VSS | sign-off run 10 |
-| IR drop at the sensor | 1% | 0.45% VDD, 0.37% VSS | sensor check, run 10 |
-| SLVT share | at most 32% | 1.7% of the final netlist's cells | SLVT check, run 10 |
-| routing layers | M1 to M7 | M2 to M7, pins on M1 | floorplan check, run 10 |
-| scan chains | balanced within 1% | 1,272 to 1,285 flops on `clk` | floorplan check, run 10 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off run 10 |
-| coverage | 90% of lines and branches | 100% of lines and branches | sign-off run 10 |
-| power | (workload, TT) | 163.5 mW, 145.0 mW of it in the macros (estimate) | sign-off run 10 |
-| ECO frozen | ports, pins, pin order, outline, 1.0 placement | unchanged, no 1.0 cell moved | sign-off run 10 |
-| ECO size | at most 80 cells added, 0 moved, 160 nets rerouted | 75 added, 0 moved, 143 rerouted | sign-off run 10 |
+| utilisation | 56% | 55.7% | sign-off run 12 |
+| aspect | 1.4:1 | 1.400, die 231.336 x 165.240 um | floorplan check, run 12 |
+| outline | die area at most 39,449 um2 | 38,226 um2 | sign-off run 12 |
+| sensor place | centre at 40% of width, 50% of height | 40.0%, 50.0% | floorplan check, run 12 |
+| sensor keep-out | no cell within 3 um, no signal below M5 over it | met | floorplan check, run 12 |
+| sensor interface | met in every mode | start, code and done met at SS and FF in func, shift and capture, code hold +8.5 ps at FF | sensor check, run 12 |
+| IR drop | 3% per rail | 1.60% VDD, 1.45% VSS | sign-off run 12 |
+| IR drop at the sensor | 1% | 0.45% VDD, 0.37% VSS | sensor check, run 12 |
+| SLVT share | at most 32% | 1.7% of the final netlist's cells | SLVT check, run 12 |
+| routing layers | M1 to M7 | M2 to M7, pins on M1 | floorplan check, run 12 |
+| scan chains | balanced within 1% | 1,272 to 1,285 flops on `clk` | floorplan check, run 12 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off run 12 |
+| coverage | 90% of lines and branches | 100% of lines and branches | sign-off run 12 |
+| power | (workload, TT) | 163.5 mW, 145.0 mW of it in the macros (estimate) | sign-off run 12 |
+| 1.2 layout change | 0 cells added, 0 moved, 0 nets rerouted | final DEF and GDS equal to release 1.1's; the sign-off's frozen check does not run on them | `make capture-unchanged`, run 12 |
+| ECO frozen (1.1) | ports, pins, pin order, outline, 1.0 placement | unchanged, no 1.0 cell moved | sign-off run 12 |
+| ECO size (1.1) | at most 80 cells added, 0 moved, 160 nets rerouted | 75 added, 0 moved, 143 rerouted | sign-off run 12 |
 
 The block has fewer cells than the estimate of 50,000 at the largest number of
 contexts that the requirements accept.
 
 ## Releases
+
+Release 1.2 is commit `fdbaf2c`, released by sign-off run 12 with the tool
+rows open. It is the
+layout of release 1.1, signed off in the capture mode as well by
+`signoff/sfc_capture.toml`, and its views in `build/sfc_capture/views/` add
+the capture Liberty and SDC, the SDF at three corners, the SRAM models and the
+capture endpoint list. The launch-on-capture procedure is in the
+specification's Test section and in the integration notes, section Scan.
 
 Release 1.1 is commit `ca65a78`, signed off by sign-off run 10. It is the
 layout of ECO `band_write_delay`, and its views come from the ECO's database
@@ -74,8 +95,9 @@ times, so a rebuild gives the same checksum, and one SPEF serves the three
 corners.
 
 Release 1.0 is commit `4cdd5d1`, signed off by sign-off run 8. `make` still
-rebuilds its database exactly (final DEF sha256 `8fa43ad5...`), and runs 9
-and 10 signed it off again. `make views` builds its views into `build/sfc/views/`.
+rebuilds its database exactly (final DEF sha256 `8fa43ad5...`), and runs 9,
+10 and 12 signed it off again. `make views` builds its views into
+`build/sfc/views/`.
 
 `doc/release_notes.rst` lists the releases with their views' checksums and the
 known limitations.
@@ -94,23 +116,43 @@ changed nets and repairs and fills as the 1.0 flow does. It is described in
 `doc/floorplan.rst`, section ECO band_write_delay, and its runs in
 `runs/eco_layout.rst` and `runs/eco_bench.rst`.
 
+## At-speed capture
+
+Release 1.2 changes no RTL and no layout. `constraints/capture.sdc` holds
+`scan_en` at 0, `test_mode` and both resets at 1, and keeps the functional
+clocks, budgets and crossing bounds, so the capture mode differs from function
+only in the reset network. `make capture-modes` compares the two modes'
+endpoint slacks from the sign-off's reports, and `make capture-test` shows on
+the final netlist that two at-speed pulses after a scan load give the state of
+two functional cycles, and fails on a netlist whose clock gates take
+`test_mode` as their test enable. The runs are in `runs/capture.rst`.
+
 ## What is closed and open
 
-Closed in release 1.1: the band's same-edge read and write at W = 1 (ECO
-`band_write_delay`, with a register file model that returns an unknown word
-in that case, which fails release 1.0 and passes the ECO), the GDS checksum
-that could not be reproduced, and the three identical SPEF views.
-`signoff/pending` is empty.
+Closed in release 1.2: capture at speed, timed in every corner by the
+sign-off and checked on the final netlist by the capture test; the safety
+outputs' 20 fF load in every mode; the argument for surviving mutant 4, which
+the bench now checks in every run as an assertion on the band's read schedule.
+
+Open: the sign-off's frozen check stops on the 1.2 layout with "frozen.start
+is the final layout itself", because release 1.2 takes the 1.1 layout
+unchanged, so the check and its three goals on the size of the change are
+listed in `signoff/pending` as tool rows. `make capture-unchanged` stands in:
+it compares the 1.2 DEF and GDS with the checksums of release 1.1. With these
+rows the capture configuration's verdict is SIGNOFF FAIL under the release
+bars and SIGNOFF OPEN without them, and the manifest of release 1.2 marks its
+views as not signed off.
 
 Open, and listed in `doc/design_review.rst`: pixels run at half rate while 16
 configuration reads are outstanding; the RTL's assertions can fire in the
-first two cycles of a random two-state start; capture with `scan_en` low and
-`test_mode` high is timed in neither mode. Two mutants survive, each shown
+first two cycles of a random two-state start. Two mutants survive, each shown
 there to change no output: mutant 107 in `sfc_gather`, and mutant 4 in the
 ECO's new stage. The SRAMs have typical views only, so their paths, the power
 and the IR drop are estimates. Hold at the fast corner is met by 1.35 ps. The
 kit has no antenna rules. Several of the ECO's new leaf buffers drive only one
-or two pins.
+or two pins. Paths from and into the SRAMs are reached only by
+memory-sequential patterns and the sensor's by no scan pattern, and the block
+has no memory BIST.
 
 ## RTL freeze
 
@@ -123,37 +165,47 @@ die area, and the die follows 56% utilisation below it.
 ## Sign-off
 
 The project's sign-off is the installed `signoff` command. It is configured
-in `signoff/sfc.toml` for the 1.0 layout and in
-`signoff/sfc_band_write_delay.toml` for the ECO's, both with the locked limits
-in `signoff/sfc.limits.toml` and the settings they share in
-`signoff/sfc.block.toml`. The ECO's configuration adds the frozen table with
-the 1.0 DEF as its start, its goals on the size of the change, and the fault
-that plants the 1.0 band in a copy. Only the verdict SIGNOFF PASS signs a
-layout off. Items that still fail would be listed in `signoff/pending`, which
-holds none. The verdict of each whole run stands in `runs/README.rst`.
+in `signoff/sfc.toml` for the 1.0 layout, in
+`signoff/sfc_band_write_delay.toml` for the ECO's (release 1.1) and in
+`signoff/sfc_capture.toml` for release 1.2, all with the locked limits in
+`signoff/sfc.limits.toml` and the settings they share in
+`signoff/sfc.block.toml`. The capture configuration adds the locked capture
+limits in `signoff/sfc_capture.limits.toml`, the capture mode, a frozen table
+with the 1.1 DEF as its start, goals of no change, and the fault that gives
+every clock gate `test_mode` as its test enable. The ECO's configuration adds
+its frozen table, its goals and the fault that plants the 1.0 band in a copy.
+Only the verdict SIGNOFF PASS signs a layout off. Items that still fail are
+listed in `signoff/pending`, which holds the capture configuration's frozen
+check and goals as tool rows (see above). The verdict of each whole run stands
+in `runs/README.rst`.
 
 Besides the sign-off, the project's own checks measure what it does not.
-`make signoff` runs them on both layouts, and the floorplan tables only on the
-ECO's, which they describe:
+`make signoff` runs them on the three layouts, the floorplan tables only on
+the ECO's and 1.2's, which they describe, and the capture checks on 1.2's:
 
 | check | what it holds | command |
 |---|---|---|
 | floorplan | utilisation, aspect of the die, sensor place and keep-out, macro orientation, pin edges, routing layers, scan chains | `scripts/check_floorplan.tcl`, in `make ci` (placed) and `make signoff` (final) |
-| sensor | IR drop at the sensor's supply pins, timing of start, code and done in both modes at both corners | `scripts/check_sensor.tcl`, in `make signoff` |
+| sensor | IR drop at the sensor's supply pins, timing of start, code and done in every mode at both corners | `scripts/check_sensor.tcl`, in `make signoff` |
 | four-state reset | no control output unknown after reset, on the RTL and the final netlist | `make reset-x`, `make reset-x-netlist` |
 | scan shift | a pattern through all eight chains of the final netlist | `make scan-shift` |
+| capture test | two `clk` pulses after a scan load equal two functional cycles, on the final netlist, from three random loads and one that sets every scan flop | `make capture-test`, in `make signoff` (1.2) |
+| capture against function | no endpoint worse in capture, and every changed one traced to the constant resets | `make capture-modes`, in `make signoff` (1.2) |
+| 1.2 layout | the 1.2 DEF and GDS equal release 1.1's | `make capture-unchanged`, in `make signoff` (1.2) |
 | floorplan tables | the committed tables equal those of the final DEF | `make floorplan-note-check`, in `make signoff` |
 | SLVT share | at most 32% of the final netlist's cells | `scripts/vt_share.py`, in `make signoff` |
 | Liberty | each hand-off model against the routed netlist's port timing | `make views`, `make check-liberty-fault` |
+| delay files | every cell, arc and wire of the netlist view in each corner's SDF of release 1.2, and the order of the corners | `make views` and `make check-sdf-fault` with `BUILD=build/sfc_capture SIGNOFF_NAME=sfc_capture` |
 
 ## Building
 
 | command | what it does | time here |
 |---|---|---|
-| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off, floorplan check | about 5 minutes (4 min 56 s from a clean clone) |
+| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, the lock of the capture configuration, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 8 minutes |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, the ECO on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
-| `make signoff` | both layouts, the whole sign-off of each, the project's checks and the views of each | about 40 minutes (37 in run 10) |
+| `make signoff` | the three releases' layouts, the whole sign-off of each, the project's checks and the views of each | about 50 minutes (50 min 44 s in run 12, three configurations) |
+| `make capture-test` | the capture test on `CAPTURE_NETLIST` | under a minute |
 | `make views` | the hand-off views of a final layout, their Liberty check and manifest (`handoff/README.rst`) | about a minute |
 | `make pictures`, `make eco-pictures` | the layout pictures, and those of the ECO's cells | under a minute |
 | `make bench` | every testbench run of the frozen sources in the simulator | under a minute |
@@ -174,6 +226,6 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 | `doc/floorplan.rst` | die, macro, sensor and pin placement, power grid, scan, clock trees, routing and the ECO |
 | `doc/floorplan_tables.rst` | the figures of the released layout, the ECO's, generated by `make floorplan-note` |
 | `doc/integration.rst` | how the SoC connects the block: budgets, clocks, resets, scan, supply and views |
-| `doc/release_notes.rst` | releases 1.0 and 1.1: commits, release runs, views and known limitations |
+| `doc/release_notes.rst` | releases 1.0, 1.1 and 1.2: commits, release runs, views and known limitations |
 | `doc/design_review.rst` | the findings of the design reviews and the tests that cover them |
 | `runs/README.rst` | the run table and the records of the runs that decided something |
