@@ -28,7 +28,8 @@ The capture configuration passed every check but the frozen check and the
 three goals that need its figures, which are its tool rows in
 ``signoff/pending``. The release bars count such rows as failures, so its
 verdict is FAIL, and the manifest of release 1.2 marks its views as not signed
-off. Without the release bars the rows would make the verdict OPEN. The
+off. A run without the release bars, which would give OPEN where every
+failure is listed, was not made. The
 capture configuration's figures equal run 11's (record 18 of 18), and the
 figures of the other two equal run 10's.
 

@@ -139,9 +139,8 @@ is the final layout itself", because release 1.2 takes the 1.1 layout
 unchanged, so the check and its three goals on the size of the change are
 listed in `signoff/pending` as tool rows. `make capture-unchanged` stands in:
 it compares the 1.2 DEF and GDS with the checksums of release 1.1. With these
-rows the capture configuration's verdict is SIGNOFF FAIL under the release
-bars and SIGNOFF OPEN without them, and the manifest of release 1.2 marks its
-views as not signed off.
+rows the capture configuration's verdict under the release bars is SIGNOFF
+FAIL, and the manifest of release 1.2 marks its views as not signed off.
 
 Open, and listed in `doc/design_review.rst`: pixels run at half rate while 16
 configuration reads are outstanding; the RTL's assertions can fire in the
