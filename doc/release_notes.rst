@@ -6,20 +6,22 @@ Release 1.2
 
 Release 1.2 of the ``sfc`` block is commit ``fdbaf2c``, released by sign-off
 run 12, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty
-HOME, with one item open in the sign-off tool. The run rebuilt the 1.0 layout and the ECO exactly, copied the
-1.1 layout into ``build/sfc_capture`` and signed off the three
-configurations. ``signoff/sfc.toml`` and ``signoff/sfc_band_write_delay.toml`` passed as in
-release 1.1 (30 and 32 checks, record 18 of 18 each). ``signoff/sfc_capture.toml``
+HOME, with one item open in the sign-off tool. The run rebuilt the 1.0 layout
+and the ECO exactly, copied the 1.1 layout into ``build/sfc_capture`` and ran
+the sign-off of the three configurations. ``signoff/sfc.toml`` and
+``signoff/sfc_band_write_delay.toml`` passed as in release 1.1 (30 and 32
+checks, record 18 of 18 each). ``signoff/sfc_capture.toml``
 passed 30 checks, among them the capture mode's timing at every corner, the
 fault and the record (18 of 18), and failed only on its frozen check and the
 three goals that need its figures, which ``signoff/pending`` lists as tool
 rows because the check does not run on a layout that equals its start. Its
 verdict is therefore FAIL under the release bars. Every project check passed
 on the three layouts, among them the capture test, the comparison of capture
-with function and the checksums of the 1.2 layout against release 1.1. The run took 50 minutes 44 s.
+with function and the checksums of the 1.2 layout against release 1.1. The
+run took 50 minutes 44 s.
 
-The block of release 1.2 is the layout of release 1.1, signed off in a third
-mode, at-speed capture (``constraints/capture.sdc``), with the locked capture
+The block of release 1.2 is the layout of release 1.1, timed in a third mode,
+at-speed capture (``constraints/capture.sdc``), with the locked capture
 limits. No cell, wire, port or pin changed. The capture mode holds
 ``scan_en`` at 0 and ``test_mode`` and both resets at 1, and keeps the
 functional clocks, budgets and crossing bounds.
@@ -91,7 +93,8 @@ verdict FAIL, since the release bars count the two tool rows, so it marks
 the views as not signed off. The views that release 1.1 also has are byte for
 byte those of release 1.1.
 
-Known limitations of release 1.2 are those of release 1.1 below, and these:
+Known limitations of release 1.2 are those of release 1.1 below, but for the
+untimed capture mode, which release 1.2 times, and these:
 
 - The sign-off's frozen check does not run on a layout that equals its start,
   so the frozen table and the goals of no change are listed in
