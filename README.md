@@ -200,7 +200,7 @@ the ECO's and 1.2's, which they describe, and the capture checks on 1.2's:
 
 | command | what it does | time here |
 |---|---|---|
-| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, the lock of the capture configuration, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 8 minutes |
+| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, the lock of the capture configuration, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 6 minutes (5 min 38 s from a clean clone) |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, the ECO on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
 | `make signoff` | the three releases' layouts, the whole sign-off of each, the project's checks and the views of each | about 50 minutes (50 min 44 s in run 12, three configurations) |
