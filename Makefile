@@ -162,7 +162,7 @@ ci:
 
 # Layout of release 1.2
 # Capture meets on the routed layout of release 1.1, so release 1.2 takes its files
-# unchanged. The sign-off's frozen check compares them with the 1.1 DEF.
+# unchanged.
 $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%) &: $(CAPTURE_FILES:%=$(ECO_BUILD)/%)
 	@mkdir -p $(CAPTURE_BUILD)
 	@echo "capture: release 1.2 takes the layout of $(ECO_BUILD)"
@@ -218,8 +218,8 @@ project-checks: $(BUILD)/final.v
 	@echo "check: project checks PASS"
 
 # Layout of release 1.2 against release 1.1
-# The sign-off's frozen check does not run on a layout that equals its start, so the
-# final DEF and GDS are compared with the checksums of release 1.1 in its place.
+# Release 1.2 is the 1.1 layout, so its final DEF and GDS must have the checksums of
+# release 1.1.
 RELEASE_1_1_SUMS := handoff/release_1.1.sha256
 
 .PHONY: capture-unchanged
@@ -412,6 +412,18 @@ views: $(VIEW_FILES) $(VIEW_CHECKS)
 	python3 handoff/manifest.py --output $(VIEWS)/MANIFEST --report $(SIGNOFF_REPORT) \
 		--sources $(VIEW_SOURCES) $(VIEW_TEST_SOURCES) --signed $(BUILD)/final.def $(BUILD)/final.gds \
 		--checks $(VIEW_CHECKS) --views $(VIEW_FILES)
+
+# Worst setup and hold slack of each mode on the views' SPEF, at the slow and fast corners
+# The figures show the bias of the views' extraction against the sign-off's.
+define view_slack_run
+	$(call run_handoff,handoff/view_slack.tcl,MODE=$(1) CORNER=$(2) MODE_SDC=$(MODE_SDC_$(1)),$(VIEWS)/work/view_slack_$(1)_$(2).log) \
+		| grep '^view slack'
+
+endef
+
+.PHONY: view-slack
+view-slack:
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(call view_slack_run,$(mode),$(corner))))
 
 # Show that the Liberty check fails on altered copies of a model that passes it
 check-liberty-fault: $(VIEWS)/work/check_func_ss.log

@@ -82,16 +82,22 @@ startpoint).
 Run c2: the frozen check on an unchanged layout
 -----------------------------------------------
 
-The configuration's frozen table has the 1.1 final DEF as its start. Release
+The configuration's frozen table had the 1.1 final DEF as its start. Release
 1.2 takes that layout unchanged (``make capture-layout`` copies the 1.1 files
-into ``build/sfc_capture``), and the frozen check stops with "frozen.start is
+into ``build/sfc_capture``), and the frozen check stopped with "frozen.start is
 the final layout itself". The goals on cells added, moved and rerouted then
-have no figure. A start given as the 1.1 database instead could not be read by
-the sign-off's OpenROAD, which is older than the router that wrote it. The
-frozen check and the three goals are listed in ``signoff/pending`` as tool
-rows, and ``make capture-unchanged`` compares the 1.2 DEF and GDS with the
-checksums of release 1.1 in their place (``handoff/release_1.1.sha256``). On
-the 1.0 layout the same comparison fails.
+had no figure. A start given as the 1.1 database instead could not be read by
+the sign-off's OpenROAD, which is older than the router that wrote it.
+
+The frozen check compares a changed layout with the layout that the change
+started from, and its stop on a start with the same content is its rule, not
+a fault. A release with no layout change has nothing for it to judge, so the
+frozen table and the three goals were taken out of
+``signoff/sfc_capture.toml``, and ``signoff/pending`` has no row for them. The
+tool rows that runs 11 and 12 carried were wrong. The release check that the
+1.2 layout is that of release 1.1 is ``make capture-unchanged``, in the
+project checks: it compares the 1.2 DEF and GDS with the checksums of release
+1.1 (``handoff/release_1.1.sha256``), and it fails on the 1.0 layout.
 
 The capture test
 ----------------

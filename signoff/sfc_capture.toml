@@ -28,25 +28,6 @@ model = ["build/sfc_band_write_delay/src/tb/models/thermal_sensor_model.sv"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# Release 1.1 as the start
-[frozen]
-start = "build/sfc_band_write_delay/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# Size of the change
-# Capture meets on the layout of release 1.1, so release 1.2 changes no cell and no wire.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
 # Clock gates opened by test_mode
 # The copy's final netlist has test_mode on every clock gate's test enable in place of
 # scan_en, so gated registers load in capture while their gates are closed in function.
