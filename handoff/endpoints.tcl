@@ -199,6 +199,7 @@ puts $out "# $design capture-mode endpoints at $corner whose worst setup path le
   [expr {round(100 * $window_share)}]% of the clock period"
 puts $out "# written by handoff/endpoints.tcl from [setting BUILD build/sfc]/final.odb,\
   the view SPEF and [setting MODE_SDC constraints/$mode.sdc]"
+puts $out "# [parasitics_note]"
 puts $out "# windows: [join [lmap {name window} $windows {format "%s %.1f ps" $name $window}] {, }]"
 puts $out "# endpoints: $summary"
 puts $out "endpoint\tclock\tslack_ps\tstartpoint\tclass"

@@ -33,5 +33,16 @@ read_sdc $work_dir/sdf_$corner.sdc
 # Set and clear arcs of the flops are left out of timing by default, and would be written
 # as 0 without this.
 set sta_preset_clear_arcs_enabled 1
-write_sdf -divider . -digits 3 -no_timestamp $views_dir/$name.sdf
+write_sdf -divider . -digits 3 -no_timestamp $work_dir/$name.sdf
+
+# Head the file with the parasitics that it was timed with
+set in [open $work_dir/$name.sdf]
+set delays [read $in]
+close $in
+set out [open $views_dir/$name.sdf w]
+puts $out "// $design delays at $corner, written by handoff/sdf.tcl from [setting BUILD build/sfc]/final.odb"
+puts $out "// [parasitics_note]"
+puts -nonewline $out $delays
+close $out
+file delete $work_dir/$name.sdf
 puts "wrote $views_dir/$name.sdf"

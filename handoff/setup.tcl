@@ -27,6 +27,14 @@ proc corner_libs {corner} {
   return $libs
 }
 
+# Name the parasitics that a timing view was written with
+# The views' SPEF is the router's own extraction, which is heavier than the sign-off's, so
+# each file that is timed with it says so.
+proc parasitics_note {} {
+  return "parasitics: $::design.spef of these views, the router's extraction with the kit's\
+    [file tail $::platform_dir]/rcx_patterns.rules, not the sign-off's extraction, whose slacks govern"
+}
+
 # Copy constraints without the named commands
 # Commands are taken whole, so a command split over several lines goes as one.
 proc copy_sdc_without {source target commands} {
