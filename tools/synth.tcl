@@ -59,6 +59,15 @@ set_design_rules -same_polarity
 # Build for the functional mode
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# Time the ports from the registers' clock edge
+# The budgets count from the mean clock arrival at the registers once the tree is built.
+# Before it they are on the real clock, where synthesis takes the tree's depth off every
+# output. At 833 ps that put s_axis_tready 228 ps short, and synthesis then built the
+# whole clock for area. A given latency of 0 leaves the tree out.
+if {[info exists ::env(SYNTH_CLOCK_LATENCY)] && $::env(SYNTH_CLOCK_LATENCY) ne ""} {
+    set_clock_latency $::env(SYNTH_CLOCK_LATENCY) [get_clocks {clk sensor_clk}]
+}
+
 # Raise the late derate 5% above the layout's
 # Synthesis spends all spare time on area, so without this margin the paths
 # leave it just meeting the clock and miss it once placed.

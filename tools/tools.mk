@@ -1,13 +1,17 @@
 # Tool commands
 
 # Synthesis: $(1) is the netlist, $(2) the folder of reports and stages,
-# $(3) the number of contexts
+# $(3) the number of contexts, $(4) further settings of the script
 define run_synthesis
 	mkdir -p $(2)
 	DESIGN=$(DESIGN) SYNTH_NETLIST=$(1) SYNTH_OUT=$(2) CONTEXTS=$(3) THREADS=$(THREADS) \
-	RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) \
+	RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) $(4) \
 	gatesyn tools/synth.tcl 2>&1 | tee $(2)/synth.log
 endef
+
+# Synthesis settings of the 1.2 GHz grade
+# Its ports are timed from the registers' clock edge (layout run g3 in the run records).
+GRADE_SYNTH_SETTINGS := SYNTH_CLOCK_LATENCY=0
 
 # Layout stage: $(1) is the stage script, $(2) its log
 define run_layout
