@@ -30,10 +30,11 @@ CI_STAGE := placed
 FLOW_COMMON = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
 	$(wildcard views/*.lef views/*.lib)
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL TAPCELL_ASAP7_75t_R
-SYNTH_NETLIST := $(BUILD)/synth.v
+SYNTH_NETLIST = $(BUILD)/synth.v
 STAGE_ENV = DESIGN=$(DESIGN) BUILD=$(BUILD) NETLIST=$(SYNTH_NETLIST) \
 	SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(GRADE_ENV)
+GRADE_ENV :=
 
 include tools/tools.mk
 
@@ -75,39 +76,48 @@ $(SYNTH_NETLIST): $(BUILD)/synth.stamp
 synth: $(SYNTH_NETLIST)
 endif
 
-# Layout stages: the target and script NAME, the database that it writes and
-# the file that it starts from
+# Layout stages: the target and script NAME, the database that it writes, the file that
+# it starts from, the build folder, the stage settings that the grade adds and the prefix
+# of the target's name
 define layout_stage
-$(BUILD)/$(2).stamp: FORCE $(3)
+$(4)/$(2).stamp: FORCE $(3)
 	@test -f flow/$(1).tcl || { echo "$(1): not built yet, flow/$(1).tcl is missing"; exit 1; }
-	$$(call stamp,flow/$(1).tcl $(3) $$(FLOW_COMMON) $$(FUNC_SDC) $$(SHIFT_SDC),THREADS=$$(THREADS))
+	$$(call stamp,flow/$(1).tcl $(3) $$(FLOW_COMMON) $$(FUNC_SDC) $$(SHIFT_SDC),THREADS=$$(THREADS)$(if $(5), $(5)))
 
-$(BUILD)/$(2).odb: $(BUILD)/$(2).stamp
+$(4)/$(2).odb: private override BUILD = $(4)
+$(4)/$(2).odb: private GRADE_ENV = $(5)
+$(4)/$(2).odb: $(4)/$(2).stamp
 	@echo "$(1): layout from $(3)"
-	$$(call run_layout,flow/$(1).tcl,$(BUILD)/$(1).log)
-	@test -f $(BUILD)/$(2).def || { echo "$(1): $(BUILD)/$(2).def was not written"; exit 1; }
+	$$(call run_layout,flow/$(1).tcl,$(4)/$(1).log)
+	@test -f $(4)/$(2).def || { echo "$(1): $(4)/$(2).def was not written"; exit 1; }
 
-$(BUILD)/$(2).v: $(BUILD)/$(2).odb
-	$$(call run_write_netlist,$(BUILD)/$(2).odb,$(BUILD)/$(2).v)
+$(4)/$(2).v: $(4)/$(2).odb
+	$$(call run_write_netlist,$(4)/$(2).odb,$(4)/$(2).v)
 
-$(1): $(BUILD)/$(2).odb
+$(6)$(1): $(4)/$(2).odb
+
+# Add the routed repair to the ECO stage's inputs, and the GDS writer to the finish stage's
+# They are private, so that the stages that a stage starts from keep their own inputs.
+$(4)/eco.stamp: private FLOW_COMMON += tools/routed_repair.tcl
+$(4)/final.stamp: private FLOW_COMMON += flow/stream_gds.py
+endef
+
+# The stages of a build folder: $(1) the folder, $(2) the stage settings, $(3) the prefix
+define layout_stages
+$(eval $(call layout_stage,floorplan,floorplan,$(1)/synth.v,$(1),$(2),$(3)))
+$(eval $(call layout_stage,place,placed,$(1)/floorplan.odb,$(1),$(2),$(3)))
+$(eval $(call layout_stage,cts,cts,$(1)/placed.odb,$(1),$(2),$(3)))
+$(eval $(call layout_stage,route,routed,$(1)/cts.odb,$(1),$(2),$(3)))
+$(eval $(call layout_stage,eco,eco,$(1)/routed.odb,$(1),$(2),$(3)))
+$(eval $(call layout_stage,finish,final,$(1)/eco.odb,$(1),$(2),$(3)))
 endef
 
 ifeq ($(BUILD),$(MAIN_BUILD))
-$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST)))
-$(eval $(call layout_stage,place,placed,$(BUILD)/floorplan.odb))
-$(eval $(call layout_stage,cts,cts,$(BUILD)/placed.odb))
-$(eval $(call layout_stage,route,routed,$(BUILD)/cts.odb))
-$(eval $(call layout_stage,eco,eco,$(BUILD)/routed.odb))
-$(eval $(call layout_stage,finish,final,$(BUILD)/eco.odb))
+$(eval $(call layout_stages,$(MAIN_BUILD),,))
 endif
 
-# Add the routed repair to the ECO stage's inputs
-$(BUILD)/eco.stamp: private FLOW_COMMON += tools/routed_repair.tcl
-
-# Add the GDS writer to the finish stage's inputs
-# It is private, so that the stages that the finish stage starts from keep their own inputs.
-$(BUILD)/final.stamp: private FLOW_COMMON += flow/stream_gds.py
+# Speed grade 1.2 GHz
+include grade/sfc_1200/grade.mk
 
 # Placement checks in both modes
 $(BUILD)/check_placed.stamp: FORCE $(BUILD)/placed.odb
@@ -423,6 +433,11 @@ endef
 
 .PHONY: view-slack
 view-slack:
+	@for spef in $(VIEWS)/$(DESIGN).spef build/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef; do \
+		awk '/^\*C_UNIT/ { unit = $$2 " " $$3 } /^\*D_NET/ { nets++; total += $$3 } \
+			END { if (unit != "1 PF" || nets == 0) { print "view slack: FAIL, " FILENAME " has no nets in pF"; exit 1 } \
+			printf "view slack: %s, %d nets, %.3f pF\n", FILENAME, nets, total }' $$spef || exit 1; \
+	done
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(call view_slack_run,$(mode),$(corner))))
 
 # Show that the Liberty check fails on altered copies of a model that passes it

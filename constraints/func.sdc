@@ -1,7 +1,12 @@
 # sfc functional mode
 
+# Core period
+# The block runs clk at 1000 ps. A speed grade gives its own period in ps as
+# the mode variable CORE_PERIOD, which its flow sets in the environment.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 1000}]
+
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name sensor_clk -period 40000 [get_ports sensor_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk sensor_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk sensor_clk}]
@@ -64,9 +69,9 @@ set_output_delay {*}$core_clock -min 0 $safety_outputs
 # paths stay timed for setup and hold. Chain 7 runs on sensor_clk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_clock -max 300 $core_scan_in
+set_input_delay {*}$core_clock -max [expr {round(0.3 * $core_period)}] $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
-set_output_delay {*}$core_clock -max 300 $core_scan_out
+set_output_delay {*}$core_clock -max [expr {round(0.3 * $core_period)}] $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 set_input_delay {*}$sensor_clock -max 12000 [get_ports {scan_in[7]}]
 set_input_delay {*}$sensor_clock -min 0 [get_ports {scan_in[7]}]
@@ -77,7 +82,7 @@ set_output_delay {*}$sensor_clock -min 0 [get_ports {scan_out[7]}]
 # rst_n and sensor_rst_n have no clock. Each is bounded by one core period to
 # the flops that it clears, and removal is left to the synchronisers, which
 # release the internal resets on their own clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n sensor_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n sensor_rst_n}]
 set_false_path -hold -from [get_ports {rst_n sensor_rst_n}]
 
 # Clock domain crossings
@@ -85,7 +90,7 @@ set_false_path -hold -from [get_ports {rst_n sensor_rst_n}]
 # synchroniser or in data held stable behind a four-phase handshake, so each
 # direction is bounded by one core period in place of a clocked check, and hold
 # is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sensor_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sensor_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sensor_clk]
 set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks clk]

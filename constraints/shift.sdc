@@ -1,5 +1,11 @@
 # sfc scan shift mode
 
+# Core period
+# The crossings are bounded by the functional core period, 1000 ps, or by a
+# speed grade's own, given in ps as the mode variable CORE_PERIOD, which its
+# flow sets in the environment.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 1000}]
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name sensor_clk -period 10000 [get_ports sensor_clk]
@@ -69,7 +75,7 @@ set_case_analysis 1 [get_ports {rst_n sensor_rst_n}]
 # The functional paths between clk and sensor_clk stay in the netlist in this
 # mode. They end in synchronisers or in held data, so each direction is
 # bounded by one core period, and hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sensor_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sensor_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sensor_clk]
 set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks clk]

@@ -76,6 +76,11 @@ if {$core_height < $lowest_height} {
   puts [format "core raised to %.2f um for the bank below the sensor" $core_height]
 }
 
+# Keep the released core height for a speed grade
+# A grade is a drop-in for the released block, so it takes the released outline (CORE_HEIGHT
+# in um) in place of the one sized from its own netlist.
+set core_height [setting CORE_HEIGHT $core_height]
+
 # Size the die at the aspect ratio and fit the core inside it
 # The die is what the SoC sees, so it takes the aspect ratio, in whole sites so that the
 # rows stay on the sites' grid from the die's corner. The core keeps a pin margin of 2.16 um

@@ -192,10 +192,51 @@ proc save_stage {stage} {
   puts "saved $::build_dir/$stage.odb and .def"
 }
 
+# Copy the signal pins of a released layout
+# A speed grade is a drop-in for the released block, so each signal pin takes its shape,
+# layer and place from the released DEF instead of from this placement.
+proc copy_block_pins {def_path} {
+  set in [open $def_path]
+  set text [read $in]
+  close $in
+  regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_dbu
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "$def_path has no PINS section"
+  }
+  set placed 0
+  foreach entry [split [string map {" ;\n" \x01} "$pins\n"] \x01] {
+    if {[regexp {USE (POWER|GROUND)} $entry] || ![regexp {^\s*- (\S+) } $entry -> name]} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N$} \
+        [string trim $entry] -> layer x1 y1 x2 y2 x y]} {
+      error "pin $name of $def_path is not one placed rectangle"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {double($x + ($x1 + $x2) / 2.0) / $def_dbu}] [expr {double($y + ($y1 + $y2) / 2.0) / $def_dbu}]] \
+      -pin_size [list [expr {double($x2 - $x1) / $def_dbu}] [expr {double($y2 - $y1) / $def_dbu}]]
+    incr placed
+  }
+  set signal_pins 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$placed != $signal_pins} {
+    error "$def_path places $placed signal pins, the block has $signal_pins"
+  }
+  puts "copied $placed signal pins from $def_path"
+}
+
 # Place the pins on their edges
 # The test pins go above the sensor's column and the clock, reset and safety pins below the
 # channel west of it, where no memory stands between a pin and its logic.
 proc place_block_pins {} {
+  if {[setting PIN_DEF ""] ne ""} {
+    copy_block_pins [project_path [setting PIN_DEF ""]]
+    return
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {

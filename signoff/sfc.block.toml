@@ -1,4 +1,4 @@
-# Sign-off settings shared by the block and its ECOs
+# Sign-off settings shared by the block, its ECOs and its speed grade
 
 # Sensor views, as their generator writes them ('make sensor-views')
 [[rebuilt]]
@@ -20,15 +20,6 @@ what = "unread_input"
 names = ["s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]"]
 reason = "bits 62 to 58 are reserved in pixel and configuration beats alike, and ignored"
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Scan ports in the functional and capture modes
 # The specification budgets them only in scan shift. In the functional and
 # capture modes they stay timed, with 30% of their clock's period, since the
@@ -36,8 +27,8 @@ sdc = ["constraints/shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_pct = [0, 30]
+output_pct = [0, 30]
 
 # Resets, asserted at once and released on their own clocks
 [[crossing]]

@@ -1,4 +1,4 @@
-include = ["signoff/sfc.limits.toml", "signoff/sfc.block.toml"]
+include = ["signoff/sfc.limits.toml", "signoff/sfc.modes.toml", "signoff/sfc.block.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/sfc.limits.toml", "signoff/sfc.block.toml"]
+include = ["signoff/sfc.limits.toml", "signoff/sfc.modes.toml", "signoff/sfc.block.toml"]
 design = "build/sfc_band_write_delay/src/design.json"
 
 # The patched RTL, synthesized by the frozen script, and the ECO's layout

@@ -1,4 +1,4 @@
-include = ["signoff/sfc.limits.toml", "signoff/sfc_capture.limits.toml", "signoff/sfc.block.toml"]
+include = ["signoff/sfc.limits.toml", "signoff/sfc_capture.limits.toml", "signoff/sfc.modes.toml", "signoff/sfc.block.toml"]
 design = "build/sfc_band_write_delay/src/design.json"
 
 # The patched RTL's netlist, and the layout of release 1.1 as release 1.2 takes it
