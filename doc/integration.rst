@@ -264,9 +264,20 @@ checked against a timing run of the netlist with the SPEF at that corner
 (``make views``, within 1 ps or 0.5%).
 
 The kit's extraction has one RC corner, which serves the three timing corners,
-so one SPEF is delivered and you read it at SS, TT and FF alike. It comes from
-the layout tool's extraction with the kit's rules, which gives about 8% more
-net capacitance than the sign-off's own extraction.
+so one SPEF is delivered and you read it at SS, TT and FF alike. It is the
+router's own extraction with the kit's rules, not the sign-off's, and it is
+the one extraction of the views: the Liberty models, the SDF files and the
+capture endpoint list are all timed with it, and the SDF files and the list
+name it in their headers. On the layout of releases 1.1 and 1.2 it gives 8.0%
+more net capacitance than the sign-off's extraction (69.9 pF against 64.7 pF
+in all). Heavier wires make setup read pessimistic and hold mostly optimistic.
+With the views' parasitics the worst hold slack at FF is +3.10 ps, where the
+sign-off reads +1.35 ps, and the worst setup slack at SS is +20.4 ps against
+the sign-off's +26.2 ps (``make view-slack``, sign-off run 13). At SS the
+worst hold reads +11.85 ps against +12.7 ps, since the heavier clock wires
+delay the capturing flops too. The sign-off's figures govern. Where you time
+hold with this SPEF, expect the block's worst hold at FF to read 1.75 ps better
+than in the sign-off.
 
 Estimates
 ---------

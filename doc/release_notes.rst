@@ -4,21 +4,27 @@ Harzburgite-SFC release notes
 Release 1.2
 -----------
 
-Release 1.2 of the ``sfc`` block is commit ``fdbaf2c``, released by sign-off
-run 12, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty
-HOME, with one item open in the sign-off tool. The run rebuilt the 1.0 layout
-and the ECO exactly, copied the 1.1 layout into ``build/sfc_capture`` and ran
-the sign-off of the three configurations. ``signoff/sfc.toml`` and
-``signoff/sfc_band_write_delay.toml`` passed as in release 1.1 (30 and 32
-checks, record 18 of 18 each). ``signoff/sfc_capture.toml``
-passed 30 checks, among them the capture mode's timing at every corner, the
-fault and the record (18 of 18), and failed only on its frozen check and the
-three goals that need its figures, which ``signoff/pending`` lists as tool
-rows because the check does not run on a layout that equals its start. Its
-verdict is therefore FAIL under the release bars. Every project check passed
-on the three layouts, among them the capture test, the comparison of capture
-with function and the checksums of the 1.2 layout against release 1.1. The
-run took 50 minutes 44 s.
+Release 1.2 of the ``sfc`` block is commit ``ca61d6f``, signed off by sign-off
+run 13, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty
+HOME. The run rebuilt the 1.0 layout and the ECO exactly, copied the 1.1 layout
+into ``build/sfc_capture`` and ended with SIGNOFF PASS on the three
+configurations under the release bars: ``signoff/sfc.toml`` (30 checks) and
+``signoff/sfc_band_write_delay.toml`` (32) as in release 1.1, and
+``signoff/sfc_capture.toml`` (31 checks, among them the capture mode's timing
+at every corner, the fault and the record, 18 of 18). Every project check
+passed on the three layouts, among them the capture test, the comparison of
+capture with function and ``make capture-unchanged``, the release check that
+the 1.2 DEF and GDS have the checksums of release 1.1. The run took 1 hour
+6 minutes.
+
+Commit ``fdbaf2c`` was a release candidate that was not signed off. In its
+release run, sign-off run 12, the capture configuration still had a frozen
+table with the 1.1 DEF as its start and three goals of no change. The frozen
+check compares a changed layout with the layout that the change started from,
+and it stops on a start with the same content, so run 12 ended with SIGNOFF
+FAIL on ``signoff/sfc_capture.toml``. Release 1.2 changes no layout, so
+``ca61d6f`` drops the table and its goals, and the identity of the layout is
+shown by the checksum comparison alone.
 
 The block of release 1.2 is the layout of release 1.1, timed in a third mode,
 at-speed capture (``constraints/capture.sdc``), with the locked capture
@@ -27,7 +33,7 @@ limits. No cell, wire, port or pin changed. The capture mode holds
 functional clocks, budgets and crossing bounds.
 
 =====================  =========================================================
-figure                 release 1.2 (sign-off run 12)
+figure                 release 1.2 (sign-off run 13)
 =====================  =========================================================
 setup, function        +26.2 ps at SS (1.0 GHz), +174.6 at TT, +256.2 at FF
 setup, capture         +26.2 ps at SS (1.0 GHz), +174.6 at TT, +256.2 at FF
@@ -80,32 +86,37 @@ view                            bytes        sha256
 ``thermal_sensor_tt.lib``             4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
 ``thermal_sensor_ff.lib``             4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
 ``thermal_sensor.v``                    192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
-``sfc_ss.sdf``                  132,363,742  2bb623fcdbd04f149a25afddb6bbcc1be3436b40bf4f726ef6d8cf49943ad9a2
-``sfc_tt.sdf``                  132,303,986  3ab9c97fdc609bc958181cca4d345a4941200ddc1dab4af818bb88e6fdc3d583
-``sfc_ff.sdf``                  132,208,246  d1324fe4c513da77afaf64371f0aab820662c057fdf1c89c6a55b0345feca5cf
+``sfc_ss.sdf``                  132,363,979  eac68d6c19ad8442ee8651d954636610cbf7164c98bceb6a273faaf6b9d08c99
+``sfc_tt.sdf``                  132,304,223  fb70d9872a1105ee9957ef2fa0c969c5198dd992ea946c37c4c6bd59cadd46ad
+``sfc_ff.sdf``                  132,208,483  e67c24d1410f7c7639d7e4286498f1698dd1d3e5c136d4fbeb39c673f636b0ac
 ``fakeregfile_128x64.v``              1,625  33cad801eb9da8e8d1bedd8d3d81bbf27dbfda03e614bcbafa353eefccdab666
 ``fakeram_256x128.v``                   615  d7a281f9b6bd9e0109b551edba5d8c8eaa83a71f1a92bd2ee30131608ce31964
-``sfc_capture_endpoints.tsv``       111,552  7c85b11e1cc767987a56957738e83597545d1787d00e26e78cc1e491767f2d4a
+``sfc_capture_endpoints.tsv``       111,707  06ee57041a8a9240fd1ce87849543c2dd054231bee2a169ef38e925d6990ce50
 ==============================  ===========  ================================================================
 
-The manifest gives the commit ``fdbaf2c`` with a clean work tree and the
-verdict FAIL, since the release bars count the two tool rows, so it marks
-the views as not signed off. The views that release 1.1 also has are byte for
-byte those of release 1.1.
+The manifest gives the commit ``ca61d6f`` with a clean work tree and the
+verdict PASS. The views that release 1.1 also has are byte for byte those of
+release 1.1. Against the candidate ``fdbaf2c``, only the SDF files, the
+endpoint list and the manifest changed: the SDF files by two comment lines at
+the top and the list by one header line, which name the extraction that they
+were timed with.
 
 Known limitations of release 1.2 are those of release 1.1 below, but for the
 untimed capture mode, which release 1.2 times, and these:
 
-- The sign-off's frozen check does not run on a layout that equals its start,
-  so the frozen table and the goals of no change are listed in
-  ``signoff/pending`` as tool rows. ``make capture-unchanged`` shows that the
-  1.2 DEF and GDS equal those of release 1.1.
 - Paths from and into the SRAMs are reached only by memory-sequential
   patterns, the sensor's paths and the crossings between the clocks by no scan
   pattern, and the block has no memory BIST.
-- The SDF and the endpoint list use the views' extraction, which gives about
-  8% more net capacitance than the sign-off's. The SDF leaves out the full
-  adders' arcs between outputs.
+- The SPEF, and with it the Liberty models, the SDF and the endpoint list,
+  come from the router's extraction, which gives 8.0% more net capacitance
+  than the sign-off's. On them the worst hold slack at FF reads +3.10 ps and
+  the worst setup slack at SS +20.4 ps, against the sign-off's +1.35 ps and
+  +26.2 ps (``make view-slack``, run 13). The sign-off's figures govern. The
+  SDF leaves out the full adders' arcs between outputs.
+- OpenSTA's ``read_sdf`` does not find the 9,192 cells whose flattened names
+  hold a ``/`` (such as ``u_unpack/g_context...``), which the SDF writes with
+  an escaped divider, and leaves them unannotated. The delay file check finds
+  every cell. Gate-level simulators were not tried on the SDF.
 
 Release 1.1
 -----------

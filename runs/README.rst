@@ -66,6 +66,8 @@ so11    capture configuration,      sign-off  +26.2   0    +1.35   -         0  
         --record                                                                            passed, figures recorded
 so12    release run, make signoff   sign-off  +26.2   0    +1.35   -         0      6,775   1.0 and 1.1 PASS; 1.2
         --release, clean clone                                                              FAIL on its tool rows
+so13    release run of 1.2 without  sign-off  +26.2   0    +1.35   -         0      6,775   PASS on all three under
+        the frozen table                                                                    the release bars
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -83,5 +85,6 @@ checkout, signed off both configurations and recorded ``runs/signoff.csv``,
 and so10 is the release run of release 1.1. ``capture.rst`` records the
 capture mode on the 1.1 layout (c1, c2), the comparison with function and the
 capture test, ``so11.rst`` the recorded run of the capture configuration and
-``so12.rst`` the release run of release 1.2. Their figures are those of the
+``so12.rst`` the release run of release candidate ``fdbaf2c`` and ``so13.rst``
+the release run of release 1.2. Their figures are those of the
 capture configuration.

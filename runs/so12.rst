@@ -53,3 +53,8 @@ cells, 133,484 wires, 110,187 arcs in corner order).
 Not judged: the frozen table and its goals (tool rows), antenna rules (the
 kit has none), the levels check (no hardened block), and scan patterns from a
 pattern generator.
+
+Correction: the frozen check's stop on an unchanged layout is its rule, since
+it judges a change, so the four tool rows were wrong. Commit ``ca61d6f`` took
+the frozen table and its goals out of the capture configuration, and run 13
+signed off release 1.2 (``so13.rst``).

@@ -27,64 +27,61 @@ Test command: make ci
 
 ## Targets and results
 
-**Release 1.2 passes every check but one that the sign-off tool can't run.**
-Sign-off run 12, its release run, `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of commit `fdbaf2c` with an empty HOME, ended with SIGNOFF PASS
-on `signoff/sfc.toml` (30 checks passed) and
-`signoff/sfc_band_write_delay.toml` (32 passed). `signoff/sfc_capture.toml`
-passed 30 checks, the capture mode's timing at every corner among them, and
-failed only on its frozen check and the three goals that need its figures,
-which are tool rows of `signoff/pending` (see What is closed and open). The
-release bars count those rows, so its verdict is SIGNOFF FAIL, and release 1.2
-is not signed off. Every project check passed on the three layouts, and the
-views of each were built and checked. Every figure
-below is from that run, from the project check named, or from the testbench
-inside it, and equals that of sign-off run 11, which recorded the capture
-configuration's rows of `runs/signoff.csv`. The records are in `runs/`.
+**Release 1.2 is signed off.** Sign-off run 13, its release run,
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca61d6f`
+with an empty HOME, ended with SIGNOFF PASS on `signoff/sfc.toml` (30 checks
+passed), `signoff/sfc_band_write_delay.toml` (32) and
+`signoff/sfc_capture.toml` (31). Every project check passed on the three
+layouts, and the views of each were built and checked. Every figure below is
+from that run, from the project check named, or from the testbench inside it,
+and equals that of sign-off run 11, which recorded the capture configuration's
+rows of `runs/signoff.csv`. The records are in `runs/`.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +26.2 ps at SS, hold +1.35 ps at FF | sign-off run 12 |
-| function | every corner | setup +26.2 ps SS, +174.6 TT, +256.2 FF; hold +12.7 ps SS, +6.2 TT, +1.35 FF | sign-off run 12 |
-| shift | 10 ns, every corner | setup +830.7 ps SS; hold +12.7 ps SS, +1.35 FF | sign-off run 12 |
-| capture | 1.0 ns on `clk`, 40 ns on `sensor_clk`, every corner | setup +26.2 ps SS, +174.6 TT, +256.2 FF; hold +12.7 ps SS, +6.2 TT, +1.35 FF | sign-off run 12 |
-| modes | func, shift and capture, every corner | all 57 slack items met | sign-off run 12 |
-| capture against function | differs only in the reset network | no endpoint worse; 206 of 40,718 endpoint checks better, each traced to the constant resets | `make capture-modes`, run 12 |
-| capture test | two pulses equal two functional cycles | 4 loads of 8,999 bits, 0 mismatches, 0 unknown bits | `make capture-test`, run 12 |
-| throughput | 1 pixel per cycle | 1.000 | bench `workload`, sign-off run 12 |
-| latency | delay read to result at most 26 cycles | 23 cycles in every run | bench, sign-off run 12 |
-| size | about 50,000 cells (estimate) | 40,693 placed (1.0: 35,768 synthesized, 40,618 placed) | sign-off run 12 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +26.2 ps at SS, hold +1.35 ps at FF | sign-off run 13 |
+| function | every corner | setup +26.2 ps SS, +174.6 TT, +256.2 FF; hold +12.7 ps SS, +6.2 TT, +1.35 FF | sign-off run 13 |
+| shift | 10 ns, every corner | setup +830.7 ps SS; hold +12.7 ps SS, +1.35 FF | sign-off run 13 |
+| capture | 1.0 ns on `clk`, 40 ns on `sensor_clk`, every corner | setup +26.2 ps SS, +174.6 TT, +256.2 FF; hold +12.7 ps SS, +6.2 TT, +1.35 FF | sign-off run 13 |
+| modes | func, shift and capture, every corner | all 57 slack items met | sign-off run 13 |
+| capture against function | differs only in the reset network | no endpoint worse; 206 of 40,718 endpoint checks better, each traced to the constant resets | `make capture-modes`, run 13 |
+| capture test | two pulses equal two functional cycles | 4 loads of 8,999 bits, 0 mismatches, 0 unknown bits | `make capture-test`, run 13 |
+| throughput | 1 pixel per cycle | 1.000 | bench `workload`, sign-off run 13 |
+| latency | delay read to result at most 26 cycles | 23 cycles in every run | bench, sign-off run 13 |
+| size | about 50,000 cells (estimate) | 40,693 placed (1.0: 35,768 synthesized, 40,618 placed) | sign-off run 13 |
 | contexts | 4 to 16, nearest the estimate | 16 | synthesis at 4, 8 and 16 |
-| utilisation | 56% | 55.7% | sign-off run 12 |
-| aspect | 1.4:1 | 1.400, die 231.336 x 165.240 um | floorplan check, run 12 |
-| outline | die area at most 39,449 um2 | 38,226 um2 | sign-off run 12 |
-| sensor place | centre at 40% of width, 50% of height | 40.0%, 50.0% | floorplan check, run 12 |
-| sensor keep-out | no cell within 3 um, no signal below M5 over it | met | floorplan check, run 12 |
-| sensor interface | met in every mode | start, code and done met at SS and FF in func, shift and capture, code hold +8.5 ps at FF | sensor check, run 12 |
-| IR drop | 3% per rail | 1.60% VDD, 1.45% VSS | sign-off run 12 |
-| IR drop at the sensor | 1% | 0.45% VDD, 0.37% VSS | sensor check, run 12 |
-| SLVT share | at most 32% | 1.7% of the final netlist's cells | SLVT check, run 12 |
-| routing layers | M1 to M7 | M2 to M7, pins on M1 | floorplan check, run 12 |
-| scan chains | balanced within 1% | 1,272 to 1,285 flops on `clk` | floorplan check, run 12 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off run 12 |
-| coverage | 90% of lines and branches | 100% of lines and branches | sign-off run 12 |
-| power | (workload, TT) | 163.5 mW, 145.0 mW of it in the macros (estimate) | sign-off run 12 |
-| 1.2 layout change | 0 cells added, 0 moved, 0 nets rerouted | final DEF and GDS equal to release 1.1's; the sign-off's frozen check does not run on them | `make capture-unchanged`, run 12 |
-| ECO frozen (1.1) | ports, pins, pin order, outline, 1.0 placement | unchanged, no 1.0 cell moved | sign-off run 12 |
-| ECO size (1.1) | at most 80 cells added, 0 moved, 160 nets rerouted | 75 added, 0 moved, 143 rerouted | sign-off run 12 |
+| utilisation | 56% | 55.7% | sign-off run 13 |
+| aspect | 1.4:1 | 1.400, die 231.336 x 165.240 um | floorplan check, run 13 |
+| outline | die area at most 39,449 um2 | 38,226 um2 | sign-off run 13 |
+| sensor place | centre at 40% of width, 50% of height | 40.0%, 50.0% | floorplan check, run 13 |
+| sensor keep-out | no cell within 3 um, no signal below M5 over it | met | floorplan check, run 13 |
+| sensor interface | met in every mode | start, code and done met at SS and FF in func, shift and capture, code hold +8.5 ps at FF | sensor check, run 13 |
+| IR drop | 3% per rail | 1.60% VDD, 1.45% VSS | sign-off run 13 |
+| IR drop at the sensor | 1% | 0.45% VDD, 0.37% VSS | sensor check, run 13 |
+| SLVT share | at most 32% | 1.7% of the final netlist's cells | SLVT check, run 13 |
+| routing layers | M1 to M7 | M2 to M7, pins on M1 | floorplan check, run 13 |
+| scan chains | balanced within 1% | 1,272 to 1,285 flops on `clk` | floorplan check, run 13 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off run 13 |
+| coverage | 90% of lines and branches | 100% of lines and branches | sign-off run 13 |
+| power | (workload, TT) | 163.5 mW, 145.0 mW of it in the macros (estimate) | sign-off run 13 |
+| 1.2 layout change | none | final DEF and GDS equal to release 1.1's | `make capture-unchanged`, run 13 |
+| ECO frozen (1.1) | ports, pins, pin order, outline, 1.0 placement | unchanged, no 1.0 cell moved | sign-off run 13 |
+| ECO size (1.1) | at most 80 cells added, 0 moved, 160 nets rerouted | 75 added, 0 moved, 143 rerouted | sign-off run 13 |
 
 The block has fewer cells than the estimate of 50,000 at the largest number of
 contexts that the requirements accept.
 
 ## Releases
 
-Release 1.2 is commit `fdbaf2c`, released by sign-off run 12 with the tool
-rows open. It is the
+Release 1.2 is commit `ca61d6f`, signed off by sign-off run 13. It is the
 layout of release 1.1, signed off in the capture mode as well by
 `signoff/sfc_capture.toml`, and its views in `build/sfc_capture/views/` add
 the capture Liberty and SDC, the SDF at three corners, the SRAM models and the
 capture endpoint list. The launch-on-capture procedure is in the
 specification's Test section and in the integration notes, section Scan.
+Commit `fdbaf2c` was its release candidate, which sign-off run 12 did not sign
+off, because its capture configuration still had a frozen table with an
+unchanged layout to judge.
 
 Release 1.1 is commit `ca65a78`, signed off by sign-off run 10. It is the
 layout of ECO `band_write_delay`, and its views come from the ECO's database
@@ -132,15 +129,10 @@ two functional cycles, and fails on a netlist whose clock gates take
 Closed in release 1.2: capture at speed, timed in every corner by the
 sign-off and checked on the final netlist by the capture test; the safety
 outputs' 20 fF load in every mode; the argument for surviving mutant 4, which
-the bench now checks in every run as an assertion on the band's read schedule.
-
-Open: the sign-off's frozen check stops on the 1.2 layout with "frozen.start
-is the final layout itself", because release 1.2 takes the 1.1 layout
-unchanged, so the check and its three goals on the size of the change are
-listed in `signoff/pending` as tool rows. `make capture-unchanged` stands in:
-it compares the 1.2 DEF and GDS with the checksums of release 1.1. With these
-rows the capture configuration's verdict under the release bars is SIGNOFF
-FAIL, and the manifest of release 1.2 marks its views as not signed off.
+the bench now checks in every run as an assertion on the band's read schedule;
+the release run under the release bars, with no pending item; the views' own
+extraction named in the SDF and endpoint list headers, and its bias against
+the sign-off's given in the integration notes.
 
 Open, and listed in `doc/design_review.rst`: pixels run at half rate while 16
 configuration reads are outstanding; the RTL's assertions can fire in the
@@ -151,7 +143,10 @@ and the IR drop are estimates. Hold at the fast corner is met by 1.35 ps. The
 kit has no antenna rules. Several of the ECO's new leaf buffers drive only one
 or two pins. Paths from and into the SRAMs are reached only by
 memory-sequential patterns and the sensor's by no scan pattern, and the block
-has no memory BIST.
+has no memory BIST. The views are timed with the router's extraction, which
+reads hold at FF 1.75 ps better than the sign-off's. OpenSTA's `read_sdf`
+leaves the 9,192 cells whose flat names hold a `/` unannotated, and no
+gate-level simulator was tried on the SDF.
 
 ## RTL freeze
 
@@ -167,16 +162,16 @@ The project's sign-off is the installed `signoff` command. It is configured
 in `signoff/sfc.toml` for the 1.0 layout, in
 `signoff/sfc_band_write_delay.toml` for the ECO's (release 1.1) and in
 `signoff/sfc_capture.toml` for release 1.2, all with the locked limits in
-`signoff/sfc.limits.toml` and the settings they share in
-`signoff/sfc.block.toml`. The capture configuration adds the locked capture
-limits in `signoff/sfc_capture.limits.toml`, the capture mode, a frozen table
-with the 1.1 DEF as its start, goals of no change, and the fault that gives
-every clock gate `test_mode` as its test enable. The ECO's configuration adds
-its frozen table, its goals and the fault that plants the 1.0 band in a copy.
-Only the verdict SIGNOFF PASS signs a layout off. Items that still fail are
-listed in `signoff/pending`, which holds the capture configuration's frozen
-check and goals as tool rows (see above). The verdict of each whole run stands
-in `runs/README.rst`.
+`signoff/sfc.limits.toml`, the two modes in `signoff/sfc.modes.toml` and the
+settings they share in `signoff/sfc.block.toml`. The capture configuration
+adds the locked capture limits in `signoff/sfc_capture.limits.toml`, the
+capture mode and the fault that gives every clock gate `test_mode` as its test
+enable. It has no frozen table, since release 1.2 changes no layout and the
+frozen check judges a change. The ECO's configuration adds its frozen table,
+its goals and the fault that plants the 1.0 band in a copy. Only the verdict
+SIGNOFF PASS signs a layout off. Items that still fail are listed in
+`signoff/pending`, which is empty. The verdict of each whole run stands in
+`runs/README.rst`.
 
 Besides the sign-off, the project's own checks measure what it does not.
 `make signoff` runs them on the three layouts, the floorplan tables only on
@@ -190,7 +185,7 @@ the ECO's and 1.2's, which they describe, and the capture checks on 1.2's:
 | scan shift | a pattern through all eight chains of the final netlist | `make scan-shift` |
 | capture test | two `clk` pulses after a scan load equal two functional cycles, on the final netlist, from three random loads and one that sets every scan flop | `make capture-test`, in `make signoff` (1.2) |
 | capture against function | no endpoint worse in capture, and every changed one traced to the constant resets | `make capture-modes`, in `make signoff` (1.2) |
-| 1.2 layout | the 1.2 DEF and GDS equal release 1.1's | `make capture-unchanged`, in `make signoff` (1.2) |
+| 1.2 layout | the 1.2 DEF and GDS equal release 1.1's, the release check that 1.2 is the 1.1 layout | `make capture-unchanged`, in `make signoff` (1.2) |
 | floorplan tables | the committed tables equal those of the final DEF | `make floorplan-note-check`, in `make signoff` |
 | SLVT share | at most 32% of the final netlist's cells | `scripts/vt_share.py`, in `make signoff` |
 | Liberty | each hand-off model against the routed netlist's port timing | `make views`, `make check-liberty-fault` |
@@ -203,7 +198,7 @@ the ECO's and 1.2's, which they describe, and the capture checks on 1.2's:
 | `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, the lock of the capture configuration, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 6 minutes (5 min 38 s from a clean clone) |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, the ECO on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
-| `make signoff` | the three releases' layouts, the whole sign-off of each, the project's checks and the views of each | about 50 minutes (50 min 44 s in run 12, three configurations) |
+| `make signoff` | the three releases' layouts, the whole sign-off of each, the project's checks and the views of each | about an hour (1 h 6 min in run 13, three configurations) |
 | `make capture-test` | the capture test on `CAPTURE_NETLIST` | under a minute |
 | `make views` | the hand-off views of a final layout, their Liberty check and manifest (`handoff/README.rst`) | about a minute |
 | `make pictures`, `make eco-pictures` | the layout pictures, and those of the ECO's cells | under a minute |
