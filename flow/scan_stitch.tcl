@@ -171,6 +171,26 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   lset chains $chain $order
 }
 
+# Put the falling-edge flops at the end of their chain
+# Inside a chain of rising-edge flops, a falling-edge flop passes its predecessor's bit on
+# to its successor within one shift cycle, so the two hold one load bit between them and
+# can't be loaded apart. At the end it only delays scan_out by half a cycle.
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set rising {}
+  set falling {}
+  foreach flop [lindex $chains $chain] {
+    if {[string match SDFL* [[$flop getMaster] getName]]} {
+      lappend falling $flop
+    } else {
+      lappend rising $flop
+    }
+  }
+  if {[llength $falling] > 0} {
+    puts "chain $chain ends on [llength $falling] falling-edge flops"
+  }
+  lset chains $chain [concat $rising $falling]
+}
+
 # Tell whether a pin is held by a tie cell
 proc tied {iterm} {
   set net [$iterm getNet]
