@@ -60,6 +60,9 @@ while {[gets $in line] >= 0} {
     set from [get_ports -quiet $startpoint]
   }
   set to [get_pins -quiet $endpoint]
+  if {$to eq ""} {
+    set to [get_ports -quiet $endpoint]
+  }
   if {$from eq "" || $to eq ""} {
     puts "FAIL $check $endpoint: no pin or port $startpoint or $endpoint"
     incr failures
