@@ -157,6 +157,9 @@ ci:
 	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-$(ECO)
 	@echo "ci: the limits of release 1.2"
 	signoff run $(CAPTURE_CONFIG) --only lock --out build/signoff-ci-capture
+	@echo "ci: the limits of the 1.2 GHz grade, and its cases against the committed ones"
+	signoff run $(GRADE_CONFIG) --only lock --out build/signoff-ci-grade
+	$(MAKE) --no-print-directory grade-cases-check
 	@echo "ci: synthesis"
 	$(MAKE) --no-print-directory synth
 	@echo "ci: layout through placement"
@@ -180,11 +183,11 @@ $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%) &: $(CAPTURE_FILES:%=$(ECO_BUILD)/%)
 
 capture-layout: $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%)
 
-# Full sign-off from a clean build, of release 1.0, of its ECO (release 1.1) and of release
-# 1.2 in the capture mode, each followed by the project's own checks of what the sign-off
-# does not measure and by the hand-off views.
+# Full sign-off from a clean build, of release 1.0, of its ECO (release 1.1), of release
+# 1.2 in the capture mode and of the 1.2 GHz grade (release 1.3), each followed by the
+# project's own checks of what the sign-off does not measure and by the hand-off views.
 # The worst of the verdicts, checks and views is the make target's result.
-signoff: finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layout
+signoff: finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layout $(GRADE_BUILD)/final.v
 	worst=0; \
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
@@ -196,6 +199,11 @@ signoff: finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layou
 	signoff run $(CAPTURE_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
 	$(MAKE) --no-print-directory project-checks BUILD=$(CAPTURE_BUILD) SIGNOFF_NAME=$(CAPTURE_NAME) || note 1; \
 	$(MAKE) --no-print-directory views BUILD=$(CAPTURE_BUILD) SIGNOFF_NAME=$(CAPTURE_NAME) || note 1; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory grade-checks || note 1; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GRADE_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GRADE_NAME) || note 1; \
+	$(MAKE) --no-print-directory grade-lef-check || note 1; \
 	exit $$worst
 
 # Floorplan targets, sensor supply and interface timing in both modes at both
@@ -203,9 +211,12 @@ signoff: finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layou
 # The sensor check runs in OpenROAD, which reads the sign-off's report with
 # tcllib's json package.
 SENSOR_CHECKS := func-slow func-fast shift-slow shift-fast
-ifeq ($(SIGNOFF_NAME),$(CAPTURE_NAME))
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME)),)
 SENSOR_CHECKS += capture-slow capture-fast
 CAPTURE_CHECKS := yes
+endif
+ifeq ($(SIGNOFF_NAME),$(CAPTURE_NAME))
+CAPTURE_UNCHANGED := yes
 endif
 project-checks: $(BUILD)/final.v
 	@echo "check: floorplan targets of the final layout"
@@ -217,7 +228,7 @@ project-checks: $(BUILD)/final.v
 	done
 	$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final.v
-	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-unchanged BUILD=$(BUILD))
+	$(if $(CAPTURE_UNCHANGED),$(MAKE) --no-print-directory capture-unchanged BUILD=$(BUILD))
 	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-test CAPTURE_NETLIST=$(BUILD)/final.v)
 	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-modes BUILD=$(BUILD) SIGNOFF_NAME=$(SIGNOFF_NAME))
 	$(if $(FLOORPLAN_NOTE_CHECK),$(MAKE) --no-print-directory floorplan-note-check BUILD=$(BUILD),@echo "check: floorplan note skipped, since it describes the layout of the ECO")
@@ -337,11 +348,27 @@ VIEW_ENDPOINTS = $(VIEWS)/$(DESIGN)_capture_endpoints.tsv
 VIEW_TEST_FILES :=
 VIEW_TEST_SOURCES :=
 VIEW_TEST_CHECKS :=
-ifeq ($(SIGNOFF_NAME),$(CAPTURE_NAME))
+VIEW_MODEL_SRC := $(ECO_SRC)
+ifeq ($(SIGNOFF_NAME),$(GRADE_NAME))
+VIEW_MODEL_SRC := $(GRADE_SRC)
+endif
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME)),)
 VIEW_MODES := func shift capture
 VIEW_TEST_FILES = $(VIEW_SDF) $(VIEW_MODELS) $(VIEW_ENDPOINTS)
-VIEW_TEST_SOURCES = $(SRAM_MODELS:%=$(ECO_SRC)/tb/models/%.v)
+VIEW_TEST_SOURCES = $(SRAM_MODELS:%=$(VIEW_MODEL_SRC)/tb/models/%.v)
 VIEW_TEST_CHECKS = $(VIEWS)/work/check_sdf.log
+endif
+
+# The grade's note of the views that differ from those of release 1.2, whose layout is
+# that of release 1.1
+ifeq ($(SIGNOFF_NAME),$(GRADE_NAME))
+VIEW_NOTE := $(VIEWS)/$(GRADE_NAME)_views.rst
+VIEW_TEST_FILES += $(VIEW_NOTE)
+
+$(VIEW_NOTE): $(VIEWS)/$(DESIGN).gds $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_SENSOR) $(VIEW_SDF) \
+		$(VIEW_MODELS) $(VIEW_ENDPOINTS) handoff/view_note.py
+	@echo "views: note of the views that differ from release 1.2"
+	python3 handoff/view_note.py $(VIEWS) $(CAPTURE_BUILD)/views --out $@ --released-name "release 1.2"
 endif
 
 .PHONY: sensor-views check-liberty-fault check-sdf-fault
@@ -409,7 +436,7 @@ $(VIEWS)/work/check_sdf.log: $(VIEW_SDF) $(VIEW_LAYOUT) handoff/check_sdf.py
 	mv $@.new $@
 
 # SRAM models as the sign-off simulated them
-$(VIEW_MODELS): $(VIEWS)/%.v: $(ECO_SRC)/tb/models/%.v $(VIEWS)/views.stamp
+$(VIEW_MODELS): $(VIEWS)/%.v: $(VIEW_MODEL_SRC)/tb/models/%.v $(VIEWS)/views.stamp
 	cp $< $@
 
 # Capture endpoints near the clock period, at the slow corner

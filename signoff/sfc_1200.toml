@@ -45,3 +45,22 @@ vars = { CORE_PERIOD = "833" }
 [frozen]
 start = "build/sfc_band_write_delay/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# The 1.0 band without the ECO's register stage
+# The copy is made again without the ECO's RTL patch, so the first band write of a row
+# meets the last read of the word's previous row on one edge, which the register file
+# model answers with an unknown word.
+[[fault]]
+name = "band_write_stage_removed"
+build = "make grade-sources GRADE_PATCHES='eco/band_write_delay/test.patch grade/sfc_1200/test.patch'"
+fails = "bench:run/test=handoff,cases=cases"
+
+# Clock gates opened by test_mode
+# The copy's final netlist has test_mode on every clock gate's test enable in place of
+# scan_en, so gated registers load in capture while their gates are closed in function.
+[[fault]]
+name = "clock_gate_test_enable_on_test_mode"
+build = "python3 scripts/capture_fault.py build/sfc_1200/final.v build/sfc_1200/final.v"
+command = "make capture-test CAPTURE_NETLIST=build/sfc_1200/final.v"
+says = "CAPTURE FAIL"
+needs = ["build/sfc_1200/final.v"]

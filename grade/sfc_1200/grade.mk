@@ -42,3 +42,21 @@ grade-layout: $(GRADE_BUILD)/final.v
 ifeq ($(BUILD),$(GRADE_BUILD))
 GRADE_ENV := $(GRADE_STAGE_ENV)
 endif
+
+# Checks of the grade that the sign-off does not make
+.PHONY: grade-checks grade-lef-check
+grade-checks: grade-cases-check
+
+# Compare the grade's block abstract with that of release 1.1
+# The SoC floorplan takes either block, so every line of the two LEF views must agree.
+grade-lef-check:
+	@for lef in $(GRADE_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef; do \
+		test -s $$lef || { echo "grade-lef-check: FAIL, $$lef is missing"; exit 1; }; \
+	done
+	@if diff $(ECO_BUILD)/views/$(DESIGN).lef $(GRADE_BUILD)/views/$(DESIGN).lef > $(GRADE_BUILD)/lef.diff; then \
+		echo "grade-lef-check: PASS, the grade's LEF equals that of release 1.1 ($$(wc -l < $(GRADE_BUILD)/views/$(DESIGN).lef) lines)"; \
+	else \
+		head -n 20 $(GRADE_BUILD)/lef.diff; \
+		echo "grade-lef-check: FAIL, $$(grep -c '^[<>]' $(GRADE_BUILD)/lef.diff) lines differ from the LEF of release 1.1"; \
+		exit 1; \
+	fi
