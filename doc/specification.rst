@@ -6,7 +6,8 @@ from the stereo and optical-flow engines, follows each pixel's optical-flow
 vector to its endpoint in the next frame, interpolates the disparity there,
 rejects pixels that fail the consistency checks, and returns the 3-D motion of
 every accepted pixel in millimetres. One instance serves the four stereo pairs
-of the SoC in turn, tile by tile. It runs at 1.0 GHz, sustains one pixel per
+of the SoC in turn, tile by tile. It runs at 1.0 GHz, or at 1.2 GHz in its
+speed grade, sustains one pixel per
 cycle, and returns every result a fixed number of cycles after the pixel is
 read from the row delay.
 
@@ -251,6 +252,37 @@ sat16 clamps to -32768 and +32767. Every product is exact. X, Y and Z fit in
 
 Timing
 ------
+
+Clocks and speed grades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block comes in two speed grades with the same RTL, the same ports, outline
+and pins, and the same result in every cycle. They differ in the period of
+``clk`` at SS, 0.63 V, 100 C, and in what follows from it.
+
+========================  ====================  ====================
+figure                    1.0 GHz block         1.2 GHz grade
+========================  ====================  ====================
+releases                  1.0, 1.1, 1.2         1.3
+``clk``                   1.0 ns                0.833 ns
+``sensor_clk``            40 ns                 40 ns
+scan shift                10 ns                 10 ns
+maximum delays            1.0 ns                0.833 ns
+clk cycles per sensor     40                    48
+period (nearest)
+sensor reset to the       128 clk cycles        153 clk cycles
+safety outputs, at most
+========================  ====================  ====================
+
+The port budgets (450 ps for the input stream and ``s_axis_tready``, 400 ps
+for the output stream, 550 ps for the safety outputs) stay the same in
+picoseconds, so at 0.833 ns the block keeps 353, 403 and 253 ps of the period
+after the 30 ps of setup uncertainty. The scan ports keep 30% of their clock's
+period in function and capture (250 ps on ``clk`` in the grade). The maximum
+delays on the crossings and the reset ports are one core period in every
+mode, shift included. Where the testbench counts a time on the sensor clock
+in ``clk`` cycles, it rounds up, and down for the earliest time at which a
+code can arrive.
 
 Throughput
 ~~~~~~~~~~

@@ -15,6 +15,22 @@ sfc,setup_slack_ns,0.02508
 sfc,synth_cells,35768
 sfc,timed_endpoints,40599
 sfc,wire_length_um,414560
+sfc_1200,bench_cycles,29077
+sfc_1200,bench_latency_cycles,23
+sfc_1200,bench_pixels_per_cycle,1
+sfc_1200,cell_area_um2,6971.06
+sfc_1200,core_area_um2,36531.4
+sfc_1200,die_area_um2,38226
+sfc_1200,excepted_endpoints,162
+sfc_1200,exceptions,22
+sfc_1200,hold_slack_ns,0.002213
+sfc_1200,max_delays_ns,0.833
+sfc_1200,period_ns,0.833
+sfc_1200,power_mw,196.141
+sfc_1200,setup_slack_ns,0.01563
+sfc_1200,synth_cells,37066
+sfc_1200,timed_endpoints,61080
+sfc_1200,wire_length_um,414525
 sfc_band_write_delay,bench_cycles,29046
 sfc_band_write_delay,bench_latency_cycles,23
 sfc_band_write_delay,bench_pixels_per_cycle,1
