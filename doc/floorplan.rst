@@ -328,6 +328,57 @@ registers are drawn in ``doc/eco_band.png``, and the whole block with them in
 ``doc/eco_block.png`` (``make eco-pictures``). The ECO's layout runs are recorded in *ECO
 band_write_delay: layout runs e1 and e2*.
 
+Speed grade 1.2 GHz
+-------------------
+
+The grade of release 1.3 is laid out anew from the sources of release 1.1,
+synthesized with ``clk`` at 833 ps, on the floorplan script of this document.
+``make grade-layout`` builds it in ``build/sfc_1200`` with three settings that
+the 1.0 GHz flow leaves unset:
+
+==============  ==============================  ==========================================
+setting         value                           effect
+==============  ==============================  ==========================================
+``CORE_PERIOD`` 833                             the constraints' core period in ps
+``CORE_HEIGHT`` 160.92                          the core of release 1.1, in place of one sized
+                                                from the grade's netlist, so the die is
+                                                231.336 x 165.240 um again
+``PIN_DEF``     the final DEF of release 1.1    every signal pin copied with its layer, shape
+                                                and place, in place of the pin placer
+==============  ==============================  ==========================================
+
+The macros, the sensor and the supply straps follow from the core and stand
+where they stand in release 1.1, so no macro moved. The grade's block LEF is
+the same file as that of release 1.1 (``make grade-lef-check``).
+
+Synthesis times the ports from the registers' clock edge for the grade. The
+budgets count from the mean clock arrival once the tree is built, and timed
+from the clock's source before it they put ``s_axis_tready`` 228 ps short of
+833 ps, so that synthesis built the whole clock for area and left 27-bit
+ripple-carry adders in the triangulation. Timed from the registers, the
+netlist met the estimate with 4 ps to spare, at 37,066 cells against 35,335.
+The placement, the tree, the routing and the routed repair are those of the
+1.0 GHz block. Every scan chain ends on its falling-edge flops, which in this
+design is ``u_thermal.sensor_start`` on chain 7.
+
+=====================  =================  ==================
+figure                 release 1.1        1.2 GHz grade
+=====================  =================  ==================
+``clk``                1.0 ns             0.833 ns
+setup at SS            +26.2 ps           +15.6 ps
+hold at FF             +1.35 ps           +2.2 ps
+synthesized cells      35,395             37,066
+placed cells           40,693             43,129
+SLVT share             1.7%               11.9%
+utilisation            55.7%              56.3%
+=====================  =================  ==================
+
+The figures are those of the grade's sign-off with ``--record`` (see *Grade
+runs: closure of the 1.2 GHz grade*, which also records the worst paths of
+each run). The worst paths at SS run from one multiplier stage to the next in
+the reciprocal and triangulation pipelines. SLVT on their cones and useful
+skew were not needed.
+
 Running the layout
 ------------------
 
