@@ -78,7 +78,7 @@ Steps 2 to 4
 The grade met its period after step 1 and the flow's own placement and
 routed repair, which is step 3 as the 1.0 GHz flow runs it, so SLVT on the
 critical cones and useful skew were not applied. The SLVT work set was
-counted first, as the plan asks (``scripts/slvt_cones.tcl`` on the 1.1 layout
+counted first, as the plan asks (``make slvt-cones``: ``scripts/slvt_cones.tcl`` on the 1.1 layout
 with the endpoint slacks of its sign-off at SS)::
 
     slvt cones: 1175 endpoints under 210 ps, 17724 cells in their fan-in cones (640 SLVT already)

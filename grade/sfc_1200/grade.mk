@@ -60,3 +60,11 @@ grade-lef-check:
 		echo "grade-lef-check: FAIL, $$(grep -c '^[<>]' $(GRADE_BUILD)/lef.diff) lines differ from the LEF of release 1.1"; \
 		exit 1; \
 	fi
+
+# Count the SLVT work set of release 1.1: the cells in the fan-in cones of its endpoints
+# within 210 ps at SS, from the endpoint slacks of its sign-off, against the 32% share
+.PHONY: slvt-cones
+slvt-cones:
+	@mkdir -p $(GRADE_BUILD)
+	$(call run_check,scripts/slvt_cones.tcl,BUILD=$(ECO_BUILD) ENDPOINT_REPORT=build/signoff/$(ECO_NAME)/timing/func/SS/sta.tsv,$(GRADE_BUILD)/slvt_cones.log) \
+		| grep '^slvt cones'
