@@ -171,12 +171,57 @@ The plan for release 1.2, which adds the capture mode to the sign-off of the
      binds 10 fF                                            20 fF
 ===  ===========================================  ========  =============================================  ==================================
 
+Review of the 1.2 GHz speed grade
+---------------------------------
+
+The plan for release 1.3, a speed grade of the block at 1.2 GHz, and its
+limits were reviewed before the grade was built. Findings 31 to 35 of that
+review are rows 1 to 5.
+
+===  ===========================================  ========  =============================================  ==================================
+#    failing case                                 severity  fix                                            covered by
+===  ===========================================  ========  =============================================  ==================================
+1    The bench counted sensor-clock times in 1.0  high      The grade's test patch, applied to its copy    all 11 runs at 0.833 ns in the
+     ns clk cycles. At 0.833 ns the code after              of the sources, derives the clk cycles per     grade's sign-off (bench, gatesim,
+     an enable write arrives after the enable               sensor period and every figure counted from    mutants, coverage); make grade-
+     window closes, and the sensor reset needs              it from the period. The locked testbench is    cases-check, which regenerates the
+     144 cycles against a limit of 128, so five             unchanged                                      cases at 1.0 ns and compares them
+     of ten runs failed                                                                                    byte for byte
+2    The supply is not a drop-in. The grade       medium    The integration notes give the grade's power,  sign-off IR drop and the sensor
+     draws 1.20 times the power, and its own                its own drop per rail and at the sensor, and   check on the grade (run 14); make
+     drop rises to 1.89% and 1.73% per rail and             the share left to the SoC grid, and take the   grade-lef-check
+     to 0.49% at the sensor                                 supply off the drop-in list. The M8 and M9
+                                                            pins stay in place
+3    Closure steps judged at placement alone are  medium    Each run judged after the tree, after routing  grade runs g1 to g5; make slvt-
+     too kind, and the SLVT work set is larger              and at sign-off; the SLVT work set counted     cones; the SLVT share check on the
+     than a few cones                                       before any SLVT step (17,724 cells in the      grade (11.9%)
+                                                            cones of 1,175 endpoints against 13,021
+                                                            allowed). The bar of +45 ps at placement was
+                                                            not reached (+33.6 ps at best)
+4    The release run of four configurations       medium    Release 1.2 signed off first, at ca61d6f,      sign-off run 13, then run 14
+     could not pass while the capture                       without the frozen table and its goals; the
+     configuration kept its frozen table                    1.2 layout shown to be release 1.1's by make
+                                                            capture-unchanged
+5    A bound of 0.833 ns on every maximum delay   low       The constraints take the core period as        sign-off sdc check of the grade in
+     clashed with the 1 ns bounds of the                    CORE_PERIOD, and every maximum delay is one    every mode (33 of 33)
+     released constraints, in function and in               core period, reset ports and shift included
+     shift
+===  ===========================================  ========  =============================================  ==================================
+
 Found later
 -----------
 
 These weaknesses were found in the implementation, each with what became of
 it.
 
+- In the grade, chain 7 did not end on the falling-edge flop
+  ``u_thermal.sensor_start``, which then shared a load bit with the next flop,
+  and the capture test failed its load of all ones. Every chain now ends on
+  its falling-edge flops (grade run g5). In releases 1.0 to 1.2 it was last by
+  chance.
+- With the views' parasitics the worst hold at FF reads +3.10 ps, against the
+  sign-off's +1.35 ps, and OpenSTA's ``read_sdf`` leaves 9,192 cells of the SDF
+  unannotated (release notes, release 1.2).
 - At W = 1 the last band read of row r - 1 and the write that replaces its
   row fell on the same edge in release 1.0, which relied on the register file
   returning the old word. Fixed in release 1.1 by ECO band_write_delay, which

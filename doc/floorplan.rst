@@ -336,16 +336,16 @@ synthesized with ``clk`` at 833 ps, on the floorplan script of this document.
 ``make grade-layout`` builds it in ``build/sfc_1200`` with three settings that
 the 1.0 GHz flow leaves unset:
 
-==============  ==============================  ==========================================
-setting         value                           effect
-==============  ==============================  ==========================================
-``CORE_PERIOD`` 833                             the constraints' core period in ps
-``CORE_HEIGHT`` 160.92                          the core of release 1.1, in place of one sized
-                                                from the grade's netlist, so the die is
-                                                231.336 x 165.240 um again
-``PIN_DEF``     the final DEF of release 1.1    every signal pin copied with its layer, shape
-                                                and place, in place of the pin placer
-==============  ==============================  ==========================================
+===============  ==============================  ==========================================
+setting          value                           effect
+===============  ==============================  ==========================================
+``CORE_PERIOD``  833                             the constraints' core period in ps
+``CORE_HEIGHT``  160.92                          the core of release 1.1, in place of one sized
+                                                 from the grade's netlist, so the die is
+                                                 231.336 x 165.240 um again
+``PIN_DEF``      the final DEF of release 1.1    every signal pin copied with its layer, shape
+                                                 and place, in place of the pin placer
+===============  ==============================  ==========================================
 
 The macros, the sensor and the supply straps follow from the core and stand
 where they stand in release 1.1, so no macro moved. The grade's block LEF is

@@ -6,12 +6,43 @@ and the thermal sensor inside it. You connect two AXI4-Stream ports (pixels in
 on the west edge, results out on the east edge), two clocks with their resets,
 the safety outputs and the scan ports, and you feed its supply from your grid
 on M8 and M9. These notes describe release 1.1, which is the layout of
-release 1.0 changed by ECO band_write_delay. The figures below come from the
-ECO's sign-off in sign-off run 10, the release run of release 1.1, unless
-another run is named. Those taken from
+release 1.0 changed by ECO band_write_delay, and release 1.2, the same layout
+with at-speed capture signed off. The figures below come from the ECO's
+sign-off in sign-off run 10, the release run of release 1.1, unless another
+run is named. Release 1.3 adds a speed grade at 1.2 GHz, which section Speed
+grades describes. Those taken from
 the layout (the outline, every pin, the supply straps and the scan chains) are
 not repeated here. They are given in
 *Harzburgite-SFC floorplan tables*, which are generated from the final layout.
+
+Speed grades
+------------
+
+Two blocks of the same RTL are handed off. You choose the one whose ``clk``
+your stereo pipeline runs: the 1.0 GHz block of releases 1.1 and 1.2
+(``build/sfc_capture/views/``) or the 1.2 GHz grade of release 1.3
+(``build/sfc_1200/views/``). Either drops into the same place of your
+floorplan.
+
+The two blocks are the same in everything that your floorplan and your
+logic see. The ports, the outline, every signal pin with its layer, shape and
+order, the supply pins on M8 and M9, the sensor's place and the block LEF are
+identical (the grade's LEF is byte for byte that of release 1.1). Every result
+leaves in the same cycle, and throughput, the resets, the sensor interface
+and the test procedure are unchanged, with the capture pulses 0.833 ns apart
+in the grade.
+
+What differs is what the grade's own layout gives:
+
+- the timing views: Liberty and SDC of each mode at 0.833 ns, the SDF, the
+  SPEF and the capture endpoint list (within 20% of 833 ps);
+- the netlists and the GDS, and with them the scan chains' contents, so
+  patterns made for one block do not serve the other;
+- the current, and with it the share of the supply drop left to your grid
+  (section Supply).
+
+The views folder of the grade holds ``sfc_1200_views.rst``, which lists each
+view as the same as or different from release 1.2.
 
 Ports and budgets
 -----------------
@@ -57,12 +88,13 @@ clock to that point, or time your side with the block's Liberty views.
 Clocks
 ------
 
-==============  ======================  ======  =============================
-clock           source                  period  notes
-==============  ======================  ======  =============================
-``clk``         your core clock         1.0 ns  1.0 GHz at SS, 0.63 V, 100 C
-``sensor_clk``  your 25 MHz reference   40 ns   asynchronous to ``clk``
-==============  ======================  ======  =============================
+==============  ======================  ========  =============================
+clock           source                  period    notes
+==============  ======================  ========  =============================
+``clk``         your core clock         1.0 ns    1.0 GHz at SS, 0.63 V, 100 C;
+                                        0.833 ns  1.2 GHz in the grade
+``sensor_clk``  your 25 MHz reference   40 ns     asynchronous to ``clk``
+==============  ======================  ========  =============================
 
 The two clocks need no phase or frequency relation. Every signal between them
 crosses through a synchroniser or as data held behind a four-phase handshake.
@@ -179,11 +211,23 @@ the rest is left for your grid up to the block's M9 pins. At the sensor's
 supply pins the drop is 0.45% on ``VDD`` and 0.37% on ``VSS`` (sensor check on
 sign-off run 10).
 
+The supply is not a drop-in between the speed grades. The grade draws 1.20
+times the power of release 1.1 at the same workload, so both its own drop and
+your grid's drop rise with it. In the grade, the block's own drop is 1.89% on
+``VDD`` and 1.73% on ``VSS``, and 0.49% and 0.40% at the sensor's supply pins
+(sign-off run 14 and its sensor check). That leaves your grid 1.11% on
+``VDD`` and 1.27% on ``VSS`` up to the block's pins, and 0.51% and 0.60% at
+the sensor against its limit of 1%. A grid that used a share of 0.55% at the
+sensor with release 1.1 drops about 0.66% at the grade's current, 1.15% in all,
+so you must size your grid for the grade's current if you take the grade.
+
 Power
 -----
 
 At the bench's workload, one pixel per cycle in the functional mode, the block
-takes 163.5 mW at the typical corner, 145.0 mW of it in the macros. Most of it is the power
+takes 163.5 mW at the typical corner, 145.0 mW of it in the macros. The
+1.2 GHz grade takes 196.1 mW, 173.1 mW of it in the macros (sign-off run 14),
+with the macros' power scaled with the clock as the limits give it. Most of it is the power
 of the SRAM macros, which comes from their typical Liberty views and the
 figures that the sign-off limits give for them, so both this figure and the
 IR drop above are estimates.
@@ -239,18 +283,18 @@ netlist without physical cells     simulation, equivalence and static timing
 block LEF                          your floorplan and routing: outline, pins, M1 to M7 blocked over
                                    the die, and the supply straps on M8 and M9
 Liberty, per mode and corner       the block's timing in your static timing, for the functional and
-                                   the shift mode at SS, TT and FF, and in release 1.2 for capture
+                                   the shift mode at SS, TT and FF, and from release 1.2 for capture
 SPEF                               the block's parasitics at every corner, for flat timing with
                                    its netlist
 SDC, per mode                      the constraints of the sign-off, with every value resolved
-                                   (functional, scan shift, and capture in release 1.2)
-SDF, per corner (1.2)              the delays of the netlist without physical cells with its SPEF,
+                                   (functional, scan shift, and capture from release 1.2)
+SDF, per corner (1.2, 1.3)         the delays of the netlist without physical cells with its SPEF,
                                    for gate-level timing simulation and timing-aware pattern
                                    generation
-SRAM models (1.2)                  the simulation models of ``fakeregfile_128x64`` and
+SRAM models (1.2, 1.3)             the simulation models of ``fakeregfile_128x64`` and
                                    ``fakeram_256x128`` that the sign-off simulated, as memory models
                                    for memory-sequential patterns
-capture endpoints (1.2)            the capture endpoints at SS within 20% of their clock's period,
+capture endpoints (1.2, 1.3)       the capture endpoints at SS within 20% of their clock's period,
                                    each marked as reached by two-pulse patterns, by
                                    memory-sequential patterns only, or by no scan pattern
 sensor views                       LEF, Liberty per corner and Verilog of the thermal sensor
