@@ -1,6 +1,110 @@
 Harzburgite-SFC release notes
 =============================
 
+Release 1.3
+-----------
+
+Release 1.3 of the ``sfc`` block is commit ``c0c8c85``, signed off by
+sign-off run 14, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with
+an empty HOME. The run rebuilt releases 1.0 to 1.2 to the DEF, GDS and view
+checksums of their release notes, built the 1.2 GHz grade from the committed
+files, and ended with SIGNOFF PASS on the four configurations under the
+release bars: ``signoff/sfc.toml`` (30 checks), ``signoff/sfc_band_write_delay.toml``
+(32), ``signoff/sfc_capture.toml`` (31) and ``signoff/sfc_1200.toml`` (32,
+record 18 of 18). Every project check passed on the four layouts, and every
+manifest records the verdict PASS. The run took 1 hour 40 minutes (10.1 GB at most).
+
+Release 1.3 adds a speed grade of the block for the SoC's 1.2 GHz variant. It
+is the RTL of release 1.1, cycle for cycle, synthesized and laid out again
+with ``clk`` at 833 ps at SS, 0.63 V, 100 C, on the floorplan of release 1.1.
+The 1.0 GHz block of releases 1.1 and 1.2 is unchanged. The grade is a
+drop-in for it: the same ports, outline, pin shapes and order, sensor place,
+M8 and M9 supply pins and block LEF. Its timing views, netlists, parasitics
+and GDS differ, and so does its current.
+
+=====================  ===================================================
+figure                 release 1.3, the 1.2 GHz grade (sign-off run 14)
+=====================  ===================================================
+setup, function        +15.6 ps at SS (833 ps), +115.3 at TT, +149.8 at FF
+setup, capture         as function
+setup, shift           +666.2 ps at SS (10 ns)
+hold                   +10.0 ps at SS, +6.5 at TT, +2.2 at FF, in every mode
+maximum delays         0.833 ns in every mode
+cells                  37,066 synthesized, 43,129 placed, 11.9% SLVT
+utilisation            56.3% of the released outline, 38,226 um2
+IR drop                1.89% VDD, 1.73% VSS; 0.49% and 0.40% at the sensor
+power                  196.1 mW at the workload (TT), 173.1 mW in the macros
+capture test           4 loads, 8,999 bits each, no mismatch, no unknown bit
+final DEF, GDS         ``7fe18910...``, ``49af107d...``
+=====================  ===================================================
+
+Changes from release 1.2:
+
+- The constraints take the core period as the mode variable ``CORE_PERIOD``
+  (1000 ps by default), and every maximum delay is one core period, in shift
+  too. The 1.0 GHz layouts rebuild byte for byte.
+- The floorplan script takes a released core height and the released pins when
+  asked, and every scan chain ends on its falling-edge flops.
+- The grade's test patch counts the sensor-clock figures of the case generator
+  and the testbench at the clock period. ``make grade-cases-check`` shows that
+  at 1.0 ns it writes the committed cases byte for byte and keeps the locked
+  bench's sensor reset bound.
+- New views of the grade, in ``build/sfc_1200/views/``, with
+  ``sfc_1200_views.rst``, which marks each as the same as release 1.2 or not.
+
+``make signoff`` writes the grade's views to ``build/sfc_1200/views/``. The
+manifest of the release run lists:
+
+=============================  ===========  ================================================================
+view                           bytes        sha256
+=============================  ===========  ================================================================
+``sfc.gds``                     71,578,726  49af107de3b8081c4cf2db5094e07871acca424cabc2084c5bdfcdb650f8cf19
+``sfc.v``                        5,547,181  e4a558dc9261d845b4c98cc50ee5ff51967739102f07b99bddf8ffdced25e065
+``sfc_lvs.v``                   12,741,601  a861ee083172f410b4b51435b1d977f5bb4d688e034309ab103608d3ec03e0be
+``sfc.lef``                         31,308  73063c58ab39c2b3d18abbd37b9df668eda6ab10f7f473391288adf42656e813
+``sfc.spef``                    58,695,064  e042aca7eef1a5b0f0328a7fd5b6659008498b33db71f0c321650f971dcb6256
+``sfc_func.sdc``                    86,668  1242ad859bffd2537be74d06c670ae7a10a8abff72fb0e7152b5dce9f7606157
+``sfc_shift.sdc``                   86,708  e824907d10a107e282402b68f3e0859635e6f523a88e49392b711e7b92a107dc
+``sfc_capture.sdc``                 86,535  80d7f486a156e2f9200105e795fe69f492e603f4b74363656c42997336e0bcb7
+``sfc_func_ss.lib``                455,611  847ed9df3c16080a47983c22790562a9f8bb64840890f6dde5e31fca059bbaec
+``sfc_func_tt.lib``                468,058  4adbf8168d2734154d6dff996063c3982bee077c9f908e4562b39e6b86607c63
+``sfc_func_ff.lib``                461,741  0ef9f7725cc5fde94d11bd01e7cb887d65b5f5b405ea61f9d5333e8c65086ccb
+``sfc_shift_ss.lib``               453,850  59a46c9528f50ede68634aa8187174ad0809bfa6ec6fa3212eee0785ec3d7f5d
+``sfc_shift_tt.lib``               466,280  c0bf21871bf8284a73f5e207ccd4a436bfad7ca87b4972a28b8367603869d89f
+``sfc_shift_ff.lib``               460,003  f90561c8b9d076185d73067db3fd5b7c9285538cbe21b256109cf77f8d8b1394
+``sfc_capture_ss.lib``             453,853  52415b120dc819a1eb9b0fe0114f7fc3686ca3b99e14e9eafb8c872e92260171
+``sfc_capture_tt.lib``             466,281  822d1b38975556393f516ad73b77b66b1daeae6e0eed9f3f00e1fd4e3c011412
+``sfc_capture_ff.lib``             460,002  c7ee3fff603e0cb1e31546b9f7536c5fbbf7d3532355101d79d050c55fa34173
+``thermal_sensor.lef``               6,818  f11b5c575ee0aa5ca8be50d2519a6d116c19e0ca604e9cf9c65da57614f00987
+``thermal_sensor_ss.lib``            4,037  d2773de253d79c8f022547dcd1be30b49424b393a07a0c5813f8fbdda07a029f
+``thermal_sensor_tt.lib``            4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
+``thermal_sensor_ff.lib``            4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
+``thermal_sensor.v``                   192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
+``sfc_ss.sdf``                 115,632,610  113c1d7312e217724ec5b74cb04178b5f6ad9543428fc92f6a5fcec1451f4f38
+``sfc_tt.sdf``                 115,576,988  635eae193681a2a86740fc9f4ce70bfbc865e5a1aee82b9034c6b8308b48e0ff
+``sfc_ff.sdf``                 115,474,586  c7b455622da2a0a4ed8b8b55d1685dd9585c158733f5c4554ccf46b412d00703
+``fakeregfile_128x64.v``             1,625  33cad801eb9da8e8d1bedd8d3d81bbf27dbfda03e614bcbafa353eefccdab666
+``fakeram_256x128.v``                  615  d7a281f9b6bd9e0109b551edba5d8c8eaa83a71f1a92bd2ee30131608ce31964
+``sfc_capture_endpoints.tsv``      132,776  997be9f5228b6941fd852be8570f5d518f6a116198a0b5ff85f081cfaf671c5d
+``sfc_1200_views.rst``               1,661  aed4df75f8629eaebb68ea5750452430a4e050475a546c933586a164d53b310b
+=============================  ===========  ================================================================
+
+The manifest gives the commit ``c0c8c85`` with a clean work tree and the
+verdict PASS. The grade's block LEF and the sensor's views, the SRAM models and
+the sensor model are the same files as in release 1.2.
+
+Known limitations of release 1.3 are those of release 1.2 below, and these:
+
+- Setup at SS is met by 15.6 ps. During closure the margin moved by 10 to 15 ps
+  with small changes of the placement, so a later change of the grade's layout
+  may need another closure step. SLVT on the critical cones and useful skew,
+  the plan's later steps, were not applied.
+- Hold at FF is met by 2.2 ps, with the same SRAM margins as the 1.0 GHz block.
+- The supply is not a drop-in. The grade's own drop leaves the SoC grid 0.51%
+  at the sensor's pins against the 1% limit, where release 1.1 left 0.55%.
+- The locked four-state reset bench runs ``clk`` at 1.0 ns, and the capture
+  test gives its pulses 1.0 ns apart in a simulation without delays.
+
 Release 1.2
 -----------
 

@@ -68,6 +68,18 @@ so12    release run, make signoff   sign-off  +26.2   0    +1.35   -         0  
         --release, clean clone                                                              FAIL on its tool rows
 so13    release run of 1.2 without  sign-off  +26.2   0    +1.35   -         0      6,775   PASS on all three under
         the frozen table                                                                    the release bars
+g1      grade: synthesis at 833 ps  eco       +8.1    0    +3.1    -         0      -       placed +12.0; ripple
+        as at 1.0 GHz                                                                       adders, clock given up
+g2      g1 at synthesis effort      placed    +13.3   0    -       -         -      -       no gain
+        high
+g3      ports timed from the        eco       +24.6   0    +3.1    -         0      -       placed +33.6; sign-off
+        registers' edge                                                                     +30.0, frozen pins fail
+g4      pins copied from the 1.1    eco       +23.7   0    +3.1    -         0      -       sign-off +29.9; capture
+        DEF                                                                                 test fails ones load
+g5      chains end on their         sign-off  +15.6   0    +2.21   -         0      6,971   SIGNOFF PASS, recorded
+        falling-edge flops                                                                  (the grade)
+so14    release run of 1.3, four    sign-off  +15.6   0    +2.21   -         0      6,971   PASS on all four under
+        configurations                                                                      the release bars
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -84,7 +96,10 @@ so8 is the release run of release 1.0. so9, ``make signoff`` from a clean
 checkout, signed off both configurations and recorded ``runs/signoff.csv``,
 and so10 is the release run of release 1.1. ``capture.rst`` records the
 capture mode on the 1.1 layout (c1, c2), the comparison with function and the
-capture test, ``so11.rst`` the recorded run of the capture configuration and
+capture test, ``so11.rst`` the recorded run of the capture configuration,
 ``so12.rst`` the release run of release candidate ``fdbaf2c`` and ``so13.rst``
-the release run of release 1.2. Their figures are those of the
-capture configuration.
+the release run of release 1.2. Their figures are those of the capture
+configuration. ``grade.rst`` records the closure runs g1 to g5 of the 1.2 GHz
+grade, whose figures are the ECO stage's (routed) or the grade's sign-off's,
+and ``so14.rst`` the release run of release 1.3, whose row gives the grade's
+figures.
