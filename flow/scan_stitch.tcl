@@ -1,100 +1,12 @@
 # Scan chain stitching
 
+source $flow_dir/scan_procs.tcl
+
 # Set the chain count and the band of rows that the ordering sweeps
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_chains 7
 set chain_band [expr {round(2.7 * $dbu)}]
-
-# Find the port that clocks a pin, through buffers, inverters and clock gates
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set inputs {}
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        lappend inputs $input
-      }
-    }
-    set clock_input [$inst findITerm CLK]
-    if {$clock_input ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
-      set net [$clock_input getNet]
-    } elseif {[llength $inputs] == 1} {
-      set net [[lindex $inputs 0] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-# Find the register behind a data pin, through buffers and inverters
-proc driving_register {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]] > 0} {
-      return NULL
-    }
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm clk] ne "NULL"} {
-      return $inst
-    }
-    set inputs {}
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        lappend inputs $input
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return NULL
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return NULL
-}
-
-proc register_clock {inst} {
-  foreach pin {CLK clk} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} {
-      return [clock_port $iterm]
-    }
-  }
-  return ""
-}
-
-# A synchroniser's first stage takes its data from a register on the other clock.
-proc first_stage {inst clock} {
-  set source [driving_register [$inst findITerm D]]
-  return [expr {$source ne "NULL" && [register_clock $source] ne $clock}]
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Order flops in bands of rows, the direction alternating from band to band
 proc serpentine {flops downward} {
@@ -154,6 +66,43 @@ for {set chain 0} {$chain < $clock_chains} {incr chain} {
 }
 lappend chains [stripe_order [dict get $flops_by_clock sensor_clk]]
 
+# Choose where the falling-edge flops go
+# At the head, a falling-edge flop takes scan_in on the falling edge and hands its bit to
+# the first rising-edge flop on the next rising edge, so every flop holds a bit of its
+# own. The layouts of releases 1.0 to 1.3 put them at the tail, where such a flop takes
+# its predecessor's bit within the same shift cycle. The two then hold one bit, and the
+# predecessor's capture is overwritten before it reaches scan_out. Those builds set
+# SCAN_FALLING_EDGE to tail, so that they still rebuild to their released checksums.
+set falling_edge_place [setting SCAN_FALLING_EDGE head]
+if {$falling_edge_place ni {head tail}} {
+  error "SCAN_FALLING_EDGE is '$falling_edge_place', not head or tail"
+}
+puts "scan stitch: falling-edge flops at the $falling_edge_place of their chain"
+
+proc split_by_edge {order} {
+  set rising {}
+  set falling {}
+  foreach flop $order {
+    if {[string match SDFL* [[$flop getMaster] getName]]} {
+      lappend falling $flop
+    } else {
+      lappend rising $flop
+    }
+  }
+  return [list $rising $falling]
+}
+
+# Move the falling-edge flops to the head
+if {$falling_edge_place eq "head"} {
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    lassign [split_by_edge [lindex $chains $chain]] rising falling
+    if {[llength $falling] > 0} {
+      puts "chain $chain starts on [llength $falling] falling-edge flops"
+    }
+    lset chains $chain [concat $falling $rising]
+  }
+}
+
 # Move a synchroniser's first stage away from the end of its chain
 set clocks [concat [lrepeat $clock_chains clk] sensor_clk]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
@@ -171,24 +120,15 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   lset chains $chain $order
 }
 
-# Put the falling-edge flops at the end of their chain
-# Inside a chain of rising-edge flops, a falling-edge flop passes its predecessor's bit on
-# to its successor within one shift cycle, so the two hold one load bit between them and
-# can't be loaded apart. At the end it only delays scan_out by half a cycle.
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set rising {}
-  set falling {}
-  foreach flop [lindex $chains $chain] {
-    if {[string match SDFL* [[$flop getMaster] getName]]} {
-      lappend falling $flop
-    } else {
-      lappend rising $flop
+# Move the falling-edge flops to the tail, as releases 1.0 to 1.3 have them
+if {$falling_edge_place eq "tail"} {
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    lassign [split_by_edge [lindex $chains $chain]] rising falling
+    if {[llength $falling] > 0} {
+      puts "chain $chain ends on [llength $falling] falling-edge flops"
     }
+    lset chains $chain [concat $rising $falling]
   }
-  if {[llength $falling] > 0} {
-    puts "chain $chain ends on [llength $falling] falling-edge flops"
-  }
-  lset chains $chain [concat $rising $falling]
 }
 
 # Tell whether a pin is held by a tie cell

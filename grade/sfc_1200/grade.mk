@@ -30,7 +30,7 @@ $(GRADE_BUILD)/synth.v: $(GRADE_BUILD)/synth.stamp
 grade-synth: $(GRADE_BUILD)/synth.v
 
 # Layout stages at the grade's period, grade-floorplan to grade-finish
-$(eval $(call layout_stages,$(GRADE_BUILD),$(GRADE_STAGE_ENV),grade-))
+$(eval $(call layout_stages,$(GRADE_BUILD),$(GRADE_STAGE_ENV) $(RELEASED_STITCH),grade-))
 
 # Read the pins from the final DEF of release 1.1
 $(GRADE_BUILD)/floorplan.stamp: $(ECO_BUILD)/final.odb
