@@ -112,12 +112,22 @@ $(eval $(call layout_stage,eco,eco,$(1)/routed.odb,$(1),$(2),$(3)))
 $(eval $(call layout_stage,finish,final,$(1)/eco.odb,$(1),$(2),$(3)))
 endef
 
+# The released layouts keep the scan stitch of their release, with the falling-edge flop
+# at the tail of chain 7, so that they rebuild to their checksums.
+RELEASED_STITCH := SCAN_FALLING_EDGE=tail
+
 ifeq ($(BUILD),$(MAIN_BUILD))
-$(eval $(call layout_stages,$(MAIN_BUILD),,))
+$(eval $(call layout_stages,$(MAIN_BUILD),$(RELEASED_STITCH),))
 endif
 
 # Speed grade 1.2 GHz
 include grade/sfc_1200/grade.mk
+
+# Release 1.4: chain 7 from its falling-edge flop, on the layouts of releases 1.1 and 1.3
+include eco/chain7_head/eco.mk
+
+# Release 2.0, the memory self-test derivative
+include derivative/sfc_mbist/sources.mk
 
 # Placement checks in both modes
 $(BUILD)/check_placed.stamp: FORCE $(BUILD)/placed.odb
@@ -160,6 +170,9 @@ ci:
 	@echo "ci: the limits of the 1.2 GHz grade, and its cases against the committed ones"
 	signoff run $(GRADE_CONFIG) --only lock --out build/signoff-ci-grade
 	$(MAKE) --no-print-directory grade-cases-check
+	@echo "ci: the limits of release 1.4, on both layouts"
+	signoff run $(CHAIN7_CONFIG) --only lock --out build/signoff-ci-chain7
+	signoff run $(CHAIN7_GRADE_CONFIG) --only lock --out build/signoff-ci-chain7-grade
 	@echo "ci: synthesis"
 	$(MAKE) --no-print-directory synth
 	@echo "ci: layout through placement"
@@ -183,40 +196,110 @@ $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%) &: $(CAPTURE_FILES:%=$(ECO_BUILD)/%)
 
 capture-layout: $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%)
 
-# Full sign-off from a clean build, of release 1.0, of its ECO (release 1.1), of release
-# 1.2 in the capture mode and of the 1.2 GHz grade (release 1.3), each followed by the
-# project's own checks of what the sign-off does not measure and by the hand-off views.
-# The worst of the verdicts, checks and views is the make target's result.
-signoff: finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layout $(GRADE_BUILD)/final.v
+# Release sign-off of release 1.4, the ECO chain7_head on the layouts of releases 1.1
+# and 1.3, each followed by the project's own checks of what the sign-off does not
+# measure and by the hand-off views. Releases 1.0 to 1.3 are rebuilt from a clean build
+# and their views compared with their release notes. The worst of the verdicts, checks,
+# views and comparisons is the make target's result.
+RELEASE_LAYOUTS = finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layout $(GRADE_BUILD)/final.v \
+	$(CHAIN7_BUILD)/final.v $(CHAIN7_GRADE_BUILD)/final.v
+
+signoff: $(RELEASE_LAYOUTS)
+	worst=0; \
+	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
+	$(MAKE) --no-print-directory release-check || note 1; \
+	signoff run $(CHAIN7_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(CHAIN7_BUILD) SIGNOFF_NAME=$(CHAIN7_NAME) || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(CHAIN7_BUILD) SIGNOFF_NAME=$(CHAIN7_NAME) || note 1; \
+	signoff run $(CHAIN7_GRADE_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory grade-checks || note 1; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(CHAIN7_GRADE_BUILD) SIGNOFF_NAME=$(CHAIN7_GRADE_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(CHAIN7_GRADE_BUILD) SIGNOFF_NAME=$(CHAIN7_GRADE_NAME) || note 1; \
+	$(MAKE) --no-print-directory chain7-lef-check check-sdf-readback-fault || note 1; \
+	exit $$worst
+
+# Full sign-off of every configuration, for a change to the flow that touches the
+# released builds: releases 1.0 to 1.3 as they were signed off, then release 1.4
+signoff-all: $(RELEASE_LAYOUTS)
 	worst=0; \
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
 	$(MAKE) --no-print-directory project-checks FLOORPLAN_NOTE_CHECK= || note 1; \
 	$(MAKE) --no-print-directory views || note 1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
-	$(MAKE) --no-print-directory project-checks BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) || note 1; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
 	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) SIGNOFF_NAME=$(ECO_NAME) || note 1; \
 	signoff run $(CAPTURE_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
-	$(MAKE) --no-print-directory project-checks BUILD=$(CAPTURE_BUILD) SIGNOFF_NAME=$(CAPTURE_NAME) || note 1; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(CAPTURE_BUILD) SIGNOFF_NAME=$(CAPTURE_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
 	$(MAKE) --no-print-directory views BUILD=$(CAPTURE_BUILD) SIGNOFF_NAME=$(CAPTURE_NAME) || note 1; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
-	$(MAKE) --no-print-directory grade-checks || note 1; \
 	$(MAKE) --no-print-directory project-checks BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GRADE_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
 	$(MAKE) --no-print-directory views BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GRADE_NAME) || note 1; \
 	$(MAKE) --no-print-directory grade-lef-check || note 1; \
+	$(MAKE) --no-print-directory signoff || note 1; \
 	exit $$worst
+
+# Views of releases 1.0 to 1.3 against their release notes
+# Each release's views are built again from its rebuilt layout, without the manifest,
+# and compared with the view table of its release notes. The 1.2 layout must also have
+# the DEF and GDS checksums of release 1.1. The comparison is then shown to fail on the
+# views of release 1.1 against the notes of release 1.0.
+RELEASED := 1.0:$(MAIN_BUILD):$(DESIGN) 1.1:$(ECO_BUILD):$(ECO_NAME) 1.2:$(CAPTURE_BUILD):$(CAPTURE_NAME) \
+	1.3:$(GRADE_BUILD):$(GRADE_NAME)
+
+.PHONY: release-check view-files signoff-all
+view-files: $(VIEW_FILES) $(VIEW_CHECKS)
+
+release-check: $(RELEASE_LAYOUTS)
+	@failed=0; \
+	for entry in $(RELEASED); do \
+		IFS=: read release build name <<< "$$entry"; \
+		echo "release check $$release: views of $$build"; \
+		$(MAKE) --no-print-directory view-files BUILD=$$build SIGNOFF_NAME=$$name > $$build/release_views.log 2>&1 \
+			|| { tail -n 5 $$build/release_views.log; echo "release check $$release: FAIL, the views were not built"; failed=1; continue; }; \
+		python3 scripts/release_check.py $$build/views --release $$release || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory capture-unchanged BUILD=$(CAPTURE_BUILD) || failed=1; \
+	echo "release check: the views of release 1.1 against the notes of release 1.0, which must fail"; \
+	if python3 scripts/release_check.py $(ECO_BUILD)/views --release 1.0 > $(ECO_BUILD)/release_check_fault.log; then \
+		echo "release check: FAIL, the comparison passed the wrong release"; failed=1; \
+	else \
+		grep -c DIFFERS $(ECO_BUILD)/release_check_fault.log | sed 's/^/release check: views found different: /'; \
+	fi; \
+	if [ $$failed -eq 0 ]; then echo "release check: PASS"; else echo "release check: FAIL"; fi; \
+	exit $$failed
+
+# The block LEF of release 1.4 must be that of release 1.1, for the grade too
+.PHONY: chain7-lef-check
+chain7-lef-check:
+	@for build in $(CHAIN7_BUILD) $(CHAIN7_GRADE_BUILD); do \
+		test -s $$build/views/$(DESIGN).lef || { echo "chain7-lef-check: FAIL, $$build/views/$(DESIGN).lef is missing"; exit 1; }; \
+		cmp $(ECO_BUILD)/views/$(DESIGN).lef $$build/views/$(DESIGN).lef \
+			|| { echo "chain7-lef-check: FAIL, the LEF of $$build differs from that of release 1.1"; exit 1; }; \
+	done
+	@echo "chain7-lef-check: PASS, both LEF views of release 1.4 equal that of release 1.1"
 
 # Floorplan targets, sensor supply and interface timing in both modes at both
 # corners, the four-state reset check and the scan shift on the final netlist.
 # The sensor check runs in OpenROAD, which reads the sign-off's report with
 # tcllib's json package.
 SENSOR_CHECKS := func-slow func-fast shift-slow shift-fast
-ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES)),)
 SENSOR_CHECKS += capture-slow capture-fast
 CAPTURE_CHECKS := yes
 endif
 ifeq ($(SIGNOFF_NAME),$(CAPTURE_NAME))
 CAPTURE_UNCHANGED := yes
+endif
+
+# Chains from release 1.4 on start on their falling-edge flop, which the locked capture
+# bench can't load apart from its successor, so their checks take the release's copy of
+# the tracer and benches.
+SCAN_TEST = scan-shift SCAN_NETLIST=$(BUILD)/final.v
+CAPTURE_TEST = capture-test CAPTURE_NETLIST=$(BUILD)/final.v
+ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES)),)
+SCAN_TEST = chain-cycles-check chain7-scan-shift BUILD=$(BUILD)
+CAPTURE_TEST = chain7-capture-test BUILD=$(BUILD)
 endif
 project-checks: $(BUILD)/final.v
 	@echo "check: floorplan targets of the final layout"
@@ -227,9 +310,9 @@ project-checks: $(BUILD)/final.v
 			-log $(BUILD)/check_sensor_$$check.log scripts/check_sensor.tcl || exit 1; \
 	done
 	$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(BUILD)/final.v
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final.v
+	$(MAKE) --no-print-directory $(SCAN_TEST)
 	$(if $(CAPTURE_UNCHANGED),$(MAKE) --no-print-directory capture-unchanged BUILD=$(BUILD))
-	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-test CAPTURE_NETLIST=$(BUILD)/final.v)
+	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory $(CAPTURE_TEST))
 	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-modes BUILD=$(BUILD) SIGNOFF_NAME=$(SIGNOFF_NAME))
 	$(if $(FLOORPLAN_NOTE_CHECK),$(MAKE) --no-print-directory floorplan-note-check BUILD=$(BUILD),@echo "check: floorplan note skipped, since it describes the layout of the ECO")
 	@echo "check: SLVT share of the final netlist"
@@ -289,10 +372,15 @@ DOC_BUILD := build/doc
 FLOORPLAN_TABLES := doc/floorplan_tables.rst
 
 .PHONY: floorplan-note floorplan-note-check pictures
-floorplan-note:
+# Layouts of release 1.4 and later count their shift cycles with the tracer of release 1.4.
+ifneq ($(filter $(BUILD),$(CHAIN7_BUILD) $(CHAIN7_GRADE_BUILD)),)
+NOTE_TRACER := $(CHAIN7_SRC)/tb
+endif
+
+floorplan-note: $(if $(NOTE_TRACER),chain7-sources)
 	@mkdir -p $(DOC_BUILD)
-	python3 scripts/floorplan_note.py --def $(BUILD)/final.def --netlist $(BUILD)/final.v \
-		--out $(DOC_BUILD)/floorplan_tables.rst
+	$(if $(NOTE_TRACER),SCAN_TRACER=$(NOTE_TRACER)) python3 scripts/floorplan_note.py --def $(BUILD)/final.def \
+		--netlist $(BUILD)/final.v --out $(DOC_BUILD)/floorplan_tables.rst
 
 floorplan-note-check: floorplan-note
 	@if cmp -s $(FLOORPLAN_TABLES) $(DOC_BUILD)/floorplan_tables.rst; then \
@@ -349,14 +437,19 @@ VIEW_TEST_FILES :=
 VIEW_TEST_SOURCES :=
 VIEW_TEST_CHECKS :=
 VIEW_MODEL_SRC := $(ECO_SRC)
-ifeq ($(SIGNOFF_NAME),$(GRADE_NAME))
+ifneq ($(filter $(SIGNOFF_NAME),$(GRADE_NAME) $(CHAIN7_GRADE_NAME)),)
 VIEW_MODEL_SRC := $(GRADE_SRC)
 endif
-ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES)),)
 VIEW_MODES := func shift capture
 VIEW_TEST_FILES = $(VIEW_SDF) $(VIEW_MODELS) $(VIEW_ENDPOINTS)
 VIEW_TEST_SOURCES = $(SRAM_MODELS:%=$(VIEW_MODEL_SRC)/tb/models/%.v)
 VIEW_TEST_CHECKS = $(VIEWS)/work/check_sdf.log
+endif
+
+# Release 1.4 reads each delay file back with OpenSTA, which must annotate every cell
+ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES)),)
+VIEW_TEST_CHECKS += $(VIEW_CORNERS:%=$(VIEWS)/work/sdf_readback_%.log)
 endif
 
 # The grade's note of the views that differ from those of release 1.2, whose layout is
@@ -423,9 +516,15 @@ $(VIEW_SENSOR) &: sensor-views
 	cp $(SENSOR_FILES:%=views/%) views/thermal_sensor.v $(VIEWS)/
 
 # Delays of a corner, for simulation in every mode
+# Releases 1.2 and 1.3 keep the . divider of their release.
+SDF_DIVIDER := /
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME)),)
+SDF_DIVIDER := .
+endif
+
 $(VIEW_SDF): $(VIEWS)/$(DESIGN)_%.sdf: $(VIEWS)/views.stamp $(VIEWS)/$(DESIGN).spef
 	@echo "views: delays at $*"
-	$(call run_handoff,handoff/sdf.tcl,CORNER=$* MODE_SDC=$(FUNC_SDC),$(VIEWS)/work/sdf_$*.log)
+	$(call run_handoff,handoff/sdf.tcl,CORNER=$* MODE_SDC=$(FUNC_SDC) SDF_DIVIDER=$(SDF_DIVIDER),$(VIEWS)/work/sdf_$*.log)
 
 # Check the delay files against the netlist view and each other, slowest corner first
 $(VIEWS)/work/check_sdf.log: $(VIEW_SDF) $(VIEW_LAYOUT) handoff/check_sdf.py
@@ -434,6 +533,19 @@ $(VIEWS)/work/check_sdf.log: $(VIEW_SDF) $(VIEW_LAYOUT) handoff/check_sdf.py
 		$(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS)/$(DESIGN)_$(corner).sdf $(VIEWS)/work/sdf_$(corner).libs) \
 		| tee $@.new
 	mv $@.new $@
+
+# Read a delay file back with OpenSTA: the views folder, corner, file and log name
+define sdf_readback
+	VIEWS=$(1) DESIGN=$(DESIGN) CORNER=$(2) SDF=$(3) READBACK_DIR=$(1)/work/readback_$(4) \
+		sta -no_splash -exit handoff/sdf_readback.tcl > $(1)/work/readback_$(4).log 2>&1
+	python3 handoff/check_sdf_readback.py $(1)/work/readback_$(4) --log $(1)/work/readback_$(4).log --corner $(2)
+endef
+
+$(VIEWS)/work/sdf_readback_%.log: $(VIEWS)/$(DESIGN)_%.sdf $(VIEW_LAYOUT) handoff/sdf_readback.tcl handoff/check_sdf_readback.py
+	@echo "views: delay file read back at $*"
+	$(call sdf_readback,$(VIEWS),$*,$(VIEWS)/$(DESIGN)_$*.sdf,$*) | tee $@.new
+	mv $@.new $@
+	rm -rf $(VIEWS)/work/readback_$*
 
 # SRAM models as the sign-off simulated them
 $(VIEW_MODELS): $(VIEWS)/%.v: $(VIEW_MODEL_SRC)/tb/models/%.v $(VIEWS)/views.stamp
@@ -486,6 +598,20 @@ check-liberty-fault: $(VIEWS)/work/check_func_ss.log
 	test $$status -eq 1 && grep -q "expected ':' or '('" $(VIEWS)/work/garbled.log \
 		|| { echo "check: FAIL, the Liberty check read the broken line"; exit 1; }
 	@echo "check: Liberty check caught every altered copy, PASS"
+
+# Show that the read-back fails on a delay file of release 1.3, whose . divider leaves the
+# flat names with escaped dots unannotated
+.PHONY: check-sdf-readback-fault
+check-sdf-readback-fault:
+	@test -f $(GRADE_BUILD)/views/$(DESIGN)_ss.sdf || { echo "check: FAIL, $(GRADE_BUILD)/views/$(DESIGN)_ss.sdf is missing"; exit 1; }
+	@echo "check: read-back of the release 1.3 delay file at ss, which must fail"
+	$(call sdf_readback,$(GRADE_BUILD)/views,ss,$(GRADE_BUILD)/views/$(DESIGN)_ss.sdf,release_1_3) \
+		> $(GRADE_BUILD)/views/work/readback_release_1_3.check && status=0 || status=$$?; \
+	grep -E 'cells with arcs|not found|FAIL|PASS' $(GRADE_BUILD)/views/work/readback_release_1_3.check | head -n 6; \
+	test $$status -ne 0 && grep -q 'FAIL, [1-9][0-9]* cells unannotated' $(GRADE_BUILD)/views/work/readback_release_1_3.check \
+		|| { echo "check: FAIL, the read-back passed the release 1.3 delay file"; exit 1; }
+	rm -rf $(GRADE_BUILD)/views/work/readback_release_1_3
+	@echo "check: the read-back caught the release 1.3 delay file, PASS"
 
 # Show that the delay file check fails on a copy with a cell and a wire taken out, and on
 # the slow file given as the fast one

@@ -238,11 +238,11 @@ def read_netlist(path, cells):
 
 
 # Read one delay file
-def sdf_name(text):
+def sdf_name(text, divider):
     """Split an SDF path into instance and pin, with the escapes taken out."""
-    parts = re.split(r"(?<!\\)\.", text)
+    parts = re.split(r"(?<!\\)" + re.escape(divider), text)
     pin = parts[-1]
-    instance = ".".join(parts[:-1])
+    instance = divider.join(parts[:-1])
     return (re.sub(r"\\(.)", r"\1", instance) or None), re.sub(r"\\(.)", r"\1", pin)
 
 
@@ -329,7 +329,10 @@ def read_sdf(path):
                 match = INTERCONNECT.match(line)
                 if not match:
                     raise CheckError(f"{path}:{number}: cannot read '{stripped}'")
-                sdf.interconnects.add((sdf_name(match.group(1)), sdf_name(match.group(2))))
+                divider = sdf.header.get("DIVIDER")
+                if divider not in (".", "/"):
+                    raise CheckError(f"{path}:{number}: no DIVIDER of . or / before the first INTERCONNECT")
+                sdf.interconnects.add((sdf_name(match.group(1), divider), sdf_name(match.group(2), divider)))
             elif stripped.startswith("(CELLTYPE"):
                 cell_type = stripped[len("(CELLTYPE"):-1].strip().strip('"')
             elif stripped.startswith("(INSTANCE"):

@@ -31,9 +31,12 @@ read_sdc $work_dir/sdf_$corner.sdc
 
 # Write the delays
 # Set and clear arcs of the flops are left out of timing by default, and would be written
-# as 0 without this.
+# as 0 without this. The divider is /, since OpenSTA's read_sdf misses the flat names
+# whose escaped dots a . divider leaves (9,192 cells in release 1.2). The views of releases
+# 1.2 and 1.3 are rebuilt with the . of their release, to keep their checksums.
 set sta_preset_clear_arcs_enabled 1
-write_sdf -divider . -digits 3 -no_timestamp $work_dir/$name.sdf
+set divider [setting SDF_DIVIDER /]
+write_sdf -divider $divider -digits 3 -no_timestamp $work_dir/$name.sdf
 
 # Head the file with the parasitics that it was timed with
 set in [open $work_dir/$name.sdf]

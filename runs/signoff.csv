@@ -31,6 +31,22 @@ sfc_1200,setup_slack_ns,0.01563
 sfc_1200,synth_cells,37066
 sfc_1200,timed_endpoints,61080
 sfc_1200,wire_length_um,414525
+sfc_1200_chain7_head,bench_cycles,29077
+sfc_1200_chain7_head,bench_latency_cycles,23
+sfc_1200_chain7_head,bench_pixels_per_cycle,1
+sfc_1200_chain7_head,cell_area_um2,6971.06
+sfc_1200_chain7_head,core_area_um2,36531.4
+sfc_1200_chain7_head,die_area_um2,38226
+sfc_1200_chain7_head,excepted_endpoints,162
+sfc_1200_chain7_head,exceptions,22
+sfc_1200_chain7_head,hold_slack_ns,0.002213
+sfc_1200_chain7_head,max_delays_ns,0.833
+sfc_1200_chain7_head,period_ns,0.833
+sfc_1200_chain7_head,power_mw,196.141
+sfc_1200_chain7_head,setup_slack_ns,0.01563
+sfc_1200_chain7_head,synth_cells,37066
+sfc_1200_chain7_head,timed_endpoints,61080
+sfc_1200_chain7_head,wire_length_um,414542
 sfc_band_write_delay,bench_cycles,29046
 sfc_band_write_delay,bench_latency_cycles,23
 sfc_band_write_delay,bench_pixels_per_cycle,1
@@ -63,3 +79,19 @@ sfc_capture,setup_slack_ns,0.026167
 sfc_capture,synth_cells,35395
 sfc_capture,timed_endpoints,61080
 sfc_capture,wire_length_um,414791
+sfc_chain7_head,bench_cycles,29046
+sfc_chain7_head,bench_latency_cycles,23
+sfc_chain7_head,bench_pixels_per_cycle,1
+sfc_chain7_head,cell_area_um2,6774.99
+sfc_chain7_head,core_area_um2,36531.4
+sfc_chain7_head,die_area_um2,38226
+sfc_chain7_head,excepted_endpoints,162
+sfc_chain7_head,exceptions,22
+sfc_chain7_head,hold_slack_ns,0.001298
+sfc_chain7_head,max_delays_ns,1
+sfc_chain7_head,period_ns,1
+sfc_chain7_head,power_mw,163.478
+sfc_chain7_head,setup_slack_ns,0.027332
+sfc_chain7_head,synth_cells,35395
+sfc_chain7_head,timed_endpoints,61080
+sfc_chain7_head,wire_length_um,414781

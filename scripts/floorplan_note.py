@@ -10,8 +10,10 @@ import textwrap
 from collections import Counter, defaultdict
 
 PROJECT = pathlib.Path(__file__).resolve().parent.parent
-sys.path.insert(0, str(PROJECT / "tb"))
+sys.path.insert(0, os.environ.get("SCAN_TRACER", str(PROJECT / "tb")))
 import scan_chains  # noqa: E402
+
+OWN_BITS = hasattr(scan_chains, "own_bits")
 
 KIT_LEFS = [
     "asap7_tech_1x_201209.lef",
@@ -664,11 +666,14 @@ def scan_rows(netlist):
                 break
             net = instances[driver][1]["SI"]
         stitched += len(flops)
-        rows.append([chain, ", ".join(sorted(clocks)), f"{len(flops):,}", edges.count(False),
+        cycles = [f"{scan_chains.own_bits(edges):,}"] if OWN_BITS else []
+        rows.append([chain, ", ".join(sorted(clocks)), f"{len(flops):,}", edges.count(False), *cycles,
                      f"{scan_chains.shift_delay(edges):,}", inverters, "inverted" if parity else "as shifted in"])
     if stitched != scan_flops:
         raise NoteError(f"{scan_flops - stitched} scan flops are on no chain")
     header = ["chain", "clock", "flops", "on falling edge", "shift cycles", "inverters on hops", "data at scan_out"]
+    if OWN_BITS:
+        header[4:5] = ["shift cycles", "scan_in to scan_out"]
     return table(header, rows), enable_rows(instances), scan_flops, other_flops
 
 
@@ -740,12 +745,20 @@ def write_note(layout, plan, netlist, out):
     lines += section("Supply pins", [f"{supply_count} pin shapes on {' and '.join(SUPPLY_PIN_LAYERS)}."],
                      supply_table)
     lines += section("Wiring", [], wiring_rows(layout, plan))
+    if OWN_BITS:
+        cycles_text = ("Shift cycles count the cycles that load and unload every flop with a bit of its "
+                       "own. The next column counts the rising edges from a bit at scan_in to the same bit "
+                       "at scan_out. A falling-edge flop at the head of a chain takes scan_in on the "
+                       "falling edge of the cycle that drives it, so there the bit reaches scan_out one "
+                       "cycle sooner than the chain's length.")
+    else:
+        cycles_text = ("A flop holds one bit of its chain. Shift cycles count the rising edges from a bit "
+                       "at scan_in to the same bit at scan_out, where a falling-edge flop after a "
+                       "rising-edge one passes its bit on within the cycle.")
     lines += section("Scan chains", [
-        f"{scan_flops:,} scan flops, and {other_flops} flops kept off the chains. A flop holds one "
-        "bit of its chain. Shift cycles count the rising edges from a bit at scan_in to the same "
-        "bit at scan_out, where a falling-edge flop after a rising-edge one passes its bit on "
-        "within the cycle. Inverters on the hops between flops hold no bit. The scan_en tree "
-        "counts the buffers and inverters between the port and the enable pins."],
+        f"{scan_flops:,} scan flops, and {other_flops} flops kept off the chains. {cycles_text} "
+        "Inverters on the hops between flops hold no bit. The scan_en tree counts the buffers and "
+        "inverters between the port and the enable pins."],
         chain_table, enable_table)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")
