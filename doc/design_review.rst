@@ -208,6 +208,44 @@ review are rows 1 to 5.
      shift
 ===  ===========================================  ========  =============================================  ==================================
 
+Review of the metal-only ECO chain7_head
+----------------------------------------
+
+The plan for release 1.4, which moves chain 7's falling-edge flop to the head
+of its chain by a metal-only ECO on the databases of releases 1.1 and 1.3, was
+reviewed by reading the requirements, the plan and the kit's Liberty and SRAM
+abstracts, with nothing run. The review found no fault. It recomputed the new
+hops at the 10 ns shift period: ``scan_in[7]`` has about 2.0 ns of setup at
+the falling edge against the 3.0 ns input budget, the hop from
+``sensor_start`` has half a period (5 ns), ``scan_out[7]`` has about 7 ns,
+every new hop has several nanoseconds of hold margin, and chain 7 takes 62
+shift cycles.
+
+The sign-off of both ECO layouts measured these hops in shift (sign-off runs
+15 and 16, ``timing/shift/SS`` and ``FF``):
+
+=======================================================  ============  ============  ============  ============
+hop (1.0 GHz block)                                      setup SS      setup FF      hold SS       hold FF
+=======================================================  ============  ============  ============  ============
+``scan_in[7]`` to ``sensor_start`` SI, falling edge      +1.872 ns     +1.913 ns     +5.011 ns     +5.000 ns
+``sensor_start`` to ``u_code_ack_sync.meta`` SI          +4.849 ns     +4.906 ns     +5.055 ns     +5.021 ns
+``u_code_ack_sync.meta`` to ``elapsed[2]`` SI            +9.817 ns     +9.894 ns     +0.071 ns     +0.030 ns
+``code_hold[7]`` to ``scan_out[7]``                      +6.770 ns     +6.870 ns     +0.156 ns     +0.077 ns
+=======================================================  ============  ============  ============  ============
+
+The third hop, which the review did not foresee, is a rising-edge to
+rising-edge hop like any other in the chain, so its hold margin is tens of
+picoseconds, not nanoseconds. The grade's hops are given in *ECO chain7_head:
+layout runs h1 and h2*.
+
+The hops are covered by the sign-off's shift timing at every corner, by
+``make chain7-scan-shift``, which shifts a pattern through every chain of the
+final netlist, by ``make chain7-capture-test``, which loads and unloads every
+flop with a bit of its own and fails a flop without one, by ``make
+chain-cycles-check``, which fails a chain whose shift cycles differ from its
+flops, and by the sign-off fault ``chain7_tail``, in which that check fails
+on the release 1.1 netlist.
+
 Found later
 -----------
 
@@ -216,12 +254,28 @@ it.
 
 - In the grade, chain 7 did not end on the falling-edge flop
   ``u_thermal.sensor_start``, which then shared a load bit with the next flop,
-  and the capture test failed its load of all ones. Every chain now ends on
+  and the capture test failed its load of all ones. Every chain then ended on
   its falling-edge flops (grade run g5). In releases 1.0 to 1.2 it was last by
-  chance.
+  chance. At the tail, that flop still shares a bit with the last rising-edge
+  flop, whose capture never reaches ``scan_out[7]``. Fixed in release 1.4,
+  which starts chain 7 on it.
+- The three hops of the plan for release 1.4 would end chain 7 of release 1.1
+  on ``u_thermal.u_code_ack_sync.meta``, a synchroniser's first stage, whose
+  output must feed only the second stage. The ECO moves it behind the
+  falling-edge flop, with a fourth hop.
+- The locked capture bench stops ``sensor_clk`` high before its falling edge
+  after a load and applies that edge before the unload, as a chain that ends
+  on its falling-edge flop needs. With the flop at the head, the flop and its
+  successor then hold one bit, and the bench's load of all ones fails on the
+  1.4 netlists. The locked scan tracer counts the cycles from ``scan_in`` to
+  ``scan_out``, 61 for chain 7 either way. Release 1.4 takes a copy of the
+  tracer and both benches with the ECO's test patch, which counts the cycles
+  that load and unload every flop (62) and pauses ``sensor_clk`` after its
+  falling edge.
 - With the views' parasitics the worst hold at FF reads +3.10 ps, against the
   sign-off's +1.35 ps, and OpenSTA's ``read_sdf`` leaves 9,192 cells of the SDF
-  unannotated (release notes, release 1.2).
+  unannotated (release notes, release 1.2). The SDF of release 1.4 uses the
+  ``/`` divider, and every cell is annotated when OpenSTA reads it back.
 - At W = 1 the last band read of row r - 1 and the write that replaces its
   row fell on the same edge in release 1.0, which relied on the register file
   returning the old word. Fixed in release 1.1 by ECO band_write_delay, which

@@ -328,6 +328,52 @@ registers are drawn in ``doc/eco_band.png``, and the whole block with them in
 ``doc/eco_block.png`` (``make eco-pictures``). The ECO's layout runs are recorded in *ECO
 band_write_delay: layout runs e1 and e2*.
 
+ECO chain7_head
+---------------
+
+Release 1.4 moves chain 7's falling-edge flop, ``u_thermal.sensor_start``, from
+the tail of the chain to its head, on the routed databases of release 1.1
+(``build/sfc_band_write_delay``, which release 1.2 shares) and of the 1.2 GHz
+grade (``build/sfc_1200``). The change is metal only. No cell is added,
+removed, resized or moved, and the fill stays, so the base layers are those of
+the release. ``eco/chain7_head/eco.tcl`` writes ``build/sfc_chain7_head`` and
+``build/sfc_1200_chain7_head`` (``make chain7-layout chain7-grade-layout``)
+and finds every object by query:
+
+- It traces chain 7 from ``scan_out[7]`` back to ``scan_in[7]`` through the
+  buffers and inverters of each hop, and takes the falling-edge flops (masters
+  ``SDFL*``) out of the order.
+- The new head takes the output of the ``scan_in[7]`` input buffer. The path
+  to ``scan_out[7]`` is entered at its first cell that serves scan alone. In
+  both releases the sensor's ``start`` net feeds the sensor and a scan
+  inverter, so the inverter's input moves to the new last flop and the
+  sensor keeps its driver.
+- A synchroniser's first stage must not end a chain. In release 1.1 the flop
+  before ``sensor_start`` was ``u_thermal.u_code_ack_sync.meta``, so the ECO
+  moves it behind ``sensor_start``, and chain 7 runs ``sensor_start``, the
+  synchroniser stage, the old head and on to ``u_thermal.code_hold[7]``.
+  That takes four hops there, and three in the grade, whose last rising-edge
+  flop is ``u_thermal.elapsed[12]``.
+- Only the SI pins and the scan-out entry whose source changes are moved. The
+  ECO records each hop and each cell that served only a cut hop in
+  ``reports/chain7_head_hops.txt``. No such cell was left in either release.
+- The nets whose pins changed (5 in release 1.1, 4 in the grade) have their
+  wires removed and are routed again in an incremental global route and a
+  detailed route, which keep every other wire. The ECO stops if the cells of
+  the layout changed.
+
+The new hops are shift paths at 10 ns. ``sensor_start`` launches on the
+falling edge into the next rising edge, half a shift period, and
+``scan_in[7]`` is captured on the falling edge against the 3.0 ns input budget
+of shift. Their slacks are given in *ECO chain7_head: layout runs h1 and h2*.
+
+New layouts put the falling-edge flops at the head of their chain
+(``flow/scan_stitch.tcl``, setting ``SCAN_FALLING_EDGE``, default ``head``).
+The layout stages of releases 1.0 and 1.3 pass ``SCAN_FALLING_EDGE=tail``
+(``RELEASED_STITCH`` in the Makefile), the stitch order of their release, so
+that ``make`` still rebuilds their databases to the DEF and GDS checksums of
+their release notes, and release 1.1 starts from the rebuilt 1.0 database.
+
 Speed grade 1.2 GHz
 -------------------
 

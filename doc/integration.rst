@@ -132,10 +132,29 @@ The block has eight scan chains, seven on ``clk`` and one on ``sensor_clk``,
 from ``scan_in[i]`` to ``scan_out[i]``. Their lengths in flops and in shift
 cycles, and whether a chain returns its data inverted, are given in the
 floorplan tables, section Scan chains. The flops of the two reset
-synchronisers are on no chain. Chain 7 ends on the one flop of the block that
-takes the falling edge of ``sensor_clk`` (the sensor's ``start``), so
-``scan_out[7]`` changes on the falling edge, half a shift period after the
-rising edge on which the other chains move.
+synchronisers are on no chain.
+
+In release 1.4, chain 7 starts on the one flop of the block that takes the
+falling edge of ``sensor_clk`` (the sensor's ``start``). ``scan_in[7]`` is
+therefore sampled on the falling edge of the shift clock, 5 ns after the
+rising edge at the 10 ns shift period. The constraints give ``scan_in[7]``
+the shift mode's input budget of 3.0 ns after the rising edge, so you must
+drive it stable from 3.0 ns after the rising edge until the falling edge,
+and hold it past the falling edge by the flop's hold time at the pin (a few
+picoseconds). The bit then passes to the first rising-edge flop on the next
+rising edge, so every one of chain 7's 62 flops holds a bit of its own, and a
+load or unload of chain 7 takes 62 shift cycles. A bit driven in cycle n
+reaches ``scan_out[7]`` in cycle n + 61, one cycle sooner than the chain's
+length, and ``scan_out[7]`` changes on the rising edge like the other chains.
+Stop ``sensor_clk`` low after its falling edge at the end of a load, so that
+the head flop keeps its bit. Scan patterns for release 1.4 must be generated
+from the 1.4 netlists, since chain 7's order and its inversions changed.
+
+Releases 1.0 to 1.3 end chain 7 on that flop. There it takes the last
+rising-edge flop's bit on the falling edge of the same shift cycle, so the two
+hold one bit, and after a capture the rising-edge flop's bit is overwritten
+on the first shift edge before it reaches ``scan_out[7]``. Chain 7 then takes
+61 shift cycles for 62 flops, and one flop's capture is never observed.
 
 Release 1.1 adds the 31 stage registers of the ECO to the ``clk`` chains.
 Each follows its input register on that register's chain, except two that

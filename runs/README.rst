@@ -80,6 +80,13 @@ g5      chains end on their         sign-off  +15.6   0    +2.21   -         0  
         falling-edge flops                                                                  (the grade)
 so14    release run of 1.3, four    sign-off  +15.6   0    +2.21   -         0      6,971   PASS on all four under
         configurations                                                                      the release bars
+h1      ECO chain7_head on 1.1: 4   sign-off  +27.3   0    +1.30   -         0      6,775   5 nets rerouted, no cell
+        hops                                                                                changed
+h2      ECO chain7_head on the      sign-off  +15.6   0    +2.21   -         0      6,971   4 nets rerouted, no cell
+        grade: 3 hops                                                                       changed
+so15    recorded run of h1          sign-off  +27.3   0    +1.30   -         0      6,775   FAIL: the capture fault
+                                                                                            ran the locked bench
+so16    recorded run of h2          sign-off  +15.6   0    +2.21   -         0      6,971   SIGNOFF PASS, recorded
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -102,4 +109,6 @@ the release run of release 1.2. Their figures are those of the capture
 configuration. ``grade.rst`` records the closure runs g1 to g5 of the 1.2 GHz
 grade, whose figures are the ECO stage's (routed) or the grade's sign-off's,
 and ``so14.rst`` the release run of release 1.3, whose row gives the grade's
-figures.
+figures. ``chain7.rst`` records ECO chain7_head on both layouts (h1, h2) and
+the recorded sign-off runs so15 and so16, whose figures the rows of h1 and h2
+give.
