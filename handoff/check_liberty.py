@@ -204,8 +204,8 @@ def liberty_arcs(library, path):
         for timing in pin.children("timing"):
             timing_type = timing.attributes.get("timing_type", "combinational")
             clock = timing.attributes.get("related_pin", "")
-            if timing_type in ("setup_rising", "hold_rising"):
-                kind = "setup" if timing_type == "setup_rising" else "hold"
+            if timing_type in ("setup_rising", "hold_rising", "setup_falling", "hold_falling"):
+                kind = timing_type.split("_")[0]
                 tables = {"rise": "rise_constraint", "fall": "fall_constraint"}
             elif timing_type in ("rising_edge", "falling_edge"):
                 kind = "early" if "sdf_cond" in timing.attributes else "late"
@@ -246,6 +246,7 @@ def read_constraints(path):
     budgeted = set()
     derates = {}
     falls = {}
+    periods = {}
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
     for number, line in enumerate(text.splitlines(), start=1):
@@ -259,6 +260,7 @@ def read_constraints(path):
                 raise CheckError(f"{path}:{number}: cannot parse '{line}'")
             period = float(match.group(2))
             falls[match.group(1)] = float(match.group(4)) if match.group(4) else period / 2
+            periods[match.group(1)] = period
         elif words[0] == "set_load":
             match = re.match(r"set_load\s+(?:-pin_load\s+)?([-+\d.eE]+)\s+\[get_ports \{([^}]+)\}\]\s*$", line)
             if not match:
@@ -278,7 +280,7 @@ def read_constraints(path):
                 raise CheckError(f"{path}:{number}: cannot parse '{line}'")
             for delay_type in types or ["cell_delay", "net_delay"]:
                 derates[(sides[0], delay_type)] = float(factor)
-    return loads, budgeted, derates, falls
+    return loads, budgeted, derates, falls, periods
 
 
 def delay_derates(derates, path):
@@ -312,7 +314,7 @@ def main():
         print(f"liberty: {args.liberty}, {len(pins)} pins, {len(arcs)} arcs")
         figures = read_figures(args.figures)
         print(f"timing run: {args.figures}, {len(figures)} figures")
-        loads, budgeted, derates, falls = read_constraints(args.sdc)
+        loads, budgeted, derates, falls, periods = read_constraints(args.sdc)
         factors = delay_derates(derates, args.sdc)
     except (CheckError, OSError) as error:
         print(f"FAIL {error}")
@@ -342,9 +344,17 @@ def main():
                             f"no {TIMING_TYPES[kind]} table in the Liberty")
             continue
         table, line, capacitance, timing_type = arcs[key]
+        offset = 0.0
         try:
             if kind in ("setup", "hold"):
                 model = table.lookup({"related_pin_transition": 0.0, "constrained_pin_transition": 0.0})
+                # A check on the clock's fall counts from that fall, and the run from the
+                # rise one period after the launch, so the two differ by the clock's low time.
+                if timing_type in ("setup_falling", "hold_falling"):
+                    if clock not in falls:
+                        raise CheckError(f"{args.sdc}: no create_clock for {clock}, whose fall starts line {line}")
+                    offset = periods[clock] - falls[clock]
+                    model += offset if kind == "setup" else -offset
             else:
                 load = loads.get(port, 0.0) + capacitance
                 model = factors[kind] * table.lookup({"input_net_transition": 0.0,
@@ -358,7 +368,7 @@ def main():
             failures.append(f"FAIL {error}")
             continue
         difference = model - run_value
-        allowed = max(ABSOLUTE_TOLERANCE, RELATIVE_TOLERANCE * abs(run_value))
+        allowed = max(ABSOLUTE_TOLERANCE, RELATIVE_TOLERANCE * abs(abs(run_value) - offset))
         compared.append((port, kind, clock, edge, model, run_value, difference))
         if abs(difference) > allowed:
             failures.append(f"MISMATCH {port} {kind} {edge} to {clock}: Liberty {model:.2f} ps (line {line}), "
