@@ -70,8 +70,25 @@ index  register            bits   reset   acc.  function
                            16     0       ro    code valid, as safety_temp_valid
                            17     0       ro    over-temperature, as safety_overtemp
 0x03   BLOCK_INFO          4:0    fixed   ro    CONTEXTS
-                           15:8   0x01    ro    version
+                           15:8   fixed   ro    version: 0x01 in releases 1.0 to 1.4, 0x02 in
+                                                release 2.0
+0x04   SELFTEST_CONTROL    0      0       wo    writing 1 requests a memory self-test run;
+                                                reads return 0
+0x05   SELFTEST_STATUS     0      0       ro    RUNNING: a run is in progress
+                           1      0       ro    DONE: the last run taken has ended
+                           2      0       ro    PASS: the last run taken found no mismatch
+                           3      0       ro    REFUSED: the last request was refused
+                           12:8   0       ro    MEMORY of the first mismatch, 0 to 21
+                           23:16  0       ro    ADDRESS of the first mismatch
+                           26:24  0       ro    ELEMENT of the first mismatch, 1 to 5
+                           28     0       ro    BACKGROUND of the first mismatch, 0 solid,
+                                                1 checkerboard
 =====  ==================  =====  ======  ====  ===============================================
+
+Indexes 0x04 and 0x05 exist in release 2.0 only. In releases 1.0 to 1.4 they
+read as 0, and writes to them have no effect. The specification, section Memory
+self-test, gives when a request is taken, what a run does and how the status
+bits change.
 
 A write to SENSOR_CONTROL is sent to the sensor domain as one word. Writes
 that arrive while an earlier one is still in flight are merged, and the last
@@ -115,4 +132,33 @@ or a narrow tile after a wide one              one edge after the last read of r
                                                the next conversion
 sensor code arrives with a new threshold       the alarm uses the threshold in force in the
                                                cycle of the comparison
+=============================================  ================================================
+
+In release 2.0 the memory self-test adds the cases below. A is the edge that
+accepts the write to SELFTEST_CONTROL with bit 0 set, T = A + 1 the edge that
+takes the request, and L = 56,323 the length of a run.
+
+=============================================  ================================================
+case                                           outcome
+=============================================  ================================================
+request while a tile is open, or while the     refused: REFUSED is set, and the tile, its
+result of an accepted pixel has not left       results and their cycles are unchanged
+request while a configuration read is          refused, and the read's response is sent as
+between its acceptance and its response beat,  usual; a read accepted at edge A - 1 or a
+in the unpacker, on its way east or in the     response beat in cycle A refuses it
+response FIFO
+request during a run                           cannot come from the input stream, where
+                                               ``s_axis_tready`` is low; a request flop loaded
+                                               through the chains with RUNNING set is refused
+                                               and the run goes on
+beat right behind a request                    waits one cycle, and to the end of the run if
+                                               the request is taken
+beat offered during a run                      not accepted before edge T + L + 1, then under
+                                               the usual rules
+``rst_n`` during a run                         the run ends, SELFTEST_STATUS reads 0, the band
+                                               and delay contents are undefined, and the
+                                               block leaves reset as after any reset
+``sensor_rst_n`` during a run                  the run goes on unchanged
+read of SELFTEST_STATUS in the first cycle     accepted at edge T + L + 1, returns RUNNING 0,
+after a run                                    DONE 1 and the run's PASS and failure fields
 =============================================  ================================================

@@ -483,6 +483,266 @@ asynchronous to ``clk``, so no scan pattern reaches the paths from its outputs
 or into its inputs. Every pulse pair of a pattern is one functional period
 apart, so the capture timing is the same for two, three or four pulses.
 
+Memory self-test
+----------------
+
+This section describes release 2.0, the derivative of the 1.0 GHz block with a
+memory self-test. Releases 1.0 to 1.4 have no self-test. In them global
+indexes 0x04 and 0x05 do not exist, and BLOCK_INFO gives version 0x01, where
+release 2.0 gives 0x02.
+
+A run writes and reads every word of the 22 SRAM macros with March C-, once on
+a solid background and once on a checkerboard, and keeps the first mismatch in
+SELFTEST_STATUS. You request a run with a configuration write, or on the
+tester through the scan chains. A request is taken only while the datapath is
+idle, and the run lasts 56,323 cycles, in which no beat is accepted and none is
+sent. Unless a run is requested, the block gives the same result of every
+pixel in every cycle as release 1.4.
+
+Memories
+~~~~~~~~
+
+========  =======================================  ============  =====================
+number    instance                                 words x bits  content
+========  =======================================  ============  =====================
+4b + m    ``u_band.g_bank[b].g_macro[m]``          128 x 64      band, bank b, macro m
+16, 17    ``u_delay.g_disp_ram[0]``, ``[1]``       256 x 128     disparity t
+18 to 21  ``u_delay.g_flow_ram[0]`` to ``[3]``     256 x 128     flow and flags
+========  =======================================  ============  =====================
+
+Registers
+~~~~~~~~~
+
+Both registers are in the global page. SELFTEST_CONTROL (index 0x04) reads as
+0. A write with bit 0 set requests a run, and a write with bit 0 clear has no
+effect.
+
+SELFTEST_STATUS (index 0x05) is read only and resets to 0:
+
+=====  ==========  =============================================================
+bits   field       meaning
+=====  ==========  =============================================================
+0      RUNNING     a run is in progress
+1      DONE        the last run taken has ended
+2      PASS        the last run taken ended without a mismatch
+3      REFUSED     the last request was refused
+12:8   MEMORY      memory number of the first mismatch, 0 to 21
+23:16  ADDRESS     word address of the first mismatch
+26:24  ELEMENT     March element of the first mismatch, 1 to 5
+28     BACKGROUND  background of the first mismatch, 0 solid, 1 checkerboard
+=====  ==========  =============================================================
+
+The other bits are 0. The edge that takes a request sets RUNNING and clears
+every other bit. The first mismatch loads MEMORY, ADDRESS, ELEMENT and
+BACKGROUND, which keep their value to the end of the run and afterwards. The
+edge that ends the run clears RUNNING, sets DONE, and sets PASS if no mismatch
+was found. A refused request sets REFUSED and changes no other bit. So the
+failure fields are 0 unless the last run taken found a mismatch. A run that
+passes leaves 0x0000_0006, and one whose first mismatch is in memory 9 at
+address 37 in element 1 on the solid background leaves 0x0125_0902. RUNNING is
+seen only through the chains, because no read is accepted during a run.
+
+Starting a run
+~~~~~~~~~~~~~~
+
+Let the configuration write to SELFTEST_CONTROL with bit 0 set be accepted at
+edge A. ``s_axis_tready`` is low in cycle A, so no beat is accepted at edge
+A + 1, and at edge A + 1 the request is taken or refused on the state in cycle
+A. It is taken when all of the following hold in cycle A:
+
+- no tile is open,
+- the descriptor FIFO is empty, that is, the result beat of the last pixel of
+  every tile was on the output in cycle A - 1 or earlier,
+- every configuration read accepted before edge A had its response beat on the
+  output in cycle A - 1 or earlier, so no read is in the unpacker, on its way
+  east or in the response FIFO,
+- no run is in progress.
+
+The first two conditions together mean that the result of every accepted
+pixel has been sent. A request that fails any of them is refused. At edge
+A + 1 REFUSED is set, the rest of SELFTEST_STATUS keeps its value, and nothing else changes.
+``s_axis_tready`` follows its usual rules again from cycle A + 1, so the beat
+behind a refused request loses one cycle.
+
+When the request is taken, T = A + 1 is the edge that takes it and L = 56,323
+is the length of the run. RUNNING is 1 in cycles T to T + L - 1, and the ports
+behave as follows.
+
+=====================================  ===================================================
+port                                   from cycle A to cycle T + L - 1
+=====================================  ===================================================
+``s_axis_tready``                      low, so no beat is accepted at edges A + 1 to T + L
+``s_axis_tdata``, ``s_axis_tvalid``,   ignored, and an offered beat waits
+``s_axis_tuser``, ``s_axis_tlast``,
+``s_axis_tdest``
+``m_axis_tvalid``, ``m_axis_tuser``,   0, because nothing is waiting to be sent when a
+``m_axis_tlast``, ``m_axis_tdest``     request is taken
+``m_axis_tdata``                       the data of the last beat sent
+``safety_temp_code``,                  as without a run: conversions, both handshakes and
+``safety_temp_valid``,                 the over-temperature compare go on
+``safety_overtemp``
+``clk``                                runs the self-test, at 1.0 ns or slower
+``rst_n``                              ends the run (see Resets in a run below)
+``sensor_clk``, ``sensor_rst_n``       as without a run
+``scan_en``                            must stay 0
+``test_mode``                          0 or 1, with no effect on the run
+``scan_in``, ``scan_out``              as in any functional cycle
+=====================================  ===================================================
+
+Algorithm
+~~~~~~~~~
+
+A run applies March C- to every macro, with its elements numbered 0 to 5:
+
+=======  =====  ==========================
+element  order  operations on each address
+=======  =====  ==========================
+0        up     write D
+1        up     read D, write ~D
+2        up     read ~D, write D
+3        down   read D, write ~D
+4        down   read ~D, write D
+5        up     read D
+=======  =====  ==========================
+
+Up runs from address 0 to the last address (127 in a band macro, 255 in a
+delay macro) and down the other way. March C- leaves the order of elements 0
+and 5 free, and both run up. D is given by the background, and ~D is its
+inverse:
+
+================  =================================  =================================
+background        D at an even address               D at an odd address
+================  =================================  =================================
+0, solid          all zeros                          all zeros
+1, checkerboard   0x5555...5 (bit i set for even i)  0xAAAA...A (bit i set for odd i)
+================  =================================  =================================
+
+A band word has 64 bits and a delay word 128. Each macro runs the six
+elements on the solid background and then the six on the checkerboard.
+
+A write writes the whole word. A delay word is read once and compared whole in
+the delay's word register. A band word is read four times in a row, once for
+each lane from lane 0 to lane 3, because the lane register beside each bank
+holds 16 bits, and each read is compared in that register with the same lane
+of the expected word. Lane k is bits 16k + 15 to 16k. The operations on an
+address take consecutive cycles, and the next address follows at once. A band
+address therefore takes one cycle in element 0, five in elements 1 to 4 (four
+lane reads and the write) and four in element 5. A delay address takes one,
+two and one.
+
+In a run a macro gets at most one access in a cycle, a read or a write, and
+never both on one edge. The register file gives no order for a read and a
+write of one word on one edge, and a decoder fault can make two addresses one
+word, so a read and a write of a macro on one edge could return an unknown
+word.
+
+Every read is compared, and the first mismatch of the run is kept with its
+memory number, address, element and background. When reads of more than one
+bank mismatch in the same cycle, the lowest memory number is kept.
+
+Schedule and length
+~~~~~~~~~~~~~~~~~~~
+
+The steps run one after the other, each through both backgrounds. In a band
+step the four macros run in lockstep, with the same address, operation, lane
+and data in every cycle.
+
+====  ==============  ================================  ======  ==============
+step  memories        macros                            cycles  macros' power
+====  ==============  ================================  ======  ==============
+1     0, 4, 8, 12     macro 0 of banks 0 to 3           6,400   22.6 mW
+2     1, 5, 9, 13     macro 1 of banks 0 to 3           6,400   22.6 mW
+3     2, 6, 10, 14    macro 2 of banks 0 to 3           6,400   22.6 mW
+4     3, 7, 11, 15    macro 3 of banks 0 to 3           6,400   22.6 mW
+5     16              ``u_delay.g_disp_ram[0]``         5,120   20.0 mW
+6     17              ``u_delay.g_disp_ram[1]``         5,120   20.0 mW
+7     18              ``u_delay.g_flow_ram[0]``         5,120   20.0 mW
+8     19              ``u_delay.g_flow_ram[1]``         5,120   20.0 mW
+9     20              ``u_delay.g_flow_ram[2]``         5,120   20.0 mW
+10    21              ``u_delay.g_flow_ram[3]``         5,120   20.0 mW
+====  ==============  ================================  ======  ==============
+
+A band step takes 2 x 128 x (1 + 4 x 5 + 4) = 6,400 cycles and a delay step
+2 x 256 x (1 + 4 x 2 + 1) = 5,120. The power column counts 5.65 pJ for each
+band access and 20.0 pJ for each delay access, as *Harzburgite-SFC memory
+self-test plan* derives them from the workload, and every step stays at or
+below the 39 mW that the 22 macros draw in the workload. Bank 2, under the
+thermal sensor, has one macro in each of steps 1 to 4.
+
+The controller issues one operation in every cycle, operation i in cycle T + i,
+and N = 4 x 6,400 + 6 x 5,120 = 56,320 operations in all. Operation i is loaded
+into the registers that drive the macro pins at edge T + i + 1 and sampled by
+the macro at edge T + i + 2. A read's data is in the lane or word register after
+edge T + i + 3, where it is compared, and the compare is captured at edge
+T + i + 4. The last operation, i = N - 1, is a read, captured at edge T + N + 3,
+so the run's length is L = N + 3 = 56,323 cycles. At edge T + L, RUNNING is
+cleared, DONE is set, and PASS is set if no mismatch was captured.
+
+After a run
+~~~~~~~~~~~
+
+``s_axis_tready`` follows its usual rules from cycle T + L, so the first beat
+after a run can be accepted at edge T + L + 1. A read of a global register
+accepted at edge X returns the value that the register has in cycle X. A read
+of SELFTEST_STATUS accepted at edge T + L + 1 therefore returns RUNNING 0,
+DONE 1 and the run's PASS and failure fields, and on an idle output its
+response beat is sent in cycle T + L + 4. A read sent right behind the request
+waits for the end of the run and returns its result. Behind a refused request
+it is accepted under the usual rules from edge A + 2 on and returns REFUSED.
+
+After a run the band and delay macros hold undefined contents. The context
+registers, the rest of the global page and the thermal unit are as they were.
+The first tile after a run is processed as the first tile after a reset of
+``rst_n``, with the same results at the same cycles after its beats.
+
+Resets in a run
+~~~~~~~~~~~~~~~
+
+``rst_n`` ends a run when the internal reset is asserted. SELFTEST_STATUS
+then reads 0, neither running nor done, the macros' contents are undefined,
+and the block leaves reset as described in section Resets. If the internal
+reset is asserted at edge A + 1, the request is dropped. With ``test_mode``
+low, ``rst_n`` reaches the internal reset two edges after it falls, so an
+``rst_n`` that falls in cycle A lets the run start and ends it at once, and
+the status reads 0 either way. ``sensor_rst_n`` does not touch a run. It resets the sensor domain
+as described in section Resets, and the safety outputs follow it.
+
+On the tester
+~~~~~~~~~~~~~
+
+In functional mode you send the configuration write on the input stream and
+the SELFTEST_STATUS read behind it, and you take the read's response from the
+output stream.
+
+Through the chains, SELFTEST_CONTROL bit 0 is a flop on one of the ``clk``
+chains, and SELFTEST_STATUS is a set of flops on them. You load the chains
+with the state that they unload after a reset of ``rst_n``, with the request
+flop set, bring ``scan_en`` to 0, and give at least L + 1 pulses of ``clk``
+with both resets deasserted and ``s_axis_tvalid`` held at 0 (``test_mode`` can
+stay 1). With ``s_axis_tvalid`` at 1, a pulse after edge T + L would accept the
+held beat. The loaded state stands
+for cycle A, so the first pulse is edge T. You then raise ``scan_en`` and
+unload the chains, and read the status from its flops, whose places in the
+chains come from the stitch of the release 2.0 layout. The run is a functional
+one, so ``clk`` runs at 1.0 ns or slower.
+
+For some faults the first mismatch depends on what the macros hold when the
+run starts. A cell that cannot fall fails in element 1 when it starts at 1 and
+in element 3 when it starts at 0, and a write decoder fault leaves a word that
+the run never writes. A testbench that checks the failure fields of a fault
+run therefore starts the run from known contents. The reference model,
+``model/selftest_model.py``, takes them as an argument, all zeros unless told.
+
+Size
+~~~~
+
+The self-test's planned size is 100 flops and about 1,300 cells after
+synthesis, about 1,490 cells in the layout, and the layout adds 58 spare groups
+of eight cells. The first synthesis of the derivative gave 778 cells and 126
+flops more than that of release 1.1 (36,173 cells against 35,395). In the outline of release 1.1 they raise the utilisation from
+55.75% to about 56.4%, within 2 points of 56% (*Harzburgite-SFC memory
+self-test plan*, section Area and utilisation).
+
 Sizing
 ------
 

@@ -39,3 +39,26 @@ $(MBIST_SRC)/design.json: $(MBIST_BUILD)/sources.stamp
 		json.dump(d, open(source + "/design.json", "w"), indent=2)' $(MBIST_SRC)
 
 mbist-sources: $(MBIST_SRC)/design.json
+
+# Static IR drop of each step of the self-test's schedule
+# The sign-off prices each macro at one fixed power, so this check solves each rail with
+# every macro at its power in each step, fed at the rails' pin shapes. The logic keeps
+# the workload's power, with every input toggling at half the clock rate, which gives
+# the workload's drop within 0.03 points of the sign-off's on the 1.4 layout. The check
+# is then shown to fail on a power map that puts 60 mW on each macro of bank 2.
+SELFTEST_IR_BUILD ?= $(CHAIN7_BUILD)
+SELFTEST_SCHEDULE := $(MBIST_DIR)/schedule.json
+SELFTEST_POWER_MAP := $(SELFTEST_IR_BUILD)/selftest_schedule.tsv
+SELFTEST_IR_SETTINGS := INPUT_ACTIVITY=0.5 STAGE=final
+
+.PHONY: selftest-ir
+selftest-ir:
+	@test -f $(SELFTEST_IR_BUILD)/final.odb || { echo "selftest ir: FAIL, $(SELFTEST_IR_BUILD)/final.odb does not exist"; exit 1; }
+	python3 scripts/selftest_power_map.py $(SELFTEST_SCHEDULE) --out $(SELFTEST_POWER_MAP)
+	$(call run_check,scripts/selftest_ir.tcl,BUILD=$(SELFTEST_IR_BUILD) $(SELFTEST_IR_SETTINGS) SCHEDULE_TSV=$(SELFTEST_POWER_MAP) \
+		IR_OUT=$(SELFTEST_IR_BUILD)/selftest_ir,$(SELFTEST_IR_BUILD)/selftest_ir.log) | grep '^selftest ir'
+	@echo "selftest ir: a power map over the limits, which must fail"
+	! $(call run_check,scripts/selftest_ir.tcl,BUILD=$(SELFTEST_IR_BUILD) $(SELFTEST_IR_SETTINGS) \
+		SCHEDULE_TSV=tests/cases/selftest_ir_over.tsv IR_OUT=$(SELFTEST_IR_BUILD)/selftest_ir_over,$(SELFTEST_IR_BUILD)/selftest_ir_over.log) \
+		> /dev/null
+	@grep '^selftest ir' $(SELFTEST_IR_BUILD)/selftest_ir_over.log
