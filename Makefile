@@ -128,6 +128,7 @@ include eco/chain7_head/eco.mk
 
 # Release 2.0, the memory self-test derivative
 include derivative/sfc_mbist/sources.mk
+include derivative/sfc_mbist/layout.mk
 
 # Placement checks in both modes
 $(BUILD)/check_placed.stamp: FORCE $(BUILD)/placed.odb
@@ -248,7 +249,6 @@ RELEASED := 1.0:$(MAIN_BUILD):$(DESIGN) 1.1:$(ECO_BUILD):$(ECO_NAME) 1.2:$(CAPTU
 	1.3:$(GRADE_BUILD):$(GRADE_NAME)
 
 .PHONY: release-check view-files signoff-all
-view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 
 release-check: $(RELEASE_LAYOUTS)
 	@failed=0; \
@@ -263,8 +263,10 @@ release-check: $(RELEASE_LAYOUTS)
 	echo "release check: the views of release 1.1 against the notes of release 1.0, which must fail"; \
 	if python3 scripts/release_check.py $(ECO_BUILD)/views --release 1.0 > $(ECO_BUILD)/release_check_fault.log; then \
 		echo "release check: FAIL, the comparison passed the wrong release"; failed=1; \
+	elif ! grep -q DIFFERS $(ECO_BUILD)/release_check_fault.log; then \
+		echo "release check: FAIL, the wrong release's views were missing, not compared"; failed=1; \
 	else \
-		grep -c DIFFERS $(ECO_BUILD)/release_check_fault.log | sed 's/^/release check: views found different: /'; \
+		echo "release check: $$(grep -c DIFFERS $(ECO_BUILD)/release_check_fault.log) views of release 1.1 differ from the notes of release 1.0, as they must"; \
 	fi; \
 	if [ $$failed -eq 0 ]; then echo "release check: PASS"; else echo "release check: FAIL"; fi; \
 	exit $$failed
@@ -284,7 +286,7 @@ chain7-lef-check:
 # The sensor check runs in OpenROAD, which reads the sign-off's report with
 # tcllib's json package.
 SENSOR_CHECKS := func-slow func-fast shift-slow shift-fast
-ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES) $(MBIST_NAME)),)
 SENSOR_CHECKS += capture-slow capture-fast
 CAPTURE_CHECKS := yes
 endif
@@ -297,7 +299,7 @@ endif
 # the tracer and benches.
 SCAN_TEST = scan-shift SCAN_NETLIST=$(BUILD)/final.v
 CAPTURE_TEST = capture-test CAPTURE_NETLIST=$(BUILD)/final.v
-ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES) $(MBIST_NAME)),)
 SCAN_TEST = chain-cycles-check chain7-scan-shift BUILD=$(BUILD)
 CAPTURE_TEST = chain7-capture-test BUILD=$(BUILD)
 endif
@@ -377,7 +379,7 @@ ifneq ($(filter $(BUILD),$(CHAIN7_BUILD) $(CHAIN7_GRADE_BUILD)),)
 NOTE_TRACER := $(CHAIN7_SRC)/tb
 endif
 
-floorplan-note: $(if $(NOTE_TRACER),chain7-sources)
+floorplan-note: $(if $(NOTE_TRACER),$(SCAN_TEST_SOURCES))
 	@mkdir -p $(DOC_BUILD)
 	$(if $(NOTE_TRACER),SCAN_TRACER=$(NOTE_TRACER)) python3 scripts/floorplan_note.py --def $(BUILD)/final.def \
 		--netlist $(BUILD)/final.v --out $(DOC_BUILD)/floorplan_tables.rst
@@ -555,6 +557,9 @@ $(VIEW_MODELS): $(VIEWS)/%.v: $(VIEW_MODEL_SRC)/tb/models/%.v $(VIEWS)/views.sta
 $(VIEW_ENDPOINTS): $(VIEWS)/views.stamp $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_capture.sdc
 	@echo "views: capture endpoints near the clock period"
 	$(call run_handoff,handoff/endpoints.tcl,MODE_SDC=$(CAPTURE_SDC),$(VIEWS)/work/endpoints.log)
+
+# The views and their checks without the manifest, for the comparison with a release
+view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 
 # The manifest is written even without a verdict of PASS, and the target then fails.
 views: $(VIEW_FILES) $(VIEW_CHECKS)
