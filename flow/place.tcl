@@ -48,6 +48,9 @@ save_stage global
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 
+# Add the spare cells, where the layout asks for them
+source $flow_dir/spares.tcl
+
 # Buffer every port, then repair slew, capacitance and fanout, then setup with ideal clocks
 buffer_ports -inputs -outputs
 

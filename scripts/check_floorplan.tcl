@@ -569,9 +569,12 @@ proc clock_of {inst} {
 # Check the scan flops and the flops kept out
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDF* $master]} {
     lappend scan_flops $inst
   } elseif {[string match DFF* $master]} {
     lappend plain_flops $inst
@@ -679,7 +682,7 @@ if {!$stitched} {
   }
   set missed [expr {[llength $scan_flops] - [dict size $on_chain]}]
   if {$missed == 0} {
-    pass "scan coverage" "every scan flop is on a chain"
+    pass "scan coverage" "every scan flop is on a chain[expr {$spare_flops ? ", and the $spare_flops spare flops on none" : ""}]"
   } else {
     fail "scan coverage" "$missed scan flops are on no chain"
   }
