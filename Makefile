@@ -379,7 +379,8 @@ ifneq ($(filter $(BUILD),$(CHAIN7_BUILD) $(CHAIN7_GRADE_BUILD)),)
 NOTE_TRACER := $(CHAIN7_SRC)/tb
 endif
 
-floorplan-note: $(if $(NOTE_TRACER),$(SCAN_TEST_SOURCES))
+floorplan-note:
+	$(if $(NOTE_TRACER),$(MAKE) --no-print-directory $(SCAN_TEST_SOURCES))
 	@mkdir -p $(DOC_BUILD)
 	$(if $(NOTE_TRACER),SCAN_TRACER=$(NOTE_TRACER)) python3 scripts/floorplan_note.py --def $(BUILD)/final.def \
 		--netlist $(BUILD)/final.v --out $(DOC_BUILD)/floorplan_tables.rst

@@ -246,6 +246,56 @@ chain-cycles-check``, which fails a chain whose shift cycles differ from its
 flops, and by the sign-off fault ``chain7_tail``, in which that check fails
 on the release 1.1 netlist.
 
+Review of the memory self-test derivative
+-----------------------------------------
+
+The plan for release 2.0, a derivative of the 1.0 GHz block with a memory
+self-test and spare cells, was reviewed by reading the requirements, the plan
+and the kit's Liberty and SRAM abstracts, before its RTL was written. Findings
+36 to 40 of that review are rows 1 to 5.
+
+===  ===========================================  ========  =============================================  ==================================
+#    failing case                                 severity  fix                                            covered by
+===  ===========================================  ========  =============================================  ==================================
+1    The power rule counted accesses. At 5.6 pJ   high      Each step's macro power, every access          ``model/test_selftest_model.py``
+     a band access and 20 pJ a delay access,                weighted by its macro's energy, stays at or    (power of every step); ``make
+     four delay macros at once draw 80 mW, and              below 39 mW: four band macros (22.6 mW) or     selftest-ir`` on the layout of
+     the four macros of the bank under the                  one delay macro (20.0 mW) a step. The IR       release 1.4 and on the
+     sensor put 22.6 mW beside its supply pins              check runs on every step before the schedule   derivative's own layout
+                                                            went into the specification: at most 1.70%
+                                                            on a rail and 0.47% at the sensor on the 1.4
+                                                            layout
+2    The idle condition missed a configuration    medium    Idle also requires no configuration read       bench run ``selftest``: reads
+     read in the unpacker. A request taken then             between its acceptance and its response beat   accepted at A - 1 to A - 3 refuse
+     would hold ``m_axis_tvalid`` low for the                                                              the request, at A - 4 it is
+     run, and the read would never be answered                                                             taken, and every response is sent
+3    The self-test's area had no basis, and       medium    The compare uses the bank's lane register and  first synthesis (778 cells, 126
+     registering the compared words would take              the delay's word register, reading a band      flops more than release 1.1);
+     640 scan flops                                         word once for each lane. The size was planned  floorplan check of the derivative
+                                                            from flop and cell counts before the RTL       (56.2%)
+                                                            (100 flops, 1,296 cells)
+4    Chain balance of 1% could not include chain  low       The seven ``clk`` chains within 1% of each     floorplan check of the derivative:
+     7, the 62 ``sensor_clk`` flops                         other. Chain 7 stays the ``sensor_clk``        1,294 to 1,295 flops, chain 7 at
+                                                            chain, from its falling-edge flop              62
+5    An overlapped band schedule met a decoder    low       Every macro gets at most one access a cycle,   bench run ``selftest``: decoder
+     fault on one word, whose read and write on             a read or a write                              faults on adjacent and distant
+     one edge give an unknown first failure                                                                addresses in band and delay
+                                                                                                           macros; the model's check of one
+                                                                                                           access a macro and edge; the
+                                                                                                           band's RTL assertion, extended to
+                                                                                                           the self-test
+===  ===========================================  ========  =============================================  ==================================
+
+Working through the plan during the design found more, each now in the
+specification: a request decoded from the port register let a first-of-tile
+beat in behind it, so ``s_axis_tready`` is low in the request's own cycle; the
+first failure of some faults depends on the macros' start contents, so the
+fault runs start from known contents; and an ``rst_n`` that falls in the
+request's cycle reaches the internal reset two edges later, so the run starts
+and ends at once. The testbench found that the down elements of a band step
+reported the word address plus 128 in SELFTEST_STATUS, which was fixed in the
+RTL patch.
+
 Found later
 -----------
 

@@ -473,8 +473,9 @@ constant from the load to the unload. ``scan_en`` is timed only against the
 shift period, so a pattern must never launch on the last shift edge, and launch
 on shift is not supported.
 
-The 22 SRAM macros and the thermal sensor are on no chain, and the block has no
-memory BIST. The macros are clocked during the load with addresses and enables
+The 22 SRAM macros and the thermal sensor are on no chain. Releases 1.0 to 1.4
+have no memory BIST, and release 2.0 adds the self-test of section Memory
+self-test. The macros are clocked during the load with addresses and enables
 from shifting flops, so their read data is unknown when a capture starts. Paths
 from a macro's outputs, and paths into its inputs, are therefore reached only by
 memory-sequential patterns of three or four pulses, which write a word on one
@@ -714,17 +715,33 @@ In functional mode you send the configuration write on the input stream and
 the SELFTEST_STATUS read behind it, and you take the read's response from the
 output stream.
 
-Through the chains, SELFTEST_CONTROL bit 0 is a flop on one of the ``clk``
-chains, and SELFTEST_STATUS is a set of flops on them. You load the chains
-with the state that they unload after a reset of ``rst_n``, with the request
-flop set, bring ``scan_en`` to 0, and give at least L + 1 pulses of ``clk``
-with both resets deasserted and ``s_axis_tvalid`` held at 0 (``test_mode`` can
-stay 1). With ``s_axis_tvalid`` at 1, a pulse after edge T + L would accept the
-held beat. The loaded state stands
-for cycle A, so the first pulse is edge T. You then raise ``scan_en`` and
-unload the chains, and read the status from its flops, whose places in the
-chains come from the stitch of the release 2.0 layout. The run is a functional
-one, so ``clk`` runs at 1.0 ns or slower.
+Through the chains, the request is the flop ``u_unpack.selftest_request``
+and the status is held in the flops of ``u_mbist``:
+
+=====================================  ========================================
+flop                                   status
+=====================================  ========================================
+``running``                            RUNNING
+``done``                               DONE
+``failed``                             1 when a mismatch was found; PASS is
+                                       DONE with ``failed`` at 0
+``refused``                            REFUSED
+``fail_memory``, ``fail_address``,     MEMORY, ADDRESS, ELEMENT and BACKGROUND
+``fail_element``, ``fail_background``
+=====================================  ========================================
+
+Their places in the chains come from the stitch of the release 2.0 layout. You
+load the chains with the state that they unload after a reset of ``rst_n``,
+with the request flop set, bring ``scan_en`` to 0, and give at least L + 1
+pulses of ``clk`` with both resets deasserted, ``sensor_clk`` stopped and
+``s_axis_tvalid`` held at 0 (``test_mode`` can stay 1). With ``s_axis_tvalid``
+at 1, a pulse after edge T + L would accept the held beat. The flops that a
+reset leaves unknown may be loaded with any value, and the copies of RUNNING
+in ``u_unpack``, ``u_band``, ``u_delay`` and ``u_gather`` (each
+``selftest_running``) must be loaded at 0 with the status. The loaded state
+stands for cycle A, so the first pulse is edge T. You then raise ``scan_en``,
+unload the chains and decode the status from the unloaded bits. The run is a
+functional one, so ``clk`` runs at 1.0 ns or slower.
 
 For some faults the first mismatch depends on what the macros hold when the
 run starts. A cell that cannot fall fails in element 1 when it starts at 1 and
@@ -732,6 +749,10 @@ in element 3 when it starts at 0, and a write decoder fault leaves a word that
 the run never writes. A testbench that checks the failure fields of a fault
 run therefore starts the run from known contents. The reference model,
 ``model/selftest_model.py``, takes them as an argument, all zeros unless told.
+A load through the chains clocks the macros with addresses and enables from
+the shifting flops, so on the tester the contents at the start of a run are
+unknown, and for such faults the failure fields can differ from run to run.
+Whether the run passes does not depend on them.
 
 Size
 ~~~~

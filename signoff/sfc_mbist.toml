@@ -40,5 +40,5 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # passes and the fault runs of the bench fail.
 [[fault]]
 name = "selftest_compare_never_fails"
-build = "make mbist-sources MBIST_PATCHES='eco/band_write_delay/rtl.patch eco/band_write_delay/test.patch eco/chain7_head/test.patch derivative/sfc_mbist/rtl.patch derivative/sfc_mbist/test.patch derivative/sfc_mbist/spares_test.patch derivative/sfc_mbist/fault_no_mismatch.patch'"
+build = "make mbist-sources MBIST_PATCHES='eco/band_write_delay/rtl.patch eco/band_write_delay/test.patch eco/chain7_head/test.patch derivative/sfc_mbist/rtl.patch derivative/sfc_mbist/test.patch derivative/sfc_mbist/spares_test.patch derivative/sfc_mbist/scan_selftest.patch derivative/sfc_mbist/fault_no_mismatch.patch'"
 fails = "bench:run/test=selftest,cases=cases"

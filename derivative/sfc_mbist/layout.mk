@@ -37,3 +37,15 @@ SCAN_TEST_SRC = $(MBIST_SRC)
 SCAN_TEST_SOURCES = mbist-sources
 NOTE_TRACER := $(MBIST_SRC)/tb
 endif
+
+# A run started through the chains, on the final netlist
+# The bench loads the state after a reset with the request flop set, runs clk with
+# scan_en at 0 and reads the status from the unload, for a fault-free run and runs with
+# faults in the macros. It is then shown to fail on a load without the request.
+.PHONY: mbist-selftest-scan
+mbist-selftest-scan: $(MBIST_BUILD)/final.v
+	$(MAKE) --no-print-directory mbist-sources
+	$(MAKE) --no-print-directory -C $(MBIST_SRC) -f tb/bench.mk selftest-scan \
+		SELFTEST_SCAN_NETLIST=$(CURDIR)/$(MBIST_BUILD)/final.v BENCH_BUILD=$(CURDIR)/$(MBIST_BUILD)/scan_bench
+	$(MAKE) --no-print-directory -C $(MBIST_SRC) -f tb/bench.mk selftest-scan-no-request \
+		SELFTEST_SCAN_NETLIST=$(CURDIR)/$(MBIST_BUILD)/final.v BENCH_BUILD=$(CURDIR)/$(MBIST_BUILD)/scan_bench

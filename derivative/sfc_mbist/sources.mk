@@ -7,14 +7,15 @@ MBIST_SRC := $(MBIST_BUILD)/src
 MBIST_DIR := derivative/$(MBIST_NAME)
 MBIST_CASES := $(MBIST_SRC)/tests/cases
 MBIST_PATCHES := $(ECO_PATCHES) $(CHAIN7_DIR)/test.patch $(MBIST_DIR)/rtl.patch $(MBIST_DIR)/test.patch \
-	$(MBIST_DIR)/spares_test.patch
+	$(MBIST_DIR)/spares_test.patch $(MBIST_DIR)/scan_selftest.patch
 
 .PHONY: mbist-sources
 
 # Patched copy of the RTL, the bench, the reference model and the design description
 # The derivative is the RTL of release 1.1 with the self-test patch, and its tests are
 # the bench of release 1.1 with the scan benches of release 1.4, the derivative's own
-# test patch and the patch that leaves the spare flops off the scan tracer. The copy's generator writes its cases into the copy, and the design
+# test patch, the patch that leaves the spare flops off the scan tracer and the netlist
+# bench that starts a run through the chains. The copy's generator writes its cases into the copy, and the design
 # description is pointed at the copy, its cases folder included.
 $(MBIST_BUILD)/sources.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(ECO_TB_FILES) $(wildcard model/*.py) design.json $(MBIST_PATCHES),MBIST=$(MBIST))

@@ -76,22 +76,26 @@ chain7-sources: $(CHAIN7_SRC)/tb/scan_chains.py
 # Every chain's shift cycles must equal its flops
 CHAIN_NETLIST ?= $(BUILD)/final.v
 
-# Later layouts give their own copy, which takes this patch too, in SCAN_TEST_SRC.
+# Later layouts give their own copy, which takes this patch too, in SCAN_TEST_SRC. The copy
+# is made in the recipe, since the later layouts set these variables after this file.
 SCAN_TEST_SRC = $(CHAIN7_SRC)
 SCAN_TEST_SOURCES = chain7-sources
 
-chain-cycles-check: $(SCAN_TEST_SOURCES)
+chain-cycles-check:
+	$(MAKE) --no-print-directory $(SCAN_TEST_SOURCES)
 	@test -f $(CHAIN_NETLIST) || { echo "chain cycles: FAIL, $(CHAIN_NETLIST) does not exist"; exit 1; }
 	python3 scripts/check_chain_cycles.py --tb $(SCAN_TEST_SRC)/tb $(CHAIN_NETLIST)
 
 # Scan shift and capture with the patched copy, on the netlist of BUILD
 CHAIN7_BENCH = $(CURDIR)/$(BUILD)/chain7_bench
 
-chain7-scan-shift: $(SCAN_TEST_SOURCES)
+chain7-scan-shift:
+	$(MAKE) --no-print-directory $(SCAN_TEST_SOURCES)
 	$(MAKE) --no-print-directory -C $(SCAN_TEST_SRC) -f tb/bench.mk scan-shift \
 		SCAN_NETLIST=$(CURDIR)/$(BUILD)/final.v BENCH_BUILD=$(CHAIN7_BENCH)
 
-chain7-capture-test: $(SCAN_TEST_SOURCES)
+chain7-capture-test:
+	$(MAKE) --no-print-directory $(SCAN_TEST_SOURCES)
 	$(MAKE) --no-print-directory -C $(SCAN_TEST_SRC) -f tb/bench.mk capture-test \
 		CAPTURE_NETLIST=$(CURDIR)/$(BUILD)/final.v BENCH_BUILD=$(CHAIN7_BENCH)
 
