@@ -104,6 +104,8 @@ Known limitations of release 1.3 are those of release 1.2 below, and these:
   at the sensor's pins against the 1% limit, where release 1.1 left 0.55%.
 - The locked four-state reset bench runs ``clk`` at 1.0 ns, and the capture
   test gives its pulses 1.0 ns apart in a simulation without delays.
+- The SDF has the limitation of release 1.2 below: OpenSTA leaves 9,192 cells
+  unannotated. Fixed in release 1.4.
 
 Release 1.2
 -----------
@@ -220,7 +222,8 @@ untimed capture mode, which release 1.2 times, and these:
 - OpenSTA's ``read_sdf`` does not find the 9,192 cells whose flattened names
   hold a ``/`` (such as ``u_unpack/g_context...``), which the SDF writes with
   an escaped divider, and leaves them unannotated. The delay file check finds
-  every cell. Gate-level simulators were not tried on the SDF.
+  every cell. Gate-level simulators were not tried on the SDF. Fixed in
+  release 1.4, whose SDF uses the ``/`` divider.
 
 Release 1.1
 -----------
