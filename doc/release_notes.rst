@@ -1,6 +1,142 @@
 Harzburgite-SFC release notes
 =============================
 
+Release 1.4
+-----------
+
+Release 1.4 of the ``sfc`` block is commit ``16d1b2e``, signed off by sign-off
+run 17, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty
+HOME. The run rebuilt releases 1.0 to 1.3, whose 20, 18, 28 and 29 views
+equal the tables of their release notes below, and whose 1.2 DEF and GDS
+equal release 1.1's. It then signed off both configurations of release 1.4
+under the release bars with SIGNOFF PASS: ``signoff/sfc_chain7_head.toml``
+(32 checks, among them frozen, goals, both faults and the record, 18 of 18)
+and ``signoff/sfc_1200_chain7_head.toml`` (32). Every project check passed on
+both layouts, and both manifests record the verdict PASS. The run took
+57 minutes.
+
+Release 1.4 is ECO chain7_head, a metal-only change of releases 1.1 and 1.3.
+Scan chain 7 now starts on its falling-edge flop, ``u_thermal.sensor_start``,
+so each of its 62 flops holds a bit of its own, a load or unload takes 62
+shift cycles, and every flop's capture reaches ``scan_out[7]``. ``scan_in[7]``
+is sampled on the falling edge of the shift clock, so you must hold it until
+then (integration notes, section Scan), and scan patterns must be generated
+from the 1.4 netlists. No cell was added, removed, resized or moved, and the
+base layers, clock tree, pins and block LEF are those of releases 1.1 and 1.3.
+The 1.0 GHz block's ECO rerouted 5 nets, and the grade's 4.
+
+=====================  ============================================  ============================================
+figure                 1.0 GHz block (on release 1.1)                1.2 GHz grade (on release 1.3)
+=====================  ============================================  ============================================
+setup, function        +27.3 ps at SS, +175.3 at TT, +256.7 at FF    +15.6 ps at SS, +123.0 at TT, +164.6 at FF
+setup, shift           +847.0 ps at SS                               +666.2 ps at SS
+hold                   +12.7 ps at SS, +6.2 at TT, +1.30 at FF       +10.0 ps at SS, +6.5 at TT, +2.2 at FF
+new hops in shift      ``scan_in[7]`` +1.87 ns setup at the falling  the same within 0.01 ns
+                       edge, ``sensor_start`` +4.85 ns, hold of
+                       every new hop +0.03 ns or more
+scan chain 7           62 flops, 62 shift cycles                     62 flops, 62 shift cycles
+capture test           4 loads of 9,000 bits, every flop with its    the same
+                       own bit, no mismatch, no unknown bit
+SDF read back          39,673 of 39,673 cells annotated; cell arcs   42,109 of 42,109 cells; cell arcs 738,840 of
+                       873,148 of 894,456, wires 133,308 of          758,860, wires 135,447 of 135,471, checks
+                       133,332, checks 178,834 of 188,012            178,834 of 188,012
+final DEF, GDS         ``d7bb5294...``, ``cb5be7bf...``              ``17a25f50...``, ``5f25b3f7...``
+=====================  ============================================  ============================================
+
+The SDF read-back counts are the same at SS, TT and FF. The arcs left
+unannotated are those that the handoff guide lists (section Delay files): the
+full adders' arcs from ``CON``, one conditional width check of each flop's
+clock pin, and 24 non-sequential hold arcs of the reset synchronisers. The
+same read-back of release 1.3's SDF at SS annotates 32,917 of its 42,109
+cells.
+
+``make signoff`` writes the views of the 1.0 GHz block to
+``build/sfc_chain7_head/views/``. The manifest of the release run lists:
+
+=============================  ===========  ================================================================
+view                           bytes        sha256
+=============================  ===========  ================================================================
+``sfc.gds``                     70,601,412  cb5be7bf157ae4435f09c98c71a83afd94f8857ace2321990fcd80951f89550e
+``sfc.v``                        5,370,213  c7f012dd3f3da760716a2bd821b03035872e50263ef90dfbcec7f1e0cfddb764
+``sfc_lvs.v``                   12,559,306  f448adf258f2662b65256957745e071c26cbfb5d903ae2f466bb08afe37e8aba
+``sfc.lef``                         31,308  73063c58ab39c2b3d18abbd37b9df668eda6ab10f7f473391288adf42656e813
+``sfc.spef``                    59,875,428  d9b2a7d06147fb072ac4a617feade954a99080f788a1f597beb07bf5666577a9
+``sfc_func.sdc``                    84,596  b92e81021db39f2e51e41af9ecfad26f0c7262869f1848b9fad465190fcdd50e
+``sfc_shift.sdc``                   84,634  cc14aafebfcdc52f8e1e6ac2519841180a7b3a5bcc0daabf7e5714842e4e023b
+``sfc_capture.sdc``                 84,462  3e8a46b45e1395bb399e01126437bb9b8c73d6d935d938812fd05a19820e8d8b
+``sfc_func_ss.lib``                455,907  6f8c542dfbf33052437096013127858628a41932990e46ecd67052972e536436
+``sfc_func_tt.lib``                470,442  bc660b93433831edc3a7d36c3357087585eb10176abb0a898b6a1315fa0ff39c
+``sfc_func_ff.lib``                459,883  9a44ea311c9b09b8825c8550461ccaa259e48d0f2136c0c119f0ad029ae2b7c2
+``sfc_shift_ss.lib``               454,155  58cd387010813098f1171672c12442b769beb2a4226866b516c76fdc56cda672
+``sfc_shift_tt.lib``               468,693  7b9ce07fcfdef9050c673ef8db8c2bb66fe997b49c885a00e797afe0c919f7fe
+``sfc_shift_ff.lib``               458,127  f5f3f5ad205299390e21019519da07fd7abcf34005f89cfaab107ed2b846eb7e
+``sfc_capture_ss.lib``             454,153  3975aed28d988bfa0a3d0dfe4fe3e5c093ea88a76f6d9b385dc7a339b335309f
+``sfc_capture_tt.lib``             468,700  108159e0f69686fa692fc83b975e113fcfa044fa83f1e28d0093995058368d4c
+``sfc_capture_ff.lib``             458,123  94ba2d61522525f9b1312e7040eca4507a1e1a8bdcad26359f30f99922a9cbf7
+``thermal_sensor.lef``               6,818  f11b5c575ee0aa5ca8be50d2519a6d116c19e0ca604e9cf9c65da57614f00987
+``thermal_sensor_ss.lib``            4,037  d2773de253d79c8f022547dcd1be30b49424b393a07a0c5813f8fbdda07a029f
+``thermal_sensor_tt.lib``            4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
+``thermal_sensor_ff.lib``            4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
+``thermal_sensor.v``                   192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
+``sfc_ss.sdf``                 132,364,012  995e0faf3fb00cc0c0eaf6c325872d37dc7eb1d2aa984ad15452a1679f39e37b
+``sfc_tt.sdf``                 132,304,249  25ee463e468f46383377c21781d769b48e41bd30d360d591c9735d5093025efd
+``sfc_ff.sdf``                 132,208,506  c3c046d50f34fbb2ed1d2c7eca7485d2d4cb4d288274eee53cda9967dc8036b8
+``fakeregfile_128x64.v``             1,625  33cad801eb9da8e8d1bedd8d3d81bbf27dbfda03e614bcbafa353eefccdab666
+``fakeram_256x128.v``                  615  d7a281f9b6bd9e0109b551edba5d8c8eaa83a71f1a92bd2ee30131608ce31964
+``sfc_capture_endpoints.tsv``      111,700  7c226b50a2a3e2e686617aa111bb4a8bd0fa228f87ac2152f0cb81a04632808c
+=============================  ===========  ================================================================
+
+and those of the grade to ``build/sfc_1200_chain7_head/views/``:
+
+=============================  ===========  ================================================================
+view                           bytes        sha256
+=============================  ===========  ================================================================
+``sfc.gds``                     71,579,068  5f25b3f7e02b58b7be19f0406b1eed4c26fd664e176d41f6e4ea1b1d12266ba3
+``sfc.v``                        5,547,181  83c48efdd5f34629991c354823276a97858db4873c56c11fad9d3bb269e3af49
+``sfc_lvs.v``                   12,741,601  b87ec8d6e04bc32f51628d3f27bd34759b0c71a45f2b1e28ef1e13faeb8c888b
+``sfc.lef``                         31,308  73063c58ab39c2b3d18abbd37b9df668eda6ab10f7f473391288adf42656e813
+``sfc.spef``                    58,695,440  1f2837670132940117c1818ff751770936d16e146f886335d31d5be33866087b
+``sfc_func.sdc``                    86,668  1242ad859bffd2537be74d06c670ae7a10a8abff72fb0e7152b5dce9f7606157
+``sfc_shift.sdc``                   86,708  e824907d10a107e282402b68f3e0859635e6f523a88e49392b711e7b92a107dc
+``sfc_capture.sdc``                 86,535  80d7f486a156e2f9200105e795fe69f492e603f4b74363656c42997336e0bcb7
+``sfc_func_ss.lib``                455,519  9c4bb064bcfb1aacc8ff030bcd0a3e5cf78fce4f1eb3cabe0ea7b3f7dba409b0
+``sfc_func_tt.lib``                468,101  ceb6c9abe1ec254e2b948fe40694461902393ce533dea23e74fe50fd5dbecc22
+``sfc_func_ff.lib``                461,908  2ed007b3443035ee93da01dbc225b2726738b475629bafe93937597f7240d20b
+``sfc_shift_ss.lib``               453,766  65fb60ee333326c96b62b16255b6d4f66e84dfd06968c6a72c123ba9c5e8555c
+``sfc_shift_tt.lib``               466,335  4447d834284aff61252b8fa7f217a5e519a4cceb3043475f4571042ac77aba68
+``sfc_shift_ff.lib``               460,149  3e6ac1d031635403c351ff18426ca4cb597aa7622ec385c6546fcf902473e338
+``sfc_capture_ss.lib``             453,768  c0b5cbb729564dbd56f31575727cc925f1611a7fc6788bd39fc76acd84b45ac0
+``sfc_capture_tt.lib``             466,337  9781c98078868feffbd9014b5d7fd20d324ec863872f2d568057a614e4832dd0
+``sfc_capture_ff.lib``             460,156  6ffd58fef40e06a4370e0aa1790c5c632c461cc694727f42a5b07964d63c856d
+``thermal_sensor.lef``               6,818  f11b5c575ee0aa5ca8be50d2519a6d116c19e0ca604e9cf9c65da57614f00987
+``thermal_sensor_ss.lib``            4,037  d2773de253d79c8f022547dcd1be30b49424b393a07a0c5813f8fbdda07a029f
+``thermal_sensor_tt.lib``            4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
+``thermal_sensor_ff.lib``            4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
+``thermal_sensor.v``                   192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
+``sfc_ss.sdf``                 115,632,629  61a39d3b613171e1608c270436888883be219dd84805ec10d2c6f584971ae948
+``sfc_tt.sdf``                 115,577,017  2de8e2aac50bb17c05cd5cca4e5cfc779d0c5303151c4f8de51be10a1763d220
+``sfc_ff.sdf``                 115,474,606  10858949b3ba0b989eaf7720fcf96a1d1c904639f30ea26aba23bbb334ed6ed8
+``fakeregfile_128x64.v``             1,625  33cad801eb9da8e8d1bedd8d3d81bbf27dbfda03e614bcbafa353eefccdab666
+``fakeram_256x128.v``                  615  d7a281f9b6bd9e0109b551edba5d8c8eaa83a71f1a92bd2ee30131608ce31964
+``sfc_capture_endpoints.tsv``      132,851  caaffa02acae9556b4f1d4915691548e5591c2eb05f592b708b12279489057fe
+=============================  ===========  ================================================================
+
+Each manifest gives the commit ``16d1b2e`` with a clean work tree and the
+verdict PASS. Every SDF now uses ``/`` as its divider. Every other file that
+changed from releases 1.2 and 1.3 changed through the new wiring of chain 7.
+
+Known limitations of release 1.4 are those of releases 1.3 and 1.2 below, except
+the SDF's, which is fixed, and these:
+
+- The locked capture bench and scan tracer were written for a chain that ends
+  on its falling-edge flop. The checks of release 1.4 take a copy with the
+  ECO's test patch, and the locked capture test fails its load of all ones on
+  the 1.4 netlists.
+- OpenSTA can't match the condition of some conditional IOPATH entries
+  (warning 191), whose arcs then take their unconditional value.
+- Hold at FF is met by 1.30 ps on the 1.0 GHz block, against 1.35 ps in
+  release 1.1.
+
 Release 1.3
 -----------
 

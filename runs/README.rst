@@ -87,6 +87,8 @@ h2      ECO chain7_head on the      sign-off  +15.6   0    +2.21   -         0  
 so15    recorded run of h1          sign-off  +27.3   0    +1.30   -         0      6,775   FAIL: the capture fault
                                                                                             ran the locked bench
 so16    recorded run of h2          sign-off  +15.6   0    +2.21   -         0      6,971   SIGNOFF PASS, recorded
+so17    release run of 1.4, both    sign-off  +27.3   0    +1.30   -         0      6,775   PASS on both under the
+        configurations                                                                      release bars
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -111,4 +113,5 @@ grade, whose figures are the ECO stage's (routed) or the grade's sign-off's,
 and ``so14.rst`` the release run of release 1.3, whose row gives the grade's
 figures. ``chain7.rst`` records ECO chain7_head on both layouts (h1, h2) and
 the recorded sign-off runs so15 and so16, whose figures the rows of h1 and h2
-give.
+give, and ``so17.rst`` the release run of release 1.4, whose row gives the
+1.0 GHz block's figures.

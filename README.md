@@ -13,7 +13,10 @@ synthesis, 40,618 placed) changed by ECO `band_write_delay`, which adds one
 register stage on the band's input. Release 1.2 is the same layout, signed off
 in a third mode, at-speed capture, and handed off with what at-speed pattern
 generation needs. Release 1.3 adds the 1.2 GHz grade, the same RTL laid out
-anew at 833 ps as a drop-in for the 1.0 GHz block (43,129 cells).
+anew at 833 ps as a drop-in for the 1.0 GHz block (43,129 cells). Release 1.4
+starts scan chain 7 on its falling-edge flop in both, by a metal-only ECO,
+and hands off SDF files that OpenSTA reads back whole. Release 2.0, a
+derivative with a memory self-test and spare cells, is in progress.
 
 ![Final layout](doc/layout.png)
 
@@ -29,29 +32,34 @@ Test command: make ci
 
 ## Targets and results
 
-**Releases 1.2 and 1.3 are signed off.** Sign-off run 14, the release run of
-release 1.3, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit `c0c8c85` with an empty HOME, ended with SIGNOFF PASS on the four
-configurations: `signoff/sfc.toml` (30 checks passed),
-`signoff/sfc_band_write_delay.toml` (32), `signoff/sfc_capture.toml` (31) and
-`signoff/sfc_1200.toml`, the 1.2 GHz grade (32). Every project check passed on
-the four layouts, the views of each were built and checked, and releases 1.0
-to 1.2 rebuilt to the checksums of their release notes. Every figure below is
-from that run, from the project check named in it, or from the testbench
-inside it. The block's figures equal those of sign-off run 13, the release run
-of release 1.2 at commit `ca61d6f`, and the grade's those that its sign-off
-recorded in `runs/signoff.csv`. The records are in `runs/`.
+**Release 1.4 is signed off.** Sign-off run 17, the release run of release
+1.4, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+`16d1b2e` with an empty HOME, ended with SIGNOFF PASS on both configurations
+of the release: `signoff/sfc_chain7_head.toml`, the 1.0 GHz block (32 checks
+passed), and `signoff/sfc_1200_chain7_head.toml`, the 1.2 GHz grade (32).
+Every project check passed on both layouts, their views were built and
+checked, and the views of releases 1.0 to 1.3, rebuilt from the same
+checkout, equal the tables of their release notes. Every figure below is from
+that run, from the project check named in it, or from the testbench inside
+it. Release 1.4 changes only the wiring of scan chain 7 of releases 1.1 and
+1.3, so their other figures are those of sign-off run 14 within a few
+picoseconds. The records are in `runs/`.
 
-| target | requirement | 1.0 GHz block (releases 1.1, 1.2) | 1.2 GHz grade (release 1.3) | source, run 14 |
+| target | requirement | 1.0 GHz block (release 1.4, on 1.1) | 1.2 GHz grade (release 1.4, on 1.3) | source, run 17 |
 |---|---|---|---|---|
-| clock | 1.0 GHz (block), 1.2 GHz (grade) at SS, 0.63 V, 100 C | setup +26.2 ps at SS, hold +1.35 ps at FF | setup +15.6 ps at SS, hold +2.2 ps at FF | sign-off |
-| function | every corner | setup +26.2 ps SS, +174.6 TT, +256.2 FF; hold +12.7 ps SS, +6.2 TT, +1.35 FF | setup +15.6 ps SS, +115.3 TT, +149.8 FF; hold +10.0 ps SS, +6.5 TT, +2.2 FF | sign-off |
-| shift | 10 ns, every corner | setup +830.7 ps SS; hold +12.7 ps SS, +1.35 FF | setup +666.2 ps SS; hold +10.0 ps SS, +2.2 FF | sign-off |
+| clock | 1.0 GHz (block), 1.2 GHz (grade) at SS, 0.63 V, 100 C | setup +27.3 ps at SS, hold +1.30 ps at FF | setup +15.6 ps at SS, hold +2.2 ps at FF | sign-off |
+| function | every corner | setup +27.3 ps SS, +175.3 TT, +256.7 FF; hold +12.7 ps SS, +6.2 TT, +1.30 FF | setup +15.6 ps SS, +123.0 TT, +164.6 FF; hold +10.0 ps SS, +6.5 TT, +2.2 FF | sign-off |
+| shift | 10 ns, every corner | setup +847.0 ps SS; hold +12.7 ps SS, +1.30 FF | setup +666.2 ps SS; hold +10.0 ps SS, +2.2 FF | sign-off |
 | capture | the core period on `clk`, 40 ns on `sensor_clk`, every corner | as function | as function | sign-off |
 | modes | func, shift and capture, every corner | all 57 slack items met | all 57 slack items met | sign-off |
-| maximum delays | one core period on crossings and reset ports, every mode | 1.0 ns | 0.833 ns, sdc 33 of 33 | sign-off |
-| capture against function | differs only in the reset network | no endpoint worse; 206 of 40,718 endpoint checks better, each traced to the constant resets | no endpoint worse; 221 of 40,718 better, each traced | `make capture-modes` |
-| capture test | two pulses equal two functional cycles | 4 loads of 8,999 bits, 0 mismatches, 0 unknown bits | the same | `make capture-test` |
+| maximum delays | one core period on crossings and reset ports, every mode | 1.0 ns | 0.833 ns | sign-off |
+| capture against function | differs only in the reset network | no endpoint worse, each better one traced to the constant resets | the same | `make capture-modes` |
+| capture test | two pulses equal two functional cycles | 4 loads of 9,000 bits, 0 mismatches, 0 unknown bits, every flop with an unloaded bit of its own | the same | `make chain7-capture-test` |
+| scan chain 7 | one shift per chain flop | 62 flops, 62 shift cycles, from its falling-edge flop | the same | `make chain-cycles-check` |
+| ECO frozen (1.4) | base layers, clock tree, ports, pins, pin order, outline of the release | unchanged | unchanged | sign-off |
+| ECO size (1.4) | no cell added, removed, resized or moved; nets rerouted from the ECO's count | 0 cells; 5 nets rerouted (at most 7) | 0 cells; 4 nets rerouted (at most 6) | sign-off |
+| delay files | every cell annotated when OpenSTA reads them back | 39,673 of 39,673 cells at SS, TT and FF | the same | `make views` |
+| releases 1.0 to 1.3 | rebuilt to the checksums of their release notes | 20, 18, 28 and 29 views equal | - | `make release-check` |
 | throughput | 1 pixel per cycle | 1.000 | 1.000 | bench `workload` |
 | latency | delay read to result at most 26 cycles | 23 cycles in every run | 23 cycles in every run | bench |
 | size | about 50,000 cells (estimate) | 40,693 placed (1.0: 35,768 synthesized, 40,618 placed) | 37,066 synthesized, 43,129 placed | sign-off |
@@ -59,10 +67,10 @@ recorded in `runs/signoff.csv`. The records are in `runs/`.
 | utilisation | 56% | 55.7% | 56.3% | sign-off |
 | aspect | 1.4:1 | 1.400, die 231.336 x 165.240 um | the same die | floorplan check |
 | outline | die area at most 39,449 um2 (grade: 38,226) | 38,226 um2 | 38,226 um2 | sign-off |
-| drop-in | grade: ports, pins, pin order and outline of release 1.1 | - | unchanged; block LEF equal to release 1.1's | sign-off frozen, `make grade-lef-check` |
+| drop-in | grade: ports, pins, pin order and outline of release 1.1 | - | unchanged; block LEF equal to release 1.1's | sign-off frozen, `make chain7-lef-check` |
 | sensor place | centre at 40% of width, 50% of height | 40.0%, 50.0% | 40.0%, 50.0% | floorplan check |
 | sensor keep-out | no cell within 3 um, no signal below M5 over it | met | met | floorplan check |
-| sensor interface | met in every mode | met at SS and FF in every mode, code hold +8.5 ps at FF | met, code hold +5.3 ps at FF | sensor check |
+| sensor interface | met in every mode | met at SS and FF in every mode | met | sensor check |
 | IR drop | 3% per rail | 1.60% VDD, 1.45% VSS | 1.89% VDD, 1.73% VSS | sign-off |
 | IR drop at the sensor | 1% | 0.45% VDD, 0.37% VSS | 0.49% VDD, 0.40% VSS | sensor check |
 | SLVT share | at most 32% | 1.7% of the final netlist's cells | 11.9% | SLVT check |
@@ -72,13 +80,40 @@ recorded in `runs/signoff.csv`. The records are in `runs/`.
 | coverage | 90% of lines and branches | 100% of lines and branches | 100% of lines and branches | sign-off |
 | power | (workload, TT) | 163.5 mW, 145.0 mW of it in the macros (estimate) | 196.1 mW, 173.1 mW in the macros (estimate) | sign-off |
 | 1.2 layout change | none | final DEF and GDS equal to release 1.1's | - | `make capture-unchanged` |
-| ECO frozen (1.1) | ports, pins, pin order, outline, 1.0 placement | unchanged, no 1.0 cell moved | - | sign-off |
-| ECO size (1.1) | at most 80 cells added, 0 moved, 160 nets rerouted | 75 added, 0 moved, 143 rerouted | - | sign-off |
+| ECO frozen (1.1) | ports, pins, pin order, outline, 1.0 placement | unchanged, no 1.0 cell moved | - | sign-off of release 1.1 (run 14) |
+| ECO size (1.1) | at most 80 cells added, 0 moved, 160 nets rerouted | 75 added, 0 moved, 143 rerouted | - | sign-off of release 1.1 (run 14) |
 
 The block has fewer cells than the estimate of 50,000 at the largest number of
 contexts that the requirements accept.
 
 ## Releases
+
+Release 1.4 is commit `16d1b2e`, signed off by sign-off run 17 (see Targets
+and results). It is ECO `chain7_head` on the routed databases of release 1.1
+(which release 1.2 shares) and of the 1.2 GHz grade, built in
+`build/sfc_chain7_head` and `build/sfc_1200_chain7_head` by `make
+chain7-layout chain7-grade-layout`. The ECO reconnects the hops of chain 7 so
+that the chain starts on its falling-edge flop, `u_thermal.sensor_start`, and
+every one of its 62 flops holds a bit of its own. No cell is added, removed,
+resized or moved, and fill stays, so the base layers, clock tree, pins and
+block LEF are those of the releases. Scan patterns must be generated from the
+1.4 netlists, and `scan_in[7]` is sampled on the falling edge of the shift
+clock (integration notes, section Scan). The SDF files use the `/` divider,
+and OpenSTA annotates every cell when it reads them back. The ECO is
+described in `doc/floorplan.rst`, section ECO chain7_head, and its runs in
+`runs/chain7.rst`. `make signoff` now signs off release 1.4 and rebuilds
+releases 1.0 to 1.3, whose views it compares with their release notes
+(`make release-check`). `make signoff-all` signs off every configuration, for a
+change to the flow that touches the released builds.
+
+Release 2.0 is in progress: a derivative of the 1.0 GHz block with a memory
+self-test (March C- on the 22 macros, SELFTEST_CONTROL and SELFTEST_STATUS in
+the global page, specification section Memory self-test) and spare cells for
+later metal-only ECOs, laid out anew as a drop-in for release 1.4. Its plan is
+`doc/selftest_plan.rst`, its sources are patches in `derivative/sfc_mbist/`
+applied to a copy in `build/sfc_mbist/src` (`make mbist-sources`), and `make
+mbist-layout` builds it. What is done and open is in section What is closed
+and open.
 
 Release 1.3 is commit `c0c8c85`, signed off by sign-off run 14 (see
 Targets and results). It adds the 1.2 GHz speed grade of the block,
@@ -154,6 +189,34 @@ two functional cycles, and fails on a netlist whose clock gates take
 
 ## What is closed and open
 
+Closed in release 1.4: chain 7 from its falling-edge flop on the 1.0 GHz block
+and the grade, with 62 shift cycles for 62 flops and every flop's capture
+observed; the SDF read back whole by OpenSTA; the release run that rebuilds
+releases 1.0 to 1.3 and compares their views with their notes.
+
+Open in release 1.4: the locked capture bench and scan tracer were written for
+a chain that ends on its falling-edge flop, so the locked capture test fails
+its load of all ones on the 1.4 netlists, and the checks of release 1.4 take
+a copy with the ECO's test patch (`eco/chain7_head/test.patch`). OpenSTA
+cannot match the condition of some conditional delay entries in the SDF, whose
+arcs then take the unconditional value (handoff guide, section Delay files).
+The Liberty check's tolerance on `falling_edge` output arcs, which releases
+1.1 to 1.3 have on `scan_out[7]`, is taken on the figure counted from the
+rising edge, so it is looser there than elsewhere.
+
+Release 2.0, done so far: the specification's section Memory self-test and
+the interface rows; the size and schedule plan; the reference model of a run;
+the IR check of every step of the schedule on the 1.4 layout (`make
+selftest-ir`: at most 1.70% on a rail and 0.47% at the sensor); the RTL and
+test patches, with all 11 existing bench runs and the new run `selftest` (21
+fault runs, refusals, resets) passing on the derivative's RTL; mutants (29 of
+30, 20 of 20) and coverage (100% of 1,118 lines and 499 branches) on it; the
+first layout in `build/sfc_mbist` with 49 spare groups; a run started through
+the chains on its routed netlist (`make mbist-selftest-scan`). Open for
+release 2.0: closure and the whole sign-off (`runs/mbist.rst`), the capture
+test's load of all ones, which unloads 64 unknown bits from the band's read
+register, and the release.
+
 Closed in release 1.2: capture at speed, timed in every corner by the
 sign-off and checked on the final netlist by the capture test; the safety
 outputs' 20 fF load in every mode; the argument for surviving mutant 4, which
@@ -185,14 +248,15 @@ configuration reads are outstanding; the RTL's assertions can fire in the
 first two cycles of a random two-state start. Two mutants survive, each shown
 there to change no output: mutant 107 in `sfc_gather`, and mutant 4 in the
 ECO's new stage. The SRAMs have typical views only, so their paths, the power
-and the IR drop are estimates. Hold at the fast corner is met by 1.35 ps. The
+and the IR drop are estimates. Hold at the fast corner is met by 1.30 ps. The
 kit has no antenna rules. Several of the ECO's new leaf buffers drive only one
 or two pins. Paths from and into the SRAMs are reached only by
-memory-sequential patterns and the sensor's by no scan pattern, and the block
-has no memory BIST. The views are timed with the router's extraction, which
-reads hold at FF 1.75 ps better than the sign-off's. OpenSTA's `read_sdf`
-leaves the 9,192 cells whose flat names hold a `/` unannotated, and no
-gate-level simulator was tried on the SDF.
+memory-sequential patterns and the sensor's by no scan pattern, and releases
+1.0 to 1.4 have no memory BIST. The views are timed with the router's extraction, which
+reads hold at FF 1.75 ps better than the sign-off's. In releases 1.2 and 1.3,
+OpenSTA's `read_sdf` leaves the 9,192 cells whose flat names hold a dot
+unannotated, which release 1.4 fixes. No gate-level simulator was tried on the
+SDF.
 
 ## RTL freeze
 
@@ -219,15 +283,23 @@ its goals and the fault that plants the 1.0 band in a copy.
 the grade, `signoff/sfc_1200.limits.toml`, in place of the block's, its three
 modes at a core period of 833 ps (the mode variable `CORE_PERIOD`), a frozen
 table that keeps the ports, pins, pin order and outline of release 1.1, and
-the faults of the other two configurations. Only the verdict
+the faults of the other two configurations. `signoff/sfc_chain7_head.toml`
+and `signoff/sfc_1200_chain7_head.toml` sign off release 1.4 with the limits
+of the block (and capture) and of the grade, a frozen table against the final
+DEF of release 1.1 or 1.3 that keeps the base layers, clock tree, ports, pins,
+pin order and outline, goals of no cell added, removed, resized or moved and
+of the nets rerouted, and the faults `chain7_tail` (the released netlist,
+whose chain 7 takes 61 shift cycles for 62 flops) and the capture fault.
+`signoff/sfc_mbist.toml` is the configuration of the release 2.0 derivative.
+Only the verdict
 SIGNOFF PASS signs a layout off. Items that still fail are listed in
 `signoff/pending`, which is empty. The verdict of each whole run stands in
 `runs/README.rst`.
 
 Besides the sign-off, the project's own checks measure what it does not.
-`make signoff` runs them on the four layouts, the floorplan tables only on
-the ECO's and 1.2's, which they describe, and the capture checks on 1.2's and
-the grade's:
+`make signoff` runs them on both layouts of release 1.4, the floorplan tables
+only on the 1.0 GHz block's, which they describe, and `make signoff-all` on
+every release's layout as in its release run:
 
 | check | what it holds | command |
 |---|---|---|
@@ -244,6 +316,11 @@ the grade's:
 | SLVT share | at most 32% of the final netlist's cells | `scripts/vt_share.py`, in `make signoff` |
 | Liberty | each hand-off model against the routed netlist's port timing | `make views`, `make check-liberty-fault` |
 | delay files | every cell, arc and wire of the netlist view in each corner's SDF of release 1.2, and the order of the corners | `make views` and `make check-sdf-fault` with `BUILD=build/sfc_capture SIGNOFF_NAME=sfc_capture` |
+| delay file read-back | OpenSTA annotates every cell of each SDF of release 1.4; fails on the SDF of release 1.3 | `make views` (1.4), `make check-sdf-readback-fault`, in `make signoff` |
+| chain cycles | every chain's shift cycles equal its flops; fails on the netlists of 1.1 and 1.3 | `make chain-cycles-check`, in `make signoff` (1.4) and as the fault `chain7_tail` |
+| 1.4 scan and capture | the scan shift and capture tests with the ECO's copy of the tracer and benches, every flop with an unloaded bit of its own | `make chain7-scan-shift`, `make chain7-capture-test`, in `make signoff` (1.4) |
+| released views | the views of releases 1.0 to 1.3 rebuilt equal to the tables of their release notes; fails on the views of 1.1 against the notes of 1.0 | `make release-check`, in `make signoff` |
+| self-test IR drop | every step of the self-test's schedule within 3% per rail and 1% at the sensor, with each macro at its step power; fails on an over-limit power map | `make selftest-ir` (release 2.0) |
 
 ## Building
 
@@ -252,7 +329,10 @@ the grade's:
 | `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, the locks of the capture and grade configurations, the grade's cases check, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 7 minutes (7 min 26 s from a clean clone, beside other runs) |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, the ECO on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
-| `make signoff` | the four configurations' layouts, the whole sign-off of each, the project's checks and the views of each | about 1 h 40 min (1 h 40 min in run 14, four configurations) |
+| `make signoff` | the layouts of releases 1.0 to 1.4, the comparison of the views of 1.0 to 1.3 with their notes, the whole sign-off of both 1.4 configurations, the project's checks and the views of each | about an hour (57 min in run 17) |
+| `make signoff-all` | every configuration of releases 1.0 to 1.4 signed off as in their release runs | about 2 h 30 min (estimate, not run) |
+| `make chain7-layout chain7-grade-layout` | ECO chain7_head on the layouts of releases 1.1 and 1.3 | about a minute each |
+| `make mbist-layout` | the self-test derivative's sources, synthesis and layout in `build/sfc_mbist` | about 6 minutes |
 | `make grade-layout` | synthesis and layout of the 1.2 GHz grade in `build/sfc_1200` | about 3 minutes |
 | `make capture-test` | the capture test on `CAPTURE_NETLIST` | under a minute |
 | `make views` | the hand-off views of a final layout, their Liberty check and manifest (`handoff/README.rst`) | about a minute |
@@ -261,8 +341,8 @@ the grade's:
 
 Each stage is redone only when the content of its inputs changes. The tools
 that run each step, and their versions, are listed in `tools/README.rst`.
-You need the sign-off command, the four design tools named there, OpenROAD,
-KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
+You need the sign-off command, the four design tools named there, OpenROAD and
+OpenSTA (`sta`, for the SDF read-back), KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`.
 
 ## Documents
@@ -275,6 +355,7 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 | `doc/floorplan.rst` | die, macro, sensor and pin placement, power grid, scan, clock trees, routing and the ECO |
 | `doc/floorplan_tables.rst` | the figures of the released layout, the ECO's, generated by `make floorplan-note` |
 | `doc/integration.rst` | how the SoC connects the block: budgets, clocks, resets, scan, supply and views |
-| `doc/release_notes.rst` | releases 1.0, 1.1 and 1.2: commits, release runs, views and known limitations |
+| `doc/release_notes.rst` | releases 1.0 to 1.4: commits, release runs, views and known limitations |
+| `doc/selftest_plan.rst` | the memory self-test of release 2.0: structure, size, spare cells, schedule, power and IR drop of each step |
 | `doc/design_review.rst` | the findings of the design reviews and the tests that cover them |
 | `runs/README.rst` | the run table and the records of the runs that decided something |
