@@ -144,15 +144,22 @@ Spare cells
 -----------
 
 Each spare group holds a NAND2xp5, a NOR2xp33, two INVx1, a BUFx2, an
-AOI21xp5, an SDFHx1 and the TIELOx1 that ties all their inputs, the flop's
-clock included: eight cells and 0.758 um2. The standard-cell area of release
+AOI21xp5, an SDFHx1 and the TIELOx1 that ties all their data inputs: eight
+cells and 0.758 um2. The flop's clock pin joins ``clk``, so that the clock tree
+reaches it. With its clock tied as well, the first layout's sign-off (run 18)
+failed the flop as an undriven pin and an unclocked register, which no listed
+reason can excuse. The standard-cell area of release
 1.1 is its core less the macros and the sensor, 36,531.4 - 13,353.2 =
 23,178 um2, which at one group per 400 um2 gives 58 groups (464 cells,
 44.0 um2). The groups are placed by query on a regular array over that area,
 with points over macros and the sensor's keep-out dropped, and named with the
 prefix ``spare_`` and their row and column in the array, so that a later
-metal-only ECO finds them. They are left out of the scan chains, and the
-sign-off's netlist checks list them with that reason.
+metal-only ECO finds them. They are left out of the scan chains, which the
+floorplan check and the derivative's scan tracer count apart.
+
+The layout (``flow/spares.tcl``, 20 um grid, points within 3 um of a macro
+dropped) places 49 groups, 392 cells, not 58: the grid points over the 22
+macros and their margins take more than their area alone.
 
 Area and utilisation
 --------------------

@@ -1,8 +1,9 @@
 # Spare cells for metal-only ECOs
 
 # Set the group's cells and the pitch of the array
-# A group holds common gates and one scan flop, with every input on a tie cell of its
-# own. The groups stand on a square grid over the standard cell area, named
+# A group holds common gates and one scan flop, with every data input on a tie cell of
+# its own. The flop's clock pin joins clk, so that the tree reaches it and every register
+# stays clocked. The groups stand on a square grid over the standard cell area, named
 # spare_ROW_COLUMN_KIND so that an ECO finds them by name and place.
 set spare_pitch [setting SPARE_PITCH 0]
 set spare_kinds {
@@ -22,6 +23,7 @@ if {$spare_pitch > 0} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set pitch [expr {round($spare_pitch * $dbu)}]
+  set clock_net [[$block findBTerm clk] getNet]
 
   # Keep the groups off the macros, the sensor and a margin around them
   set margin [expr {round(3.0 * $dbu)}]
@@ -59,7 +61,12 @@ if {$spare_pitch > 0} {
           set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$kind]
           foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+              continue
+            }
+            if {[$mterm getName] eq "CLK"} {
+              $iterm connect $clock_net
+            } else {
               $iterm connect $tie_net
             }
           }

@@ -89,6 +89,10 @@ so15    recorded run of h1          sign-off  +27.3   0    +1.30   -         0  
 so16    recorded run of h2          sign-off  +15.6   0    +2.21   -         0      6,971   SIGNOFF PASS, recorded
 so17    release run of 1.4, both    sign-off  +27.3   0    +1.30   -         0      6,775   PASS on both under the
         configurations                                                                      release bars
+d1      self-test derivative,       sign-off  +54.0   0    +2.52   -         0      6,938   so18 FAIL: spare flop
+        first layout                                                                        clocks unconnected
+d2      spare flops on clk          sign-off  +38.8   0    +1.87   -         0      6,932   so19 SIGNOFF PASS,
+                                                                                            recorded
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -114,4 +118,5 @@ and ``so14.rst`` the release run of release 1.3, whose row gives the grade's
 figures. ``chain7.rst`` records ECO chain7_head on both layouts (h1, h2) and
 the recorded sign-off runs so15 and so16, whose figures the rows of h1 and h2
 give, and ``so17.rst`` the release run of release 1.4, whose row gives the
-1.0 GHz block's figures.
+1.0 GHz block's figures. ``mbist.rst`` records the first layouts of the
+self-test derivative (d1, d2) and their whole sign-off runs so18 and so19.
