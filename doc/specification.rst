@@ -760,7 +760,8 @@ Size
 The self-test's planned size is 100 flops and about 1,300 cells after
 synthesis, about 1,490 cells in the layout, and the layout adds 58 spare groups
 of eight cells. The first synthesis of the derivative gave 778 cells and 126
-flops more than that of release 1.1 (36,173 cells against 35,395). In the outline of release 1.1 they raise the utilisation from
+flops more than that of release 1.1 (36,173 cells against 35,395), and that of
+the RTL of the first layout 36,337 cells. In the outline of release 1.1 they raise the utilisation from
 55.75% to about 56.4%, within 2 points of 56% (*Harzburgite-SFC memory
 self-test plan*, section Area and utilisation).
 

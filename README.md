@@ -211,11 +211,13 @@ selftest-ir`: at most 1.70% on a rail and 0.47% at the sensor); the RTL and
 test patches, with all 11 existing bench runs and the new run `selftest` (21
 fault runs, refusals, resets) passing on the derivative's RTL; mutants (29 of
 30, 20 of 20) and coverage (100% of 1,118 lines and 499 branches) on it; the
-first layout in `build/sfc_mbist` with 49 spare groups; a run started through
+first layout in `build/sfc_mbist` with 49 spare groups, 56.2% utilisation
+and chains of 1,294 to 1,295 flops, whose whole sign-off (run 19) gave SIGNOFF
+PASS with setup +38.8 ps at SS and hold +1.87 ps at FF; a run started through
 the chains on its routed netlist (`make mbist-selftest-scan`). Open for
-release 2.0: closure and the whole sign-off (`runs/mbist.rst`), the capture
-test's load of all ones, which unloads 64 unknown bits from the band's read
-register, and the release.
+release 2.0: the capture test's load of all ones, which unloads 64 unknown
+bits from the band's read register (`runs/mbist.rst`), the documents of the
+derivative's layout and hand-off, and its release run.
 
 Closed in release 1.2: capture at speed, timed in every corner by the
 sign-off and checked on the final netlist by the capture test; the safety
