@@ -141,16 +141,17 @@ takes the request, and L = 56,323 the length of a run.
 =============================================  ================================================
 case                                           outcome
 =============================================  ================================================
-request while a tile is open, or while the     refused: REFUSED is set, and the tile, its
-result of an accepted pixel has not left       results and their cycles are unchanged
+request while a tile is open, or while the     refused: REFUSED is set, and the tile and its
+result of an accepted pixel has not left       results are unchanged, each result the same
+                                               number of cycles after its pixel's beat
 request while a configuration read is          refused, and the read's response is sent as
 between its acceptance and its response beat,  usual; a read accepted at edge A - 1 or a
 in the unpacker, on its way east or in the     response beat in cycle A refuses it
 response FIFO
 request during a run                           cannot come from the input stream, where
                                                ``s_axis_tready`` is low; a request flop loaded
-                                               through the chains with RUNNING set is refused
-                                               and the run goes on
+                                               through the chains with RUNNING and its four
+                                               copies set is refused and the run goes on
 beat right behind a request                    waits one cycle, and to the end of the run if
                                                the request is taken
 beat offered during a run                      not accepted before edge T + L + 1, then under
