@@ -174,7 +174,8 @@ ci:
 	@echo "ci: the limits of release 1.4, on both layouts"
 	signoff run $(CHAIN7_CONFIG) --only lock --out build/signoff-ci-chain7
 	signoff run $(CHAIN7_GRADE_CONFIG) --only lock --out build/signoff-ci-chain7-grade
-	@echo "ci: the design, bench, mutants and coverage of the self-test derivative"
+	@echo "ci: the design, bench, mutants and coverage of the self-test derivative, and its model"
+	$(MAKE) --no-print-directory selftest-model-check
 	$(MAKE) --no-print-directory mbist-sources
 	signoff run $(MBIST_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-mbist
 	@echo "ci: synthesis"

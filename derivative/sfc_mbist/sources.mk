@@ -66,3 +66,8 @@ selftest-ir:
 		SCHEDULE_TSV=tests/cases/selftest_ir_over.tsv IR_OUT=$(SELFTEST_IR_BUILD)/selftest_ir_over,$(SELFTEST_IR_BUILD)/selftest_ir_over.log) \
 		> /dev/null
 	@grep '^selftest ir' $(SELFTEST_IR_BUILD)/selftest_ir_over.log
+
+# The reference model of a run and the schedule file against it
+.PHONY: selftest-model-check
+selftest-model-check:
+	cd model && python3 -m unittest test_selftest_model

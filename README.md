@@ -328,7 +328,7 @@ every release's layout as in its release run:
 
 | command | what it does | time here |
 |---|---|---|
-| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources and on the ECO's patched copy, the locks of the capture and grade configurations, the grade's cases check, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 7 minutes (7 min 26 s from a clean clone, beside other runs) |
+| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources, on the ECO's patched copy and on the self-test derivative's, the self-test model's checks, the locks of the capture, grade and release 1.4 configurations, the grade's cases check, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 7 minutes (7 min 26 s from a clean clone, beside other runs) |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, the ECO on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
 | `make signoff` | the layouts of releases 1.0 to 1.4, the comparison of the views of 1.0 to 1.3 with their notes, the whole sign-off of both 1.4 configurations, the project's checks and the views of each | about an hour (57 min in run 17) |
