@@ -129,6 +129,7 @@ include eco/chain7_head/eco.mk
 # Release 2.0, the memory self-test derivative
 include derivative/sfc_mbist/sources.mk
 include derivative/sfc_mbist/layout.mk
+include derivative/sfc_mbist/proof.mk
 
 # Placement checks in both modes
 $(BUILD)/check_placed.stamp: FORCE $(BUILD)/placed.odb
