@@ -39,7 +39,7 @@ endef
 # Tool check
 # A rule here would become make's default goal, since this file is read before the first
 # rule of the Makefile, so the goal is saved and restored around it.
-DESIGN_TOOLS := gatesyn laypnr poppy eqcheck signoff
+DESIGN_TOOLS := gatesyn laypnr poppy eqcheck signoff openroad sta yosys verilator klayout
 tools_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: tools-check
