@@ -45,27 +45,39 @@ $(MBIST_SRC)/design.json: $(MBIST_BUILD)/sources.stamp
 mbist-sources: $(MBIST_SRC)/design.json
 
 # Static IR drop of each step of the self-test's schedule
-# The sign-off prices each macro at one fixed power, so this check solves each rail with
-# every macro at its power in each step, fed at the rails' pin shapes. The logic keeps
-# the workload's power, with every input toggling at half the clock rate, which gives
-# the workload's drop within 0.03 points of the sign-off's on the 1.4 layout. The check
-# is then shown to fail on a power map that puts 60 mW on each macro of bank 2.
+# Every instance takes its power in the sign-off's power table of the same layout, which is
+# priced at the workload's simulated activity, and each macro its step power on top in the
+# place of the fixed power that the sign-off adds. Each rail is fed at its M9 pin shapes, and
+# the logic keeps the workload's power in every step, although the datapath idles during a
+# run. The check runs in OpenROAD on the DEF, the solver that the sign-off runs: the router's
+# own read the band macros' pins up to 2.3 mV higher on the same grid, power and sources, 1.92%
+# on VDD against 1.59% (run d2). The workload must then agree with the sign-off's drop within
+# 0.1 points on each rail and at the sensor, and the check is shown to fail on a power map that
+# puts 60 mW on each macro of bank 2. SELFTEST_IR_OUT takes the outputs, and
+# SELFTEST_SIGNOFF_RUN must be the sign-off run of SELFTEST_IR_BUILD's layout.
 SELFTEST_IR_BUILD ?= $(CHAIN7_BUILD)
+SELFTEST_IR_OUT ?= $(SELFTEST_IR_BUILD)
+SELFTEST_SIGNOFF_RUN ?= build/signoff/$(notdir $(SELFTEST_IR_BUILD))
 SELFTEST_SCHEDULE := $(MBIST_DIR)/schedule.json
-SELFTEST_POWER_MAP := $(SELFTEST_IR_BUILD)/selftest_schedule.tsv
-SELFTEST_IR_SETTINGS := INPUT_ACTIVITY=0.5 STAGE=final
+SELFTEST_POWER_MAP ?= $(SELFTEST_IR_OUT)/selftest_schedule.tsv
+SELFTEST_IR_ENV = $(STAGE_ENV) BUILD=$(SELFTEST_IR_BUILD) STAGE=final SIGNOFF_RUN=$(SELFTEST_SIGNOFF_RUN)
 
 .PHONY: selftest-ir
 selftest-ir:
-	@test -f $(SELFTEST_IR_BUILD)/final.odb || { echo "selftest ir: FAIL, $(SELFTEST_IR_BUILD)/final.odb does not exist"; exit 1; }
+	@for file in $(SELFTEST_IR_BUILD)/final.def $(SELFTEST_SIGNOFF_RUN)/power/instances.tsv \
+		$(SELFTEST_SIGNOFF_RUN)/ir/VDD.voltage.csv $(SELFTEST_SIGNOFF_RUN)/ir/VSS.voltage.csv; do \
+		test -f $$file || { echo "selftest ir: FAIL, $$file does not exist"; exit 1; }; \
+	done
+	mkdir -p $(SELFTEST_IR_OUT)
 	python3 scripts/selftest_power_map.py $(SELFTEST_SCHEDULE) --out $(SELFTEST_POWER_MAP)
-	$(call run_check,scripts/selftest_ir.tcl,BUILD=$(SELFTEST_IR_BUILD) $(SELFTEST_IR_SETTINGS) SCHEDULE_TSV=$(SELFTEST_POWER_MAP) \
-		IR_OUT=$(SELFTEST_IR_BUILD)/selftest_ir,$(SELFTEST_IR_BUILD)/selftest_ir.log) | grep '^selftest ir'
+	$(SELFTEST_IR_ENV) SCHEDULE_TSV=$(SELFTEST_POWER_MAP) IR_OUT=$(SELFTEST_IR_OUT)/selftest_ir \
+		openroad -no_splash -exit -log $(SELFTEST_IR_OUT)/selftest_ir.log scripts/selftest_ir.tcl | grep '^selftest ir'
 	@echo "selftest ir: a power map over the limits, which must fail"
-	! $(call run_check,scripts/selftest_ir.tcl,BUILD=$(SELFTEST_IR_BUILD) $(SELFTEST_IR_SETTINGS) \
-		SCHEDULE_TSV=tests/cases/selftest_ir_over.tsv IR_OUT=$(SELFTEST_IR_BUILD)/selftest_ir_over,$(SELFTEST_IR_BUILD)/selftest_ir_over.log) \
-		> /dev/null
-	@grep '^selftest ir' $(SELFTEST_IR_BUILD)/selftest_ir_over.log
+	! $(SELFTEST_IR_ENV) SCHEDULE_TSV=tests/cases/selftest_ir_over.tsv IR_OUT=$(SELFTEST_IR_OUT)/selftest_ir_over \
+		openroad -no_splash -exit -log $(SELFTEST_IR_OUT)/selftest_ir_over.log scripts/selftest_ir.tcl > /dev/null
+	@grep '^selftest ir' $(SELFTEST_IR_OUT)/selftest_ir_over.log
+	@grep -q '^selftest ir: bank_2_over .*: FAIL$$' $(SELFTEST_IR_OUT)/selftest_ir_over.log || \
+		{ echo "selftest ir: FAIL, the over-limit map did not fail on its limits"; exit 1; }
 
 # The reference model of a run and the schedule file against it
 .PHONY: selftest-model-check
