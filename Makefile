@@ -179,6 +179,8 @@ ci:
 	$(MAKE) --no-print-directory selftest-model-check
 	$(MAKE) --no-print-directory mbist-sources
 	signoff run $(MBIST_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-mbist
+	@echo "ci: the band macro pins over every register state"
+	$(MAKE) --no-print-directory macro-pins-proof
 	@echo "ci: synthesis"
 	$(MAKE) --no-print-directory synth
 	@echo "ci: layout through placement"
@@ -202,31 +204,37 @@ $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%) &: $(CAPTURE_FILES:%=$(ECO_BUILD)/%)
 
 capture-layout: $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%)
 
-# Release sign-off of release 1.4, the ECO chain7_head on the layouts of releases 1.1
-# and 1.3, each followed by the project's own checks of what the sign-off does not
-# measure and by the hand-off views. Releases 1.0 to 1.3 are rebuilt from a clean build
-# and their views compared with their release notes. The worst of the verdicts, checks,
-# views and comparisons is the make target's result.
+# Release sign-off of release 2.0, the memory self-test derivative
+# The derivative's sign-off is followed by the project's own checks of what the sign-off
+# does not measure, the self-test checks, the hand-off views and their drop-in check.
+# Releases 1.0 to 1.4 are rebuilt from a clean build and compared with their release
+# notes. Release 1.4 was signed off by run 17, so its two configurations are not signed
+# off again, and its rebuilt databases and views must equal its notes instead. The worst
+# of the verdicts, checks, views and comparisons is the make target's result.
 RELEASE_LAYOUTS = finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layout $(GRADE_BUILD)/final.v \
 	$(CHAIN7_BUILD)/final.v $(CHAIN7_GRADE_BUILD)/final.v
 
-signoff: $(RELEASE_LAYOUTS)
+# Pass FLOORPLAN_NOTE_CHECK=yes, so that a value given on the command line can't turn off
+# the note check of the layout that the tables describe.
+signoff: $(RELEASE_LAYOUTS) $(MBIST_BUILD)/final.v
 	worst=0; \
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	$(MAKE) --no-print-directory release-check || note 1; \
-	signoff run $(CHAIN7_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
-	$(MAKE) --no-print-directory project-checks BUILD=$(CHAIN7_BUILD) SIGNOFF_NAME=$(CHAIN7_NAME) || note 1; \
-	$(MAKE) --no-print-directory views BUILD=$(CHAIN7_BUILD) SIGNOFF_NAME=$(CHAIN7_NAME) || note 1; \
-	signoff run $(CHAIN7_GRADE_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
-	$(MAKE) --no-print-directory grade-checks || note 1; \
-	$(MAKE) --no-print-directory project-checks BUILD=$(CHAIN7_GRADE_BUILD) SIGNOFF_NAME=$(CHAIN7_GRADE_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
-	$(MAKE) --no-print-directory views BUILD=$(CHAIN7_GRADE_BUILD) SIGNOFF_NAME=$(CHAIN7_GRADE_NAME) || note 1; \
 	$(MAKE) --no-print-directory chain7-lef-check check-sdf-readback-fault || note 1; \
+	signoff run $(MBIST_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(MBIST_BUILD) SIGNOFF_NAME=$(MBIST_NAME) FLOORPLAN_NOTE_CHECK=yes || note 1; \
+	$(MAKE) --no-print-directory selftest-ir SELFTEST_IR_BUILD=$(MBIST_BUILD) || note 1; \
+	$(MAKE) --no-print-directory macro-pins-proof || note 1; \
+	$(MAKE) --no-print-directory mbist-selftest-scan || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(MBIST_BUILD) SIGNOFF_NAME=$(MBIST_NAME) || note 1; \
+	$(MAKE) --no-print-directory mbist-dropin-check || note 1; \
 	exit $$worst
 
 # Full sign-off of every configuration, for a change to the flow that touches the
-# released builds: releases 1.0 to 1.3 as they were signed off, then release 1.4
-signoff-all: $(RELEASE_LAYOUTS)
+# released builds: releases 1.0 to 1.4 as they were signed off, then release 2.0
+# The floorplan tables describe the layout of release 2.0, so the older layouts skip
+# the floorplan note check.
+signoff-all: $(RELEASE_LAYOUTS) $(MBIST_BUILD)/final.v
 	worst=0; \
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
@@ -242,16 +250,29 @@ signoff-all: $(RELEASE_LAYOUTS)
 	$(MAKE) --no-print-directory project-checks BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GRADE_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
 	$(MAKE) --no-print-directory views BUILD=$(GRADE_BUILD) SIGNOFF_NAME=$(GRADE_NAME) || note 1; \
 	$(MAKE) --no-print-directory grade-lef-check || note 1; \
+	signoff run $(CHAIN7_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(CHAIN7_BUILD) SIGNOFF_NAME=$(CHAIN7_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(CHAIN7_BUILD) SIGNOFF_NAME=$(CHAIN7_NAME) || note 1; \
+	signoff run $(CHAIN7_GRADE_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory grade-checks || note 1; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(CHAIN7_GRADE_BUILD) SIGNOFF_NAME=$(CHAIN7_GRADE_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(CHAIN7_GRADE_BUILD) SIGNOFF_NAME=$(CHAIN7_GRADE_NAME) || note 1; \
 	$(MAKE) --no-print-directory signoff || note 1; \
 	exit $$worst
 
-# Views of releases 1.0 to 1.3 against their release notes
+# Views of releases 1.0 to 1.4 against their release notes
 # Each release's views are built again from its rebuilt layout, without the manifest,
-# and compared with the view table of its release notes. The 1.2 layout must also have
-# the DEF and GDS checksums of release 1.1. The comparison is then shown to fail on the
-# views of release 1.1 against the notes of release 1.0.
+# and compared with the view table of its release notes. Release 1.4 has a table for the
+# block and one for the grade, and each views folder is compared with the table that the
+# notes give to it. The final DEF and GDS must have the checksums of the notes where
+# these give them (1.3 and 1.4), and the 1.2 layout those of release 1.1. Note that the
+# notes give only the first 8 digits of a final DEF's checksum, so only these are compared.
+# The comparison is then shown to fail on the views of release 1.1 against the notes of
+# release 1.0, on the 1.4 grade against the block's table and checksums, and on a table
+# row that it can't read.
 RELEASED := 1.0:$(MAIN_BUILD):$(DESIGN) 1.1:$(ECO_BUILD):$(ECO_NAME) 1.2:$(CAPTURE_BUILD):$(CAPTURE_NAME) \
-	1.3:$(GRADE_BUILD):$(GRADE_NAME)
+	1.3:$(GRADE_BUILD):$(GRADE_NAME) 1.4:$(CHAIN7_BUILD):$(CHAIN7_NAME) 1.4:$(CHAIN7_GRADE_BUILD):$(CHAIN7_GRADE_NAME)
+RELEASE_FAULT_NOTES := tests/cases/release_notes_unreadable.rst
 
 .PHONY: release-check view-files signoff-all
 
@@ -262,7 +283,7 @@ release-check: $(RELEASE_LAYOUTS)
 		echo "release check $$release: views of $$build"; \
 		$(MAKE) --no-print-directory view-files BUILD=$$build SIGNOFF_NAME=$$name > $$build/release_views.log 2>&1 \
 			|| { tail -n 5 $$build/release_views.log; echo "release check $$release: FAIL, the views were not built"; failed=1; continue; }; \
-		python3 scripts/release_check.py $$build/views --release $$release || failed=1; \
+		python3 scripts/release_check.py $$build/views --release $$release --layout $$build || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory capture-unchanged BUILD=$(CAPTURE_BUILD) || failed=1; \
 	echo "release check: the views of release 1.1 against the notes of release 1.0, which must fail"; \
@@ -272,6 +293,24 @@ release-check: $(RELEASE_LAYOUTS)
 		echo "release check: FAIL, the wrong release's views were missing, not compared"; failed=1; \
 	else \
 		echo "release check: $$(grep -c DIFFERS $(ECO_BUILD)/release_check_fault.log) views of release 1.1 differ from the notes of release 1.0, as they must"; \
+	fi; \
+	echo "release check: the views and layout of the 1.4 grade against the table of the 1.4 block, which must fail"; \
+	if python3 scripts/release_check.py $(CHAIN7_GRADE_BUILD)/views --release 1.4 --table $(CHAIN7_BUILD)/views \
+			--layout $(CHAIN7_GRADE_BUILD) > $(CHAIN7_GRADE_BUILD)/release_check_fault.log; then \
+		echo "release check: FAIL, the comparison passed the grade against the block's table"; failed=1; \
+	elif ! grep -q 'DIFFERS final.def' $(CHAIN7_GRADE_BUILD)/release_check_fault.log; then \
+		echo "release check: FAIL, the grade's final DEF was not compared with the block's checksum"; failed=1; \
+	else \
+		echo "release check: $$(grep -c DIFFERS $(CHAIN7_GRADE_BUILD)/release_check_fault.log) files of the grade differ from the block's table and checksums, as they must"; \
+	fi; \
+	echo "release check: notes with a view row that the script can't read, which must fail"; \
+	if python3 scripts/release_check.py $(CHAIN7_BUILD)/views --release 1.4 --notes $(RELEASE_FAULT_NOTES) \
+			> $(CHAIN7_BUILD)/release_check_fault.log 2>&1; then \
+		echo "release check: FAIL, the comparison passed a table with an unreadable row"; failed=1; \
+	elif ! grep -q "can't read the view table's row" $(CHAIN7_BUILD)/release_check_fault.log; then \
+		cat $(CHAIN7_BUILD)/release_check_fault.log; echo "release check: FAIL, the unreadable row was not reported"; failed=1; \
+	else \
+		cat $(CHAIN7_BUILD)/release_check_fault.log; \
 	fi; \
 	if [ $$failed -eq 0 ]; then echo "release check: PASS"; else echo "release check: FAIL"; fi; \
 	exit $$failed
@@ -321,7 +360,7 @@ project-checks: $(BUILD)/final.v
 	$(if $(CAPTURE_UNCHANGED),$(MAKE) --no-print-directory capture-unchanged BUILD=$(BUILD))
 	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory $(CAPTURE_TEST))
 	$(if $(CAPTURE_CHECKS),$(MAKE) --no-print-directory capture-modes BUILD=$(BUILD) SIGNOFF_NAME=$(SIGNOFF_NAME))
-	$(if $(FLOORPLAN_NOTE_CHECK),$(MAKE) --no-print-directory floorplan-note-check BUILD=$(BUILD),@echo "check: floorplan note skipped, since it describes the layout of the ECO")
+	$(if $(FLOORPLAN_NOTE_CHECK),$(MAKE) --no-print-directory floorplan-note-check BUILD=$(BUILD),@echo "check: floorplan note skipped, since the tables describe the layout of release 2.0")
 	@echo "check: SLVT share of the final netlist"
 	python3 scripts/vt_share.py $(BUILD)/final.v
 	@echo "check: SLVT share check on a netlist over the limit"
@@ -448,7 +487,7 @@ VIEW_MODEL_SRC := $(ECO_SRC)
 ifneq ($(filter $(SIGNOFF_NAME),$(GRADE_NAME) $(CHAIN7_GRADE_NAME)),)
 VIEW_MODEL_SRC := $(GRADE_SRC)
 endif
-ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES) $(MBIST_NAME)),)
 VIEW_MODES := func shift capture
 VIEW_TEST_FILES = $(VIEW_SDF) $(VIEW_MODELS) $(VIEW_ENDPOINTS)
 VIEW_TEST_SOURCES = $(SRAM_MODELS:%=$(VIEW_MODEL_SRC)/tb/models/%.v)
@@ -456,9 +495,13 @@ VIEW_TEST_CHECKS = $(VIEWS)/work/check_sdf.log
 endif
 
 # Release 1.4 reads each delay file back with OpenSTA, which must annotate every cell
-ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES) $(MBIST_NAME)),)
 VIEW_TEST_CHECKS += $(VIEW_CORNERS:%=$(VIEWS)/work/sdf_readback_%.log)
 endif
+
+# Release 2.0 adds its RTL and floorplan tables, and its drop-in check against release 1.4
+VIEW_LISTED :=
+include derivative/sfc_mbist/views.mk
 
 # The grade's note of the views that differ from those of release 1.2, whose layout is
 # that of release 1.1
@@ -571,7 +614,7 @@ view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 views: $(VIEW_FILES) $(VIEW_CHECKS)
 	python3 handoff/manifest.py --output $(VIEWS)/MANIFEST --report $(SIGNOFF_REPORT) \
 		--sources $(VIEW_SOURCES) $(VIEW_TEST_SOURCES) --signed $(BUILD)/final.def $(BUILD)/final.gds \
-		--checks $(VIEW_CHECKS) --views $(VIEW_FILES)
+		--checks $(VIEW_CHECKS) --views $(VIEW_FILES) $(VIEW_LISTED)
 
 # Worst setup and hold slack of each mode on the views' SPEF, at the slow and fast corners
 # The figures show the bias of the views' extraction against the sign-off's.

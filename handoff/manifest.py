@@ -98,10 +98,11 @@ def main():
             lines.append(f"  note: {path} has changed since sign-off read it")
     lines.append("")
 
-    # List the views
+    # List the views by their path in the manifest's folder
     lines.append("views (sha256, bytes, file):")
+    folder = os.path.dirname(os.path.abspath(args.output))
     for view in args.views:
-        lines.append(f"  {sha256(view)}  {os.path.getsize(view):>10}  {os.path.basename(view)}")
+        lines.append(f"  {sha256(view)}  {os.path.getsize(view):>10}  {os.path.relpath(os.path.abspath(view), folder)}")
     lines.append("")
 
     # Add the view checks

@@ -49,3 +49,13 @@ mbist-selftest-scan: $(MBIST_BUILD)/final.v
 		SELFTEST_SCAN_NETLIST=$(CURDIR)/$(MBIST_BUILD)/final.v BENCH_BUILD=$(CURDIR)/$(MBIST_BUILD)/scan_bench
 	$(MAKE) --no-print-directory -C $(MBIST_SRC) -f tb/bench.mk selftest-scan-no-request \
 		SELFTEST_SCAN_NETLIST=$(CURDIR)/$(MBIST_BUILD)/final.v BENCH_BUILD=$(CURDIR)/$(MBIST_BUILD)/scan_bench
+
+# Worst paths of the block and of the self-test, after placement and on the final layout
+.PHONY: mbist-paths
+mbist-paths: $(MBIST_BUILD)/final.v
+	@for stage in placed final; do \
+		echo "mbist paths: $$stage"; \
+		$(call run_check,scripts/selftest_paths.tcl,BUILD=$(MBIST_BUILD) STAGE=$$stage,$(MBIST_BUILD)/selftest_paths_$$stage.log) \
+			> /dev/null || exit 1; \
+		grep -E '^(selftest paths|worst|path)' $(MBIST_BUILD)/selftest_paths_$$stage.log || true; \
+	done

@@ -1,0 +1,125 @@
+# Hand-off views of the memory self-test derivative
+
+.PHONY: mbist-dropin-check view-table
+
+# The views of BUILD, as a view table for the release notes
+view-table:
+	python3 handoff/view_table.py $(VIEWS)
+
+ifeq ($(SIGNOFF_NAME),$(MBIST_NAME))
+
+# The copy that the build folder was laid out from, with its RTL, tracer and SRAM models
+# The SRAM models are those that the derivative's tests simulated. Beyond the models of
+# release 1.4 they take stuck-at, transition, decoder and coupling faults and a fill of
+# every word, which the testbench sets through a package in each model's file, so they
+# must be compiled as SystemVerilog. With no fault and no fill set they read and write
+# as release 1.4's.
+MBIST_VIEW_SRC := $(BUILD)/src
+VIEW_MODEL_SRC := $(MBIST_VIEW_SRC)
+
+# RTL files and their list
+# Their names are known once the list is written, so the manifest reads them from it.
+MBIST_RTL_LIST := $(VIEWS)/$(DESIGN)_rtl.f
+MBIST_FLOORPLAN := $(VIEWS)/$(DESIGN)_floorplan.rst
+VIEW_TEST_FILES += $(MBIST_RTL_LIST) $(MBIST_FLOORPLAN)
+VIEW_TEST_CHECKS += $(VIEWS)/work/rtl_views.log
+VIEW_LISTED = $$(sed 's|^|$(VIEWS)/|' $(MBIST_RTL_LIST))
+VIEW_TEST_SOURCES += $$(sed 's|^|$(MBIST_VIEW_SRC)/|' $(MBIST_RTL_LIST))
+
+# Copy the RTL that synthesis of this layout read
+# The synthesis stamp, not a prerequisite here since its rule rewrites it, holds the
+# checksum of each file that the layout was made from.
+$(MBIST_RTL_LIST) $(VIEWS)/work/rtl_views.log &: $(VIEWS)/views.stamp $(MBIST_VIEW_SRC)/design.json handoff/rtl_views.py
+	@echo "views: RTL of $(MBIST_VIEW_SRC)"
+	python3 handoff/rtl_views.py $(MBIST_VIEW_SRC) --stamp $(BUILD)/synth.stamp --views $(VIEWS) \
+		--list $(MBIST_RTL_LIST) | tee $(VIEWS)/work/rtl_views.log.new
+	mv $(VIEWS)/work/rtl_views.log.new $(VIEWS)/work/rtl_views.log
+
+# Floorplan tables of the final DEF, traced with the derivative's scan tracer, which
+# leaves the spare flops off the chains
+$(MBIST_FLOORPLAN): $(VIEWS)/views.stamp $(MBIST_VIEW_SRC)/design.json scripts/floorplan_note.py
+	@test -f $(BUILD)/final.v || { echo "views: FAIL, $(BUILD)/final.v is missing"; exit 1; }
+	@echo "views: floorplan tables"
+	SCAN_TRACER=$(MBIST_VIEW_SRC)/tb python3 scripts/floorplan_note.py --def $(BUILD)/final.def \
+		--netlist $(BUILD)/final.v --out $@ > $(VIEWS)/work/floorplan_note.log 2>&1 \
+		|| { tail -n 5 $(VIEWS)/work/floorplan_note.log; exit 1; }
+	@tail -n 1 $(VIEWS)/work/floorplan_note.log
+
+# Drop-in check against release 1.4
+# The block LEF must equal release 1.4's byte for byte, and every port arc of the nine
+# Liberty views must exist in both releases. An arc that moves by more than the tolerance
+# is listed with the figures of both releases but does not fail the check, since the
+# derivative is laid out anew. The check then runs on altered views, which must fail.
+# Each table of both releases is read at every index point of release 1.4's table, and
+# the tolerance of 5 ps is half a percent of the clock period.
+DROPIN_RELEASE := release 1.4
+DROPIN_RELEASE_VIEWS := $(CHAIN7_BUILD)/views
+DROPIN_TOLERANCE := 5
+DROPIN_DIR := $(VIEWS)/work/dropin
+DROPIN_PAIRS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	--pair $(mode)_$(corner) $(DROPIN_RELEASE_VIEWS)/$(DESIGN)_$(mode)_$(corner).lib $(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+DROPIN_COMPARE = python3 handoff/compare_liberty.py --tolerance $(DROPIN_TOLERANCE)
+
+# Compare a released block LEF, $(1), with a new one, $(2)
+define dropin_lef
+	if cmp -s $(1) $(2); then \
+		echo "dropin: block LEF equals $(DROPIN_RELEASE)'s, $$(wc -c < $(2)) bytes"; \
+	else \
+		diff $(1) $(2) | head -n 10 || true; \
+		echo "dropin: FAIL, $(2) differs from $(1)"; \
+		false; \
+	fi
+endef
+
+mbist-dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
+	@mkdir -p $(DROPIN_DIR)
+	@for file in $(DROPIN_RELEASE_VIEWS)/$(DESIGN).lef $(DROPIN_RELEASE_VIEWS)/$(DESIGN)_func_ss.lib; do \
+		test -f $$file || { echo "dropin: FAIL, $$file of $(DROPIN_RELEASE) is missing"; exit 1; }; \
+	done
+	@echo "dropin: $(VIEWS) against $(DROPIN_RELEASE_VIEWS)"
+	@status=0; \
+	{ $(call dropin_lef,$(DROPIN_RELEASE_VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN).lef); } || status=1; \
+	$(DROPIN_COMPARE) --released-name "$(DROPIN_RELEASE)" --name "release 2.0" \
+		--report $(DROPIN_DIR)/liberty.rpt $(DROPIN_PAIRS) || status=1; \
+	echo "dropin: report in $(DROPIN_DIR)/liberty.rpt"; \
+	test $$status -eq 0 || { echo "dropin: FAIL"; exit 1; }
+
+	@echo "dropin: altered LEF, which must fail"
+	sed '0,/^  SIZE /s/^  SIZE \([0-9.]*\)/  SIZE 1\1/' $(VIEWS)/$(DESIGN).lef > $(DROPIN_DIR)/altered.lef
+	@! { $(call dropin_lef,$(DROPIN_RELEASE_VIEWS)/$(DESIGN).lef,$(DROPIN_DIR)/altered.lef); } \
+		|| { echo "dropin: FAIL, the LEF comparison passed an altered LEF"; exit 1; }
+
+	@echo "dropin: func at ss against a copy with a shifted delay table and a missing hold arc, which must fail"
+	python3 handoff/alter_liberty.py $(VIEWS)/$(DESIGN)_func_ss.lib $(DROPIN_DIR)/altered.lib \
+		--shift m_axis_tvalid=20 --drop 'scan_in[0]=hold_rising'
+	$(DROPIN_COMPARE) --released-name "release 2.0" --name "altered copy" --report $(DROPIN_DIR)/altered.rpt \
+		--pair func_ss $(VIEWS)/$(DESIGN)_func_ss.lib $(DROPIN_DIR)/altered.lib \
+		> $(DROPIN_DIR)/altered.log && status=0 || status=$$?; \
+	grep -E '^(MOVED|MISSING|FAIL)|liberty compare' $(DROPIN_DIR)/altered.log; \
+	test $$status -eq 1 && test $$(grep -c '^MOVED' $(DROPIN_DIR)/altered.log) -eq 1 \
+		&& grep -q '^MOVED func_ss m_axis_tvalid clk rising_edge late cell_rise: .* +20.00 ps' $(DROPIN_DIR)/altered.log \
+		&& test $$(grep -c '^MISSING func_ss scan_in\[0\] clk hold_rising' $(DROPIN_DIR)/altered.log) -eq 2 \
+		|| { echo "dropin: FAIL, the comparison did not catch both faults"; exit 1; }
+
+	@echo "dropin: func at ss against a copy with a line that can't be parsed, which must fail"
+	python3 handoff/alter_liberty.py $(VIEWS)/$(DESIGN)_func_ss.lib $(DROPIN_DIR)/garbled.lib --garble safety_overtemp
+	$(DROPIN_COMPARE) --released-name "$(DROPIN_RELEASE)" --name "garbled copy" --report $(DROPIN_DIR)/garbled.rpt \
+		--pair func_ss $(DROPIN_RELEASE_VIEWS)/$(DESIGN)_func_ss.lib $(DROPIN_DIR)/garbled.lib \
+		> $(DROPIN_DIR)/garbled.log && status=0 || status=$$?; \
+	grep -E '^FAIL|liberty compare' $(DROPIN_DIR)/garbled.log; \
+	test $$status -eq 1 && grep -q "expected ':' or '('" $(DROPIN_DIR)/garbled.log \
+		|| { echo "dropin: FAIL, the comparison read the broken line"; exit 1; }
+	@echo "dropin: PASS, block LEF equal and every arc of $(DROPIN_RELEASE) present, within $(DROPIN_TOLERANCE) ps or listed"
+
+else ifeq ($(SIGNOFF_NAME),$(DESIGN))
+
+# Without a SIGNOFF_NAME, check the derivative's own build folder
+mbist-dropin-check:
+	$(MAKE) --no-print-directory mbist-dropin-check BUILD=$(MBIST_BUILD) SIGNOFF_NAME=$(MBIST_NAME)
+
+else
+
+mbist-dropin-check:
+	@echo "dropin: FAIL, the drop-in check runs on SIGNOFF_NAME=$(MBIST_NAME) only"; exit 1
+
+endif
