@@ -425,6 +425,138 @@ each run). The worst paths at SS run from one multiplier stage to the next in
 the reciprocal and triangulation pipelines. SLVT on their cones and useful
 skew were not needed.
 
+Self-test derivative
+--------------------
+
+Release 2.0, the 1.0 GHz block with the memory self-test, is laid out anew
+from the derivative's sources on the floorplan script of this document, as a
+drop-in for release 1.4. ``make mbist-layout`` builds it in
+``build/sfc_mbist`` with three settings that the 1.0 GHz flow leaves unset
+(``derivative/sfc_mbist/layout.mk``):
+
+=================  ==============================  ==========================================
+setting            value                           effect
+=================  ==============================  ==========================================
+``CORE_HEIGHT``    160.92                          the core of release 1.1, in place of one sized
+                                                   from the derivative's netlist, so the die is
+                                                   231.336 x 165.240 um again
+``PIN_DEF``        the final DEF of release 1.4    every signal pin copied with its layer, shape
+                                                   and place, in place of the pin placer
+``SPARE_PITCH``    20                              a spare group at every free point of a 20 um
+                                                   grid (``flow/spares.tcl``)
+=================  ==============================  ==========================================
+
+The macros, the sensor with its blockage and the supply straps follow from
+the core, so they stand where release 1.1 has them, and the memory columns,
+channels and bank streets are those described above. The signal pins are
+copied from release 1.4, which changed only metal, so they are also those of
+release 1.1. Everything else is placed anew from the derivative's netlist: the standard cells, the scan
+chains, the ``scan_en`` tree and the clock tree. Chain 7 starts on its
+falling-edge flop, as in release 1.4, because the derivative's stitch keeps
+the default ``SCAN_FALLING_EDGE=head``.
+
+The self-test's logic and the spare cells raise the utilisation from 55.75%
+in release 1.1 to 56.3% in run d3, the layout of release 2.0, within the floorplan
+check's 2 points around 56%, so the outline of release 1.1 holds them. In runs d2 and d3 the sections
+Macros, Thermal sensor, Memory columns, Logic between blocks, Channels, Signal
+pins, Supply pins and Wiring of the floorplan tables came out line for line as
+those of release 1.4. The layout of run d3 is drawn in
+``doc/layout_mbist.png``.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare groups hold unused cells that a later metal-only ECO can wire into
+the design. Each group holds a NAND2xp5, a NOR2xp33, two INVx1, a BUFx2, an
+AOI21xp5 and an SDFHx1, all LVT like most of the block's logic, and a TIELOx1.
+The gates have small drives. Between them they give an inversion, a buffer,
+the two-input NAND and NOR and an AND-OR-invert, in which most small logic
+fixes can be written. The flop gives a register stage such as the
+one that ECO band_write_delay added. It is an SDFHx1, the scan flop that the
+scan swap makes of a ``DFFHQNx1`` (section Scan), so that a spare flop behaves
+like the block's own and can later be stitched into a chain.
+
+The plan sizes one group for every 400 um2 of standard-cell area, hence the
+pitch of 20 um. The grid's first point lies half a pitch inside the core's
+south-west corner, which gives 11 columns and 8 rows, and a point within 3 um
+of a macro or the sensor is dropped. Run d3 places 49 groups, fewer than the
+plan's 58, because the points over the macros and their margins take more
+than the macros' area. A group's cells are placed at its point and legalised
+with the rest of the cells.
+
+Every data input of the gates is tied low by the group's TIELOx1, so that no
+input floats and every spare output is static. Repair at placement found the
+tie net of 13 pins too large and gave the flop's D, SE and SI each a TIELOx1
+of its own, because the flop is the one cell of the group that repair may
+change. A group therefore has 11 cells in the final layout, 539 cells in all
+in run d3.
+
+The flop's clock pin joins ``clk``, so that the clock tree reaches it like any
+other register (``clkbuf_leaf_65_clk`` drives ``spare_0_0_flop`` in run d3).
+In run d1 the clock pin was left open, and sign-off run 18 failed it as an
+undriven pin and the flop as a register clocked in no mode. A clock pin tied
+low would still leave a register without a clock, which the sign-off cannot
+excuse. On ``clk`` the spare flop also serves an ECO at once for a register of
+the ``clk`` domain.
+
+The gates are ``dont_touch``, so that repair neither resizes nor removes
+them. The flop is not, because the clock tree builder stops on a flop that it
+may not touch.
+
+Each cell is named ``spare_ROW_COL_KIND``, where ROW counts the grid rows
+from 0 in the south, COL the grid columns from 0 in the west, and KIND is
+``nand``, ``nor``, ``inv_a``, ``inv_b``, ``buf``, ``aoi``, ``flop`` or
+``tie``. A tie cell that repair added keeps the flop's name with a number
+after it (``spare_0_0_flop_5336``). An ECO finds the group nearest its logic
+by querying these names and their places, as the ECOs of releases 1.1 and 1.4
+find their objects. Most groups stand in
+the channels and in the strips along the west and east edges. The others
+stand in the bank streets, in the rows between the blocks of columns 1, 2 and
+3 and in the sensor's column above the sensor. The floorplan tables, section
+Spare cells, give each kind with its connections and the groups of each
+region by name.
+
+Scan chains of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells are added after the chains are stitched, so the spare flops
+are on no chain, and their enable pins are tied rather than on the
+``scan_en`` tree. The floorplan check counts them apart from the scan flops
+(every scan flop on a chain, and the spare flops on none), and so does the
+derivative's copy of the scan tracer, which leaves out the cells named
+``spare_``. In run d3 the seven ``clk`` chains hold 1,294 or 1,295 flops and
+chain 7 holds 62, 9,126 scan flops in all against the 9,000 of release 1.4
+(floorplan tables, section Scan chains). An ECO that uses a spare flop for a
+register on a chain must stitch it in itself, as ECO band_write_delay did with
+its stage registers, and new scan patterns must then be generated.
+
+Worst paths
+~~~~~~~~~~~
+
+The worst paths of the layout of release 2.0 (run d3), from
+``make mbist-paths`` (``scripts/selftest_paths.tcl``, with the router's own
+parasitics) and from sign-off run 20 at SS:
+
+========================  ==============================================  ==============================================
+stage                     the block's worst path                          the self-test's worst path
+========================  ==============================================  ==============================================
+placed                    +43.6 ps, ``u_triangulate.d11_tag[3]`` to        +96.6 ps, ``u_mbist.selftest_expect_odd`` to
+                          ``d12_nx_t1[18]``                               ``u_mbist.fail_address[0]``
+final                     +59.7 ps, ``u_triangulate.d13_x_t_high[0]`` to   +162.9 ps, ``u_mbist.selftest_expect_even``
+                          ``d14_x_t[34]``                                 to ``u_mbist.fail_address[0]``
+sign-off run 20, SS       +42.2 ps, ``u_triangulate.d13_x_t_high[0]`` to   not reported by the sign-off
+                          ``d14_x_t[34]``
+========================  ==============================================  ==============================================
+
+No self-test cell lies on the block's worst paths, which run stage to stage
+in the triangulation's multipliers, as in release 1.1. The self-test's own
+worst path is the compare into the capture of the first failure's address.
+The band's write guard (``write_blocked``), from the gather's read registers
+and the band's write registers to the band macros' write enables, has
++329.5 ps on the final layout. Worst hold in sign-off run 20 is +1.93 ps at
+FF. The runs are recorded in *Self-test derivative: layout runs d1 to d3,
+sign-off runs 18 to 20*.
+
 Running the layout
 ------------------
 
@@ -537,13 +669,22 @@ and M9, the wiring layers and the scan chains. ``make floorplan-note`` writes
 the tables to ``build/doc/floorplan_tables.rst``, and
 ``make floorplan-note-check`` compares them with the copy in ``doc/`` and
 fails on any difference, printing the first lines of it. The copy in ``doc/``
-describes the released layout, which is the ECO's from release 1.1 on. The
-project checks of ``make signoff`` make that comparison on the ECO's layout,
-so a new layout fails them until its tables are copied into ``doc/`` and
-committed with it. ``make floorplan-note BUILD=build/sfc`` still writes the
-tables of the 1.0 layout.
+describes the layout of the current release, which is the derivative's
+(``build/sfc_mbist``) from release 2.0 on. The project checks of ``make
+signoff`` make that comparison on the derivative's layout, so a new layout
+fails them until its tables are copied into ``doc/`` and committed with it.
+``make floorplan-note BUILD=build/sfc_chain7_head`` still writes the tables
+of release 1.4, and ``BUILD=build/sfc`` those of the 1.0 layout.
+
+When the layout holds spare groups (cells named ``spare_``), the tables add
+section Spare cells, count the spare cells in section Die and core and count
+the spare flops apart in section Scan chains. For the derivative the rule
+first makes the derivative's sources and traces the chains with its copy of
+the scan tracer.
 
 The script stops with an error and writes nothing when the DEF or the netlist
 is missing, a DEF section ends early, a component is not placed, a master is
-in no LEF, a signal pin is off the die edge, or a chain cannot be traced from
-``scan_out`` back to ``scan_in``.
+in no LEF, a signal pin is off the die edge, a chain cannot be traced from
+``scan_out`` back to ``scan_in``, a spare cell is not named
+``spare_ROW_COL_KIND``, a spare group lies over a macro, or a spare flop is on
+a chain.

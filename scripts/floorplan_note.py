@@ -27,6 +27,8 @@ OWN_LEFS = ["views/thermal_sensor.lef"]
 SENSOR_MASTER = "thermal_sensor"
 TITLE = "Harzburgite-SFC floorplan tables"
 SUPPLY_PIN_LAYERS = ("M8", "M9")
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z]+(?:_[a-z])?)(?:_\d+)?$")
 
 # DEF orientation, its OpenROAD name and the matrix that it applies to a shape
 ORIENTATIONS = {
@@ -60,6 +62,10 @@ def span(low, high):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
 
 
 # LEF
@@ -404,6 +410,105 @@ def floorplan(layout, masters):
             "cells": cells, "areas": areas}
 
 
+# Spare groups
+
+def spare_groups(layout, masters):
+    """Spare cells by group, with the box around each group's cells."""
+    dbu = layout["units"]
+    groups = {}
+    for component in layout["components"]:
+        name = component["name"]
+        if not is_spare(name):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            raise NoteError(f"spare cell {name} is not named spare_ROW_COL_KIND")
+        row, column, kind = int(match.group(1)), int(match.group(2)), match.group(3)
+        if component["master"].startswith("TIE") and name != f"{SPARE_PREFIX}{row}_{column}_{kind}":
+            kind = f"{kind} input tie"
+        width, height = masters[component["master"]]["size"]
+        if component["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        x, y = component["x"] / dbu, component["y"] / dbu
+        group = groups.setdefault((row, column), {"name": f"{row}_{column}", "cells": [], "area": 0.0,
+                                                  "box": [x, y, x + width, y + height]})
+        group["cells"].append({"name": name, "master": component["master"], "kind": kind})
+        group["area"] += width * height
+        box = group["box"]
+        group["box"] = [min(box[0], x), min(box[1], y), max(box[2], x + width), max(box[3], y + height)]
+    for group in groups.values():
+        x1, y1, x2, y2 = group["box"]
+        group["centre"] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    return [groups[key] for key in sorted(groups)]
+
+
+def regions(plan):
+    """Macro-free regions of the core: channels, rows between blocks and bank streets."""
+    core_x1, core_y1, core_x2, core_y2 = plan["core"]
+    columns = plan["columns"]
+    found = []
+    bounds = ([("core west edge", core_x1, core_x1)] + [(column["title"], column["low"], column["high"])
+                                                        for column in columns]
+              + [("core east edge", core_x2, core_x2)])
+    for west, east in zip(bounds, bounds[1:]):
+        found.append({"name": f"{west[0]} to {east[0]}", "box": (west[2], core_y1, east[1], core_y2)})
+    for column in columns:
+        title = column["title"]
+        edges = ([("core south edge", core_y1, core_y1)]
+                 + [(block["label"], block["low"], block["high"]) for block in column["blocks"]]
+                 + [("core north edge", core_y2, core_y2)])
+        for lower, upper in zip(edges, edges[1:]):
+            found.append({"name": f"{title}, {lower[0]} to {upper[0]}",
+                          "box": (column["low"], lower[2], column["high"], upper[1])})
+        for block in column["blocks"]:
+            for west, east in zip(block["stacks"], block["stacks"][1:]):
+                found.append({"name": f"{title}, street of {block['label']}",
+                              "box": (west["high"], block["low"], east["low"], block["high"])})
+    # Slivers of a column beside a block's stacks, where no street runs
+    for column in columns:
+        for block in column["blocks"]:
+            found.append({"name": f"{column['title']}, beside {block['label']}",
+                          "box": (column["low"], block["low"], column["high"], block["high"])})
+    return found
+
+
+def pin_source(name, port, pins, group, instances, drivers, loads):
+    net = pins.get(port)
+    driver = drivers.get(net) if net else None
+    if driver is None or driver[0] == "assign":
+        return "open"
+    if port == "CLK":
+        try:
+            clock, _ = scan_chains.clock_of(drivers, instances, name)
+        except scan_chains.ChainError:
+            return "on no clock"
+        return f"on the {clock} tree"
+    driver_cell = instances[driver[0]][0]
+    if not driver_cell.startswith("TIE"):
+        return "driven by logic"
+    if driver[0] == f"{SPARE_PREFIX}{group['name']}_tie":
+        return "on the group's tie cell"
+    if len(loads[net]) == 1:
+        return "each on a tie cell of its own"
+    return f"on {driver[0]}"
+
+
+def connection(cell, group, masters, instances, drivers, loads):
+    name = cell["name"]
+    if name not in instances:
+        raise NoteError(f"spare cell {name} is not in the netlist")
+    pins = instances[name][1]
+    if cell["master"].startswith("TIE"):
+        count = sum(len(loads[net]) for port, net in pins.items() if port in scan_chains.OUTPUT_PINS)
+        return f"drives {count} pin{'' if count == 1 else 's'}"
+    sources = {}
+    for port, pin in masters[cell["master"]]["pins"].items():
+        if pin["direction"] == "INPUT" and pin["use"] in ("SIGNAL", "CLOCK"):
+            source = pin_source(name, port, pins, group, instances, drivers, loads)
+            sources.setdefault(source, []).append(port)
+    return "; ".join(f"{', '.join(sorted(ports))} {source}" for source, ports in sources.items())
+
+
 # Tables
 
 def table(header, rows):
@@ -426,7 +531,7 @@ def section(title, paragraphs, *tables):
     return lines[:-1]
 
 
-def die_rows(plan):
+def die_rows(plan, groups):
     die_x1, die_y1, die_x2, die_y2 = plan["die"]
     core_x1, core_y1, core_x2, core_y2 = plan["core"]
     die_width, die_height = die_x2 - die_x1, die_y2 - die_y1
@@ -435,7 +540,7 @@ def die_rows(plan):
     core_area = core_width * core_height
     cells, areas = plan["cells"], plan["areas"]
     utilisation = 100 * (areas["logic"] + areas["tap"] + macro_area) / core_area
-    return table(["figure", "value"], [
+    rows = [
         ["die", f"{um(die_width)} x {um(die_height)} um ({die_width * die_height:,.0f} um2)"],
         ["die aspect", f"{die_width / die_height:.4f}"],
         ["core", f"x {span(core_x1, core_x2)}, y {span(core_y1, core_y2)} um"],
@@ -444,11 +549,19 @@ def die_rows(plan):
         ["margin west, south", f"{um(core_x1 - die_x1)}, {um(core_y1 - die_y1)} um"],
         ["margin east, north", f"{um(die_x2 - core_x2)}, {um(die_y2 - core_y2)} um"],
         ["standard cells", f"{cells['logic']:,} with the tie cells, {areas['logic']:,.1f} um2"],
+    ]
+    if groups:
+        spare_cells = sum(len(group["cells"]) for group in groups)
+        spare_area = sum(group["area"] for group in groups)
+        rows.append(["spare cells", f"{spare_cells:,} of the standard cells in {len(groups)} groups, "
+                                    f"{spare_area:,.1f} um2"])
+    rows += [
         ["tap cells", f"{cells['tap']:,}, {areas['tap']:,.1f} um2"],
         ["fill and decap cells", f"{cells['fill']:,}"],
         ["macros", f"{len(plan['macros'])}, {macro_area:,.1f} um2"],
         ["utilisation", f"{utilisation:.2f}% (cells, taps and macros over the core)"],
-    ])
+    ]
+    return table(["figure", "value"], rows)
 
 
 def macro_rows(plan):
@@ -640,10 +753,71 @@ def wiring_rows(layout, plan):
     return table(["item", "layers"], rows)
 
 
-def scan_rows(netlist):
-    instances, drivers = scan_chains.read_netlist(str(netlist))
-    scan_flops = sum(1 for cell, _ in instances.values() if scan_chains.is_scan_flop(cell))
+def spare_rows(groups, plan, masters, instances, drivers):
+    loads = defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        for port, net in pins.items():
+            if port not in scan_chains.OUTPUT_PINS:
+                loads[net].append((name, port))
+
+    # Kinds and their connections in the netlist
+    kinds = {}
+    for group in groups:
+        for cell in group["cells"]:
+            entry = kinds.setdefault(cell["kind"], {"masters": Counter(), "connections": Counter()})
+            entry["masters"][cell["master"]] += 1
+            entry["connections"][connection(cell, group, masters, instances, drivers, loads)] += 1
+    rows = []
+    for kind in sorted(kinds):
+        entry = kinds[kind]
+        connections = entry["connections"]
+        summary = (next(iter(connections)) if len(connections) == 1
+                   else "; ".join(f"{line} ({count})" for line, count in sorted(connections.items())))
+        rows.append([kind, ", ".join(sorted(entry["masters"])), sum(entry["masters"].values()), summary])
+    kind_table = table(["kind", "master", "cells", "inputs, or loads of a tie cell"], rows)
+
+    # Groups by region, west to east
+    free_regions = regions(plan)
+    held = defaultdict(list)
+    for group in groups:
+        x, y = group["centre"]
+        for macro in plan["macros"]:
+            if macro["x"] < x < macro["x2"] and macro["y"] < y < macro["y2"]:
+                raise NoteError(f"spare group {group['name']} at {um(x)}, {um(y)} um lies over {macro['name']}")
+        for area in free_regions:
+            x1, y1, x2, y2 = area["box"]
+            if x1 - 1e-6 <= x <= x2 + 1e-6 and y1 - 1e-6 <= y <= y2 + 1e-6:
+                held[area["name"]].append(group)
+                break
+        else:
+            raise NoteError(f"spare group {group['name']} at {um(x)}, {um(y)} um lies in no region")
+    rows = []
+    for area in sorted(free_regions, key=lambda area: (area["box"][0], area["box"][1])):
+        members = held.get(area["name"])
+        if not members:
+            continue
+        x1, y1, x2, y2 = area["box"]
+        rows.append([area["name"], span(x1, x2), span(y1, y2), len(members),
+                     sum(len(group["cells"]) for group in members),
+                     ", ".join(group["name"] for group in members)])
+    rows.append(["total", "-", "-", len(groups), sum(len(group["cells"]) for group in groups), "-"])
+    region_table = table(["region", "x (um)", "y (um)", "groups", "cells", "groups (ROW_COL)"], rows)
+
+    # Groups that differ from the usual content
+    contents = Counter(tuple(sorted(cell["kind"] for cell in group["cells"])) for group in groups)
+    usual = contents.most_common(1)[0][0]
+    odd = [group["name"] for group in groups if tuple(sorted(cell["kind"] for cell in group["cells"])) != usual]
+    extent = (max(group["box"][2] - group["box"][0] for group in groups),
+              max(group["box"][3] - group["box"][1] for group in groups))
+    return kind_table, region_table, {"size": len(usual), "odd": odd, "extent": extent}
+
+
+def scan_rows(instances, drivers):
+    scan_flops = sum(1 for name, (cell, _) in instances.items()
+                     if scan_chains.is_scan_flop(cell) and not is_spare(name))
     other_flops = sum(1 for cell, _ in instances.values() if cell.startswith("DFF"))
+    spare_flops = sum(1 for name, (cell, _) in instances.items()
+                      if scan_chains.is_scan_flop(cell) and is_spare(name))
     rows = []
     stitched = 0
     for chain in range(scan_chains.CHAINS):
@@ -651,6 +825,9 @@ def scan_rows(netlist):
         edges = []
         try:
             flops, parity = scan_chains.trace_chain(instances, drivers, chain)
+            spares = [flop for flop in flops if is_spare(flop)]
+            if spares:
+                raise NoteError(f"spare flop {spares[0]} is on chain {chain}")
             for flop in flops:
                 port, inversions = scan_chains.clock_of(drivers, instances, flop)
                 clocks.add(port)
@@ -674,7 +851,7 @@ def scan_rows(netlist):
     header = ["chain", "clock", "flops", "on falling edge", "shift cycles", "inverters on hops", "data at scan_out"]
     if OWN_BITS:
         header[4:5] = ["shift cycles", "scan_in to scan_out"]
-    return table(header, rows), enable_rows(instances), scan_flops, other_flops
+    return table(header, rows), enable_rows(instances), scan_flops, spare_flops, other_flops
 
 
 def enable_rows(instances):
@@ -708,11 +885,12 @@ def enable_rows(instances):
     return table(["scan_en tree", "count"], rows)
 
 
-def write_note(layout, plan, netlist, out):
-    die_table = die_rows(plan)
+def write_note(layout, plan, groups, masters, netlist, out):
+    die_table = die_rows(plan, groups)
     sensor_table = sensor_rows(plan, layout)
     span_table, pin_table, supply_table, signal_count, supply_count = pin_rows(layout, plan)
-    chain_table, enable_table, scan_flops, other_flops = scan_rows(netlist)
+    instances, drivers = scan_chains.read_netlist(str(netlist))
+    chain_table, enable_table, scan_flops, spare_flops, other_flops = scan_rows(instances, drivers)
     lines = [
         ".. Generated by scripts/floorplan_note.py (make floorplan-note) from the final",
         ".. layout and its netlist. Do not edit: make floorplan-note-check fails when this",
@@ -740,6 +918,24 @@ def write_note(layout, plan, netlist, out):
         "edge. Its pin edges are those of the macros beside it whose signal pins turn towards "
         "it. The second table gives the heights at which pin edges face a channel from both "
         "sides."], *channel_rows(plan))
+    if groups:
+        kind_table, region_table, content = spare_rows(groups, plan, masters, instances, drivers)
+        cells = sum(len(group["cells"]) for group in groups)
+        if content["odd"]:
+            content_text = (f"Most groups hold {content['size']} cells, and {len(content['odd'])} hold "
+                            f"other cells: {', '.join(content['odd'])}.")
+        else:
+            content_text = f"Every group holds the same {content['size']} cells."
+        lines += section("Spare cells", [
+            f"{len(groups)} spare groups of {cells:,} cells in all. Each cell is named spare_ROW_COL_KIND "
+            "after its group's point on the grid, rows counted from the south and columns from the west. "
+            "A tie cell that repair added for one input keeps the name of that input's cell with a "
+            f"number after it. {content_text} The cells of a group lie within {um(content['extent'][0])} x "
+            f"{um(content['extent'][1])} um.",
+            "The second table places each group by the centre of its cells in a region of the core "
+            "without macros: a channel of section Channels, the rows between the blocks of a column "
+            "(section Logic between blocks) or the street of a bank. Regions without a group are "
+            "left out."], kind_table, region_table)
     lines += section("Signal pins", [f"{signal_count} signal pins. The span runs from the centre of the first pin "
                                      "to that of the last."], span_table, pin_table)
     lines += section("Supply pins", [f"{supply_count} pin shapes on {' and '.join(SUPPLY_PIN_LAYERS)}."],
@@ -755,8 +951,13 @@ def write_note(layout, plan, netlist, out):
         cycles_text = ("A flop holds one bit of its chain. Shift cycles count the rising edges from a bit "
                        "at scan_in to the same bit at scan_out, where a falling-edge flop after a "
                        "rising-edge one passes its bit on within the cycle.")
+    if spare_flops:
+        flop_text = (f"{scan_flops:,} scan flops on the chains, {spare_flops} spare scan flops on none "
+                     f"(section Spare cells), and {other_flops} flops kept off the chains.")
+    else:
+        flop_text = f"{scan_flops:,} scan flops, and {other_flops} flops kept off the chains."
     lines += section("Scan chains", [
-        f"{scan_flops:,} scan flops, and {other_flops} flops kept off the chains. {cycles_text} "
+        f"{flop_text} {cycles_text} "
         "Inverters on the hops between flops hold no bit. The scan_en tree counts the buffers and "
         "inverters between the port and the enable pins."],
         chain_table, enable_table)
@@ -787,11 +988,14 @@ def main():
             f"{len(layout['rows']):,} rows")
         plan = floorplan(layout, masters)
         say(f"{len(plan['macros'])} macros in {len(plan['columns'])} columns")
+        groups = spare_groups(layout, masters)
+        if groups:
+            say(f"{len(groups)} spare groups")
 
         if not arguments.netlist.is_file():
             raise NoteError(f"{arguments.netlist} does not exist")
         say(f"tracing the scan chains of {arguments.netlist}")
-        write_note(layout, plan, arguments.netlist, arguments.out)
+        write_note(layout, plan, groups, masters, arguments.netlist, arguments.out)
     except NoteError as error:
         say(f"FAIL {error}")
         return 1

@@ -17,10 +17,14 @@ set ::clock_tree_built [expr {$stage ne "placed"}]
 # Report the worst path of the block, into the self-test and out of it
 set into [get_pins -quiet u_mbist.*/D]
 set from [get_pins -quiet u_mbist.*/CLK]
+set guard [get_pins -quiet u_band.*/wen_in]
 if {[llength $into] == 0 || [llength $from] == 0} {
   error "no register of u_mbist in the $stage layout"
 }
-foreach {name options} [list block {} into [list -to $into] from [list -from $from]] {
+if {[llength $guard] != 16} {
+  error "[llength $guard] band macro write enables in the $stage layout, not 16"
+}
+foreach {name options} [list block {} into [list -to $into] from [list -from $from] wen [list -to $guard]] {
   set path [lindex [find_timing_paths -path_delay max {*}$options -sort_by_slack -group_path_count 1] 0]
   if {$path eq ""} {
     error "no path $name the self-test in the $stage layout"
