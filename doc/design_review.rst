@@ -326,6 +326,28 @@ it.
   sign-off's +1.35 ps, and OpenSTA's ``read_sdf`` leaves 9,192 cells of the SDF
   unannotated (release notes, release 1.2). The SDF of release 1.4 uses the
   ``/`` divider, and every cell is annotated when OpenSTA reads it back.
+- In the derivative, the capture test's load of all ones unloaded 64 unknown
+  bits, all of them ``u_band.bank_pixel``. The band's macro pins are driven by
+  two independent sets of registers, the read registers in ``u_gather``
+  (``band_read_enable``, ``band_read_macro``, ``band_read_address``) and the
+  write registers of each column parity in ``u_band`` (``write_pending``,
+  ``write_row``, ``write_index``). With every flop at 1, both select word 127
+  of macro 3, the self-test's run flag makes every bank write, and the
+  register file, which gives no order for the two, returns an unknown word.
+  The pixel pipeline and the self-test schedule never reach that state, and
+  the derivative's register file model is the first to return an unknown
+  word for it. The band now drops a write to the word that its bank reads on
+  the same edge (``write_blocked``), with no gate on the read data.
+  ``make macro-pins-proof`` proves that no state of those registers gives a
+  read and a write of one word of a band macro on one edge. The same proof
+  finds such states in the band of releases 1.1 to 1.4 (the grade has the same
+  band), whose capture test passed only because the locked model returns the
+  old word. With the derivative's model, the 1.4 block's netlist unloads 32
+  unknown bits from the same load, banks 2 and 3 of ``u_band.bank_pixel``, so the integration notes, section Scan, give the pattern generator
+  its constraint for those releases. A delay macro has one port, so its pins
+  select a read or a write and never both, in every release. A mutant that
+  holds ``write_blocked`` at 0 changes no functional result, so only the
+  capture test and the proof would catch it.
 - At W = 1 the last band read of row r - 1 and the write that replaces its
   row fell on the same edge in release 1.0, which relied on the register file
   returning the old word. Fixed in release 1.1 by ECO band_write_delay, which

@@ -15,6 +15,12 @@ the layout (the outline, every pin, the supply straps and the scan chains) are
 not repeated here. They are given in
 *Harzburgite-SFC floorplan tables*, which are generated from the final layout.
 
+Release 2.0 is the 1.0 GHz block with a memory self-test, laid out anew as a
+drop-in for release 1.4, and section Memory self-test describes how you use
+it. The floorplan tables describe its layout (run d3). Its outline, pins and
+supply straps are those of releases 1.1 to 1.4, and its scan chains are its
+own.
+
 Speed grades
 ------------
 
@@ -195,8 +201,9 @@ whole pattern. ``scan_en`` is timed only against the shift period, so launch on
 shift is not supported, and the controller must not pulse a clock while
 ``scan_en`` changes.
 
-The block's 22 SRAM macros and the thermal sensor are on no chain, and the
-block has no memory BIST. During the load the macros are clocked with addresses
+The block's 22 SRAM macros and the thermal sensor are on no chain. Releases
+1.0 to 1.4 have no memory self-test, and release 2.0 tests the arrays with its
+own (section Memory self-test). During the load the macros are clocked with addresses
 and enables from the shifting flops, so their read data is unknown at the
 start of a capture. A two-pulse pattern therefore tests no path from a macro's
 outputs, the band's four read buses among them. Those paths, and the paths into
@@ -211,6 +218,43 @@ endpoint near the period accordingly.
 In the SoC the stream and safety ports connect to other blocks' flops, which
 flat patterns launch and capture at speed, so the capture mode keeps the
 functional port budgets.
+
+Band reads and writes in capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each band register file has a read port and a write port on ``clk``, and it
+gives no order for a read and a write of one word on one edge, so such a read
+returns an unknown word. In function neither the pixel pipeline nor a
+self-test run reaches that state. A scan load can, because the registers that
+drive the read pins (``u_gather.band_read_enable``, ``band_read_macro`` and
+``band_read_address``) and those that drive the write pins
+(``u_band.g_parity[p].write_pending``, ``write_row`` and ``write_index``) are
+loaded independently. The load of all ones is such a state.
+
+In release 2.0 the band drops a write to the word that the same bank reads on
+that edge, so no loaded state reaches a read and a write of one word, and your
+patterns need no constraint for it. ``make macro-pins-proof`` proves this over
+every state of those registers.
+
+In releases 1.1 to 1.4, block and grade, the band has no such guard, and the
+same proof finds loaded states that reach it, the load of all ones among them.
+Their capture test passes only because the locked register file model returns
+the old word. Your pattern generator must therefore treat a band read that
+meets a write of the same word on the same edge as unknown. A pattern that
+needs no band write can instead load 0 into these six flops of ``u_band``,
+which keeps the band from writing for four capture pulses:
+
+- ``input_valid`` and ``stage_valid``
+- ``g_parity[0].assembly_close`` and ``g_parity[1].assembly_close``
+- ``g_parity[0].write_pending`` and ``g_parity[1].write_pending``
+
+A write at pulse k needs ``write_pending`` set before it, which needs
+``assembly_close`` one pulse earlier, ``stage_valid`` two pulses earlier and
+``input_valid`` three pulses earlier, so the first write can come at pulse 5.
+
+A delay macro has one port, whose enable, write enable and address pins select
+a single read or a single write in a cycle, so no state gives it a read and a
+write on one edge, in any release.
 
 Supply
 ------
@@ -250,6 +294,199 @@ with the macros' power scaled with the clock as the limits give it. Most of it i
 of the SRAM macros, which comes from their typical Liberty views and the
 figures that the sign-off limits give for them, so both this figure and the
 IR drop above are estimates.
+
+Memory self-test
+----------------
+
+Release 2.0 adds a memory self-test to the 1.0 GHz block. A run writes and
+reads every word of the 16 band register files and the 6 delay SRAMs with
+March C-, once on a solid and once on a checkerboard background, and keeps the
+first mismatch. Releases 1.0 to 1.4 have no self-test, and BLOCK_INFO tells
+them apart (version 0x01, and 0x02 in release 2.0). The run is specified in
+the specification, section Memory self-test.
+
+Starting a run
+~~~~~~~~~~~~~~
+
+Both registers are on the global page, which you address with a configuration
+beat with bit 40 set, whatever its TDEST.
+
+=====  ==================  ======  ============================================
+index  register            access  function
+=====  ==================  ======  ============================================
+0x04   SELFTEST_CONTROL    wo      a write with bit 0 set requests a run, a
+                                   write with bit 0 clear does nothing; reads
+                                   return 0
+0x05   SELFTEST_STATUS     ro      result of the last request, 0 after reset
+=====  ==================  ======  ============================================
+
+=====  ==========  ============================================================
+bits   field       meaning
+=====  ==========  ============================================================
+0      RUNNING     a run is in progress
+1      DONE        the last run taken has ended
+2      PASS        the last run taken ended without a mismatch
+3      REFUSED     the last request was refused
+12:8   MEMORY      memory of the first mismatch: 4b + m for macro m of band
+                   bank b, 16 and 17 for the disparity macros, 18 to 21 for
+                   flow macros 0 to 3
+23:16  ADDRESS     word address of the first mismatch
+26:24  ELEMENT     March element of the first mismatch, 1 to 5
+28     BACKGROUND  background of the first mismatch, 0 solid, 1 checkerboard
+=====  ==========  ============================================================
+
+The other bits read 0. A run that passes leaves 0x0000_0006. A run whose
+first mismatch is in memory 9 at address 37, in element 1 on the solid
+background, leaves 0x0125_0902. The failure fields are 0 unless the last run
+taken found a mismatch. RUNNING is seen only through the chains, because no
+read is accepted during a run.
+
+A request is taken only when the datapath is idle in the cycle in which the
+write is accepted:
+
+- no tile is open,
+- the result beat of the last pixel of every tile has been sent,
+- every configuration read accepted earlier has had its response beat sent,
+- no run is in progress.
+
+Otherwise the request is refused. REFUSED is set, every other status bit
+keeps its value, and the beat behind the request loses one cycle. Note that
+DONE and PASS of an earlier run survive a refusal, so you must check REFUSED
+before you trust them.
+
+To run the self-test from the SoC, you:
+
+1. stop sending pixels after the last beat of a tile, and wait until the
+   tile's last result and every outstanding read response have left on the
+   output stream;
+2. send the write to SELFTEST_CONTROL with bit 0 set and, right behind it, a
+   read of SELFTEST_STATUS;
+3. take the read's response. The read waits for the end of the run and
+   returns DONE and the run's PASS and failure fields, or REFUSED if the
+   request came too early. On an idle output its beat is sent L + 5 cycles
+   after the write was accepted.
+
+After a run the band and delay macros hold undefined contents. The contexts,
+the rest of the global page and the thermal unit keep their state, and the
+first tile after a run is processed like the first tile after a reset of
+``rst_n``. An ``rst_n`` reset during a run ends it, and SELFTEST_STATUS then
+reads 0. ``sensor_rst_n`` does not touch a run.
+
+Length and the stalled stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run takes L = 56,323 cycles of ``clk``, 56.3 us at 1.0 GHz. The controller
+issues one operation a cycle: four band steps of 6,400 cycles and six delay
+steps of 5,120, 56,320 operations, and three more cycles until the last read
+is compared.
+
+From the cycle in which the write is accepted to the end of the run,
+``s_axis_tready`` is low, so no beat is accepted, and ``m_axis_tvalid`` is
+low, so no result or response is sent. A run is therefore meant for start-up
+or for a test window in which your stereo pipeline sends no pixels, and your
+side of the input stream must hold its beats for about 56.3 us. The thermal
+sensor, the over-temperature alarm and the safety outputs work as without a
+run. ``clk`` must run at 1.0 ns or slower, and ``scan_en`` must stay 0.
+
+Power and supply drop
+~~~~~~~~~~~~~~~~~~~~~
+
+A run tests one group of macros at a time, and every macro of a step takes one
+access in every cycle of the step:
+
+========  =========================================  ======  ================
+steps     macros under test                          cycles  macro power
+========  =========================================  ======  ================
+1 to 4    macro m of each of the four banks, in      6,400   22.6 mW
+          step m + 1
+5 to 10   one delay macro, memories 16 to 21 in      5,120   20.0 mW
+          turn
+workload  all 22 macros                              -       39 mW
+========  =========================================  ======  ================
+
+The power counts 5.65 pJ for a band access and 20.0 pJ for a delay access,
+which *Harzburgite-SFC memory self-test plan*, section Power of each step,
+derives from the workload. Every step stays below the 39 mW of the workload,
+so averaged over the block a run draws less than the workload. Its current is
+concentrated, though. A delay macro under test draws eight times its workload
+power, and a band macro under test almost four times.
+
+The project's self-test IR check solves each rail in every step on the
+release layout, with every instance at its power in the sign-off's workload
+and each macro under test at its step power on top of its workload power. The
+logic keeps its workload power, although the datapath idles in a run, so the
+figures are an upper bound. On the layout of release 2.0 (run d3, sign-off run
+20) it reads:
+
+========  =======  =====  =====  ==========  ==========
+step      macros   VDD    VSS    sensor VDD  sensor VSS
+========  =======  =====  =====  ==========  ==========
+workload  39.4 mW  1.60%  1.46%  0.43%       0.36%
+1         23.0 mW  1.99%  1.90%  0.39%       0.33%
+2         23.0 mW  2.02%  1.92%  0.44%       0.37%
+3         23.0 mW  2.09%  2.01%  0.40%       0.33%
+4         23.0 mW  2.17%  2.09%  0.44%       0.37%
+5         20.4 mW  1.44%  1.29%  0.39%       0.32%
+6         20.4 mW  1.55%  1.42%  0.41%       0.34%
+7         20.4 mW  1.51%  1.39%  0.41%       0.34%
+8         20.4 mW  1.54%  1.43%  0.39%       0.32%
+9         20.4 mW  1.49%  1.34%  0.38%       0.32%
+10        20.4 mW  1.49%  1.39%  0.38%       0.32%
+========  =======  =====  =====  ==========  ==========
+
+The macro column includes the sensor's 0.4 mW. Every step is within 3% on
+each rail and 1% at the sensor's supply pins. The worst rail is step 4 at
+2.17% on ``VDD``, and the worst at the sensor is step 2 at 0.44%. The workload
+row agrees with the sign-off's 1.59% and 1.46% within 0.002 points. A band
+step raises the block's own drop by up to 0.57 points over the workload,
+because four macros draw their test power on top of their workload power in
+this bound, while the whole block draws less current from your grid than in
+the workload. Size your grid for the workload's current, and allow for the
+block's drop of up to 2.2% during a run.
+
+On the tester
+~~~~~~~~~~~~~
+
+The tester can start a run in two ways.
+
+In functional mode (``scan_en`` and ``test_mode`` 0) you send the
+configuration write on the input stream with the SELFTEST_STATUS read behind
+it, as the SoC does, and take the read's response from the output stream.
+
+Through the chains, the request is the flop ``u_unpack.selftest_request``. You
+load the chains with the state that they unload after a reset of ``rst_n``,
+with the request flop set. The status flops and the copies of RUNNING in
+``u_unpack``, ``u_band``, ``u_delay`` and ``u_gather`` (each
+``selftest_running``) must be loaded at 0, and the flops that a reset leaves
+unknown can take any value. The loaded state stands for the cycle in which the
+write would have been accepted. You then bring ``scan_en`` to 0 and give at
+least L + 1 = 56,324 pulses of ``clk`` at 1.0 ns or slower, with both resets
+deasserted, ``sensor_clk`` stopped and ``s_axis_tvalid`` held at 0.
+``test_mode`` can stay 1. With ``s_axis_tvalid`` at 1, a pulse after the end
+of the run would accept the held beat.
+
+You read the result in one of two ways. Either you send a read of
+SELFTEST_STATUS on the input stream and take its response from the output
+stream, or you raise ``scan_en``, unload the chains and decode the status from
+these flops of ``u_mbist``:
+
+=====================================  ========================================
+flop                                   status
+=====================================  ========================================
+``running``                            RUNNING
+``done``                               DONE
+``failed``                             1 when a mismatch was found; PASS is
+                                       DONE with ``failed`` at 0
+``refused``                            REFUSED
+``fail_memory``, ``fail_address``,     MEMORY, ADDRESS, ELEMENT and BACKGROUND
+``fail_element``, ``fail_background``
+=====================================  ========================================
+
+Their places in the chains come from the stitch of the release 2.0 layout, so
+you must take them from the release 2.0 netlist. A load through the chains
+clocks the macros with addresses and enables from the shifting flops, so a run
+started this way begins on unknown contents. For some faults the failure
+fields then differ from run to run, but whether the run passes does not.
 
 Layers and keep-outs
 --------------------

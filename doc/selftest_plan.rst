@@ -244,36 +244,50 @@ macro near the sensor. Each must stay within 3% per rail and 1% at the
 sensor's supply pins.
 
 ``make selftest-ir`` runs that check on every step, and on the workload for
-comparison, on the final layout of release 1.4 (``build/sfc_chain7_head``).
-It solves each rail fed at its pin shapes, with every macro at its power in
-the step and the logic at the workload's power. With each input toggling at
-half the clock rate, the workload reads 1.61% and 1.50% on the rails and
-0.42% and 0.39% at the sensor, against the sign-off's 1.60%, 1.45%, 0.45% and
-0.37% on the same layout, so the figures below may read up to 0.03 points low
-at the sensor. The logic keeps its workload power in every step, although
-the datapath idles during a run.
+comparison, on a final layout and its sign-off run. Every instance takes its
+power from the sign-off's power table of the same layout, which is priced at
+the workload's simulated activity. Each macro under test takes its step power
+on top of its workload power, in place of the fixed power that the sign-off
+adds, and every other macro keeps both. Each rail is fed at its M9 pin shapes
+and solved in OpenROAD, as the sign-off solves it. The logic keeps its
+workload power in every step, although the datapath idles during a run, so
+the figures are an upper bound. The workload must agree with the sign-off's
+drop within 0.1 points on each rail and at the sensor, or the check fails.
 
-====  ==========  ==========  ==========  ================  ================
-step  macros      VDD         VSS         sensor VDD        sensor VSS
-====  ==========  ==========  ==========  ================  ================
-1     22.59 mW    1.61%       1.51%       0.37%             0.34%
-2     22.59 mW    1.58%       1.48%       0.47%             0.46%
-3     22.59 mW    1.62%       1.54%       0.39%             0.35%
-4     22.59 mW    1.58%       1.48%       0.43%             0.41%
-5     20.00 mW    1.58%       1.48%       0.38%             0.35%
-6     20.00 mW    1.58%       1.48%       0.44%             0.41%
-7     20.00 mW    1.58%       1.48%       0.40%             0.35%
-8     20.00 mW    1.59%       1.52%       0.37%             0.34%
-9     20.00 mW    1.70%       1.65%       0.37%             0.34%
-10    20.00 mW    1.68%       1.57%       0.37%             0.34%
-====  ==========  ==========  ==========  ================  ================
+The check was first written with every input toggling at half the clock rate
+and the macros at their fixed power alone. On the layout of release 1.4 that
+happened to give the sign-off's figure within 0.05 points, but with its worst
+node elsewhere, and on the derivative's layout of run d2 it read 2.44% on VDD
+against the sign-off's 1.59%. The toggle rate put 87 mW on the logic, most of
+it in the adders, where the sign-off's simulated activity gives 19 mW, and d2
+had placed adders east of the last M9 strap. The schedule did not change
+with the corrected check, which gives on the layout of release 1.4
+(``build/sfc_chain7_head``, sign-off run 17):
 
-Every step passes. The worst rail is step 9 at 1.70%, and the worst at the
-sensor step 2 at 0.47%, which tests ``u_band.g_bank[2].g_macro[1]``. The check
-fails, as it must, on ``tests/cases/selftest_ir_over.tsv``, the workload's
-power map with 60 mW on each macro of bank 2: 13.54% and 13.14% on the rails
-and 2.61% and 2.42% at the sensor. The schedule in the specification is the
-one checked here.
+========  ==========  ==========  ==========  ================  ================
+step      macros      VDD         VSS         sensor VDD        sensor VSS
+========  ==========  ==========  ==========  ================  ================
+workload  39.40 mW    1.60%       1.45%       0.45%             0.37%
+1         22.99 mW    1.99%       1.91%       0.41%             0.34%
+2         22.99 mW    2.03%       1.91%       0.46%             0.38%
+3         22.99 mW    2.09%       2.01%       0.42%             0.35%
+4         22.99 mW    2.16%       2.08%       0.45%             0.38%
+5         20.40 mW    1.43%       1.29%       0.40%             0.33%
+6         20.40 mW    1.55%       1.42%       0.43%             0.35%
+7         20.40 mW    1.52%       1.40%       0.43%             0.36%
+8         20.40 mW    1.54%       1.43%       0.40%             0.34%
+9         20.40 mW    1.50%       1.35%       0.40%             0.33%
+10        20.40 mW    1.50%       1.39%       0.39%             0.33%
+========  ==========  ==========  ==========  ================  ================
+
+The macro column includes the sensor's 0.4 mW. Every step passes. The worst
+rail is step 4 at 2.16%, and the worst at the sensor step 2 at 0.46%, which
+tests ``u_band.g_bank[2].g_macro[1]``. The workload agrees with the sign-off
+within 0.002 points. The check fails, as it must, on
+``tests/cases/selftest_ir_over.tsv``, the workload's power map with 60 mW on
+each macro of bank 2: 12.64% and 12.09% on the rails and 1.85% and 1.48% at
+the sensor. The derivative's own layout is checked in the release run, and
+the integration notes, section Memory self-test, give its figures.
 
 If a delay step fails, the fallback is one delay access every other cycle
 (10.0 mW a macro). That doubles steps 5 to 10 to 10,240 cycles each and makes
@@ -285,7 +299,7 @@ Scan chains
 
 The self-test's 100 flops join the seven ``clk`` chains, about 14 on each, and
 the stitch keeps each of those chains within 1% of the others. Chain 7 stays
-the ``sensor_clk`` chain, from its falling-edge flop. The 58 spare flops are on
+the ``sensor_clk`` chain, from its falling-edge flop. The spare flops (58 in the plan, 49 in the layout) are on
 no chain.
 
 Timing
@@ -304,7 +318,8 @@ What was run
 The counts in section Flops and cells are the plan's, with the first
 synthesis beside them, and the utilisation is an estimate from the plan until
 the derivative is laid out. The IR check ran on the layout of release 1.4
-(section Power of each step). The reference model
+(section Power of each step), first with a toggle-rate model of the logic and
+then with the sign-off's power table. The reference model
 (``model/selftest_model.py``) and its 28 checks ran and pass, and
 ``model/gen_schedule.py`` writes ``derivative/sfc_mbist/schedule.json`` from
 it.
