@@ -99,16 +99,16 @@ sfc_mbist,bench_cycles,29046
 sfc_mbist,bench_latency_cycles,23
 sfc_mbist,bench_pixels_per_cycle,1
 sfc_mbist,bench_selftest_run_cycles,56323
-sfc_mbist,cell_area_um2,6931.62
+sfc_mbist,cell_area_um2,6974.23
 sfc_mbist,core_area_um2,36531.4
 sfc_mbist,die_area_um2,38226
 sfc_mbist,excepted_endpoints,162
 sfc_mbist,exceptions,22
-sfc_mbist,hold_slack_ns,0.001873
+sfc_mbist,hold_slack_ns,0.001934
 sfc_mbist,max_delays_ns,1
 sfc_mbist,period_ns,1
-sfc_mbist,power_mw,163.882
-sfc_mbist,setup_slack_ns,0.038818
-sfc_mbist,synth_cells,36337
+sfc_mbist,power_mw,163.983
+sfc_mbist,setup_slack_ns,0.04218
+sfc_mbist,synth_cells,36491
 sfc_mbist,timed_endpoints,61836
-sfc_mbist,wire_length_um,425669
+sfc_mbist,wire_length_um,428719
