@@ -59,6 +59,8 @@ DROPIN_DIR := $(VIEWS)/work/dropin
 DROPIN_PAIRS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	--pair $(mode)_$(corner) $(DROPIN_RELEASE_VIEWS)/$(DESIGN)_$(mode)_$(corner).lib $(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 DROPIN_COMPARE = python3 handoff/compare_liberty.py --tolerance $(DROPIN_TOLERANCE)
+DROPIN_ARCS := doc/dropin_arcs.rst
+DROPIN_TITLE := Release 2.0 against release 1.4: port arcs that moved
 
 # Compare a released block LEF, $(1), with a new one, $(2)
 define dropin_lef
@@ -83,6 +85,15 @@ mbist-dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 		--report $(DROPIN_DIR)/liberty.rpt $(DROPIN_PAIRS) || status=1; \
 	echo "dropin: report in $(DROPIN_DIR)/liberty.rpt"; \
 	test $$status -eq 0 || { echo "dropin: FAIL"; exit 1; }
+
+	@echo "dropin: the moved arcs, against $(DROPIN_ARCS)"
+	python3 handoff/dropin_summary.py $(DROPIN_DIR)/liberty.rpt --out $(DROPIN_DIR)/dropin_arcs.rst --title "$(DROPIN_TITLE)"
+	@cmp -s $(DROPIN_ARCS) $(DROPIN_DIR)/dropin_arcs.rst \
+		|| { diff $(DROPIN_ARCS) $(DROPIN_DIR)/dropin_arcs.rst | head -n 10 || true; \
+			echo "dropin: FAIL, $(DROPIN_ARCS) differs from the arcs of these views; copy $(DROPIN_DIR)/dropin_arcs.rst once the layout is final"; exit 1; }
+	@echo "dropin: the summary of a report with a moved table left out, which must fail"
+	sed '0,/^MOVED /{/^MOVED /d}' $(DROPIN_DIR)/liberty.rpt > $(DROPIN_DIR)/short.rpt
+	! python3 handoff/dropin_summary.py $(DROPIN_DIR)/short.rpt --out $(DROPIN_DIR)/short.rst --title "$(DROPIN_TITLE)"
 
 	@echo "dropin: altered LEF, which must fail"
 	sed '0,/^  SIZE /s/^  SIZE \([0-9.]*\)/  SIZE 1\1/' $(VIEWS)/$(DESIGN).lef > $(DROPIN_DIR)/altered.lef
