@@ -1,6 +1,95 @@
 Harzburgite-SFC release notes
 =============================
 
+The ``sfc`` block was first released as the layout of the frozen RTL, release
+1.0. ``rtl/`` is locked at that content, and the sign-off's lock check fails
+if one of its files changes. A later change of function is a patch applied to
+a copy of the sources in the release's build folder, which an ECO script then
+places on the released layout (release 1.1) or which is laid out anew as a
+drop-in (release 2.0). The outline measured at the freeze, 234.144 x
+168.480 um, caps the die area, and the die follows 56% utilisation below it
+(specification, section RTL freeze).
+
+Releases
+--------
+
+Each release is built into its own folder by the make target in the table,
+and signed off there by its configuration in ``signoff/``. The configurations
+and the project's checks that run beside them are described in the hand-off
+guide, section Sign-off.
+
+===========  ===========  ===========  ======================================  ======================================  ==================================
+release      commit       release run  layout                                  built by                                configuration
+===========  ===========  ===========  ======================================  ======================================  ==================================
+2.0          not yet      not yet      ``build/sfc_mbist``                     ``make mbist-layout``                   ``sfc_mbist.toml``
+1.4          ``16d1b2e``  17           ``build/sfc_chain7_head`` (block),      ``make chain7-layout                    ``sfc_chain7_head.toml``,
+                                       ``build/sfc_1200_chain7_head`` (grade)  chain7-grade-layout``                   ``sfc_1200_chain7_head.toml``
+1.3          ``c0c8c85``  14           ``build/sfc_1200``                      ``make grade-layout``                   ``sfc_1200.toml``
+1.2          ``ca61d6f``  13           ``build/sfc_capture``, a copy of 1.1    ``make capture-layout``                 ``sfc_capture.toml``
+1.1          ``ca65a78``  10           ``build/sfc_band_write_delay``          ``make eco-layout``                     ``sfc_band_write_delay.toml``
+1.0          ``4cdd5d1``  8            ``build/sfc``                           ``make finish``                         ``sfc.toml``
+===========  ===========  ===========  ======================================  ======================================  ==================================
+
+Release 2.0
+-----------
+
+Release 2.0 is the derivative ``sfc_mbist`` of the 1.0 GHz block. It adds a
+memory self-test and spare cells for later metal-only ECOs, and it is laid out
+anew as a drop-in for release 1.4. It has not had its release run yet. The
+figures below are those of its first whole sign-off, run 19 at commit
+``0fa8cd6``, on the layout of run d2 (``runs/mbist.rst``).
+
+The self-test runs March C- on the 22 macros. You start it through
+SELFTEST_CONTROL and read its result in SELFTEST_STATUS, both in the global
+page (specification, section Memory self-test, and interface, section Global
+page). Its structure, size, schedule and the IR drop of each step are planned
+in ``doc/selftest_plan.rst``, and ``model/selftest_model.py`` is the reference
+model of a run. The sources are the RTL and bench of release 1.1 with the scan
+benches of release 1.4 and the derivative's patches in
+``derivative/sfc_mbist/``, applied to a copy in ``build/sfc_mbist/src`` by
+``make mbist-sources``. ``make mbist-layout`` synthesizes the copy and lays it
+out on the floorplan of release 1.1 with the outline and signal pins of
+release 1.4's final DEF, 49 spare groups of eight cells on a 20 um grid, and
+chain 7 started on its falling-edge flop. The macros and the sensor stand
+where release 1.1 has them. The first layout, run d1, failed its sign-off
+(run 18) because the spare flops' clock pins were left unconnected. In run d2
+they join ``clk``.
+
+=====================  ==============================================================
+item                   run 19, the layout of run d2
+=====================  ==============================================================
+verdict                SIGNOFF PASS, 31 checks, with the ports, pins, pin order and
+                       outline of release 1.4 kept
+setup                  +38.8 ps at SS, +177.6 at TT, +255.2 at FF; shift +849.4 ps at SS
+hold                   +10.5 ps at SS, +6.1 at TT, +1.87 at FF
+cells                  36,337 synthesized, 41,982 in the final netlist, 392 of them spare
+floorplan check        56.2% utilisation, ``clk`` chains of 1,294 to 1,295 flops
+IR drop                1.59%
+power                  163.9 mW at the workload (TT), 145.0 mW of it in the macros
+bench                  16 items passed and 24 at gate level, ``selftest`` among them
+mutants                29 of 30 and 20 of 20
+coverage               100% of 1,118 lines and 499 branches
+=====================  ==============================================================
+
+On the derivative's RTL, the 11 bench runs of release 1.1 pass, and so does
+the new run ``selftest`` with 21 fault runs, refused requests and resets in a
+run. The sign-off's fault, a comparator that never reports a mismatch, is
+caught by ``selftest``. ``make mbist-selftest-scan`` starts a run through the scan
+chains on the routed netlist, and its 5 cases of 56,323 cycles each end with
+the model's status. ``make selftest-ir`` checks every step of the schedule
+with each macro at its step power. On the layout of release 1.4 it found at
+most 1.70% on a rail and 0.47% at the sensor, and on the layout of run d2
+2.44% and 0.44%. The latter's rail figures are pessimistic, since its
+workload reads 2.44% where the sign-off reads 1.59% on the same layout.
+
+Open for release 2.0:
+
+- The capture test fails its load of all ones. It unloads 64 unknown bits, all
+  of them from the band's read register ``u_band.bank_pixel``, because with
+  every scan flop at 1 the self-test's pipeline drives a read and a write of
+  one band word on one edge. A functional run never reaches that state.
+- The documents of the derivative's layout and hand-off, and its release run.
+
 Release 1.4
 -----------
 
@@ -23,7 +112,16 @@ is sampled on the falling edge of the shift clock, so you must hold it until
 then (integration notes, section Scan), and scan patterns must be generated
 from the 1.4 netlists. No cell was added, removed, resized or moved, and the
 base layers, clock tree, pins and block LEF are those of releases 1.1 and 1.3.
-The 1.0 GHz block's ECO rerouted 5 nets, and the grade's 4.
+The 1.0 GHz block's ECO rerouted 5 nets, against a goal of at most 7, and the
+grade's 4, against at most 6. The frozen check compared each layout with the
+final DEF of release 1.1 or 1.3 and found the base layers, clock tree, ports,
+pins, pin order and outline kept.
+
+ECO chain7_head starts from the routed databases of release 1.1, which release
+1.2 shares, and of the grade. ``make chain7-layout chain7-grade-layout``
+writes ``build/sfc_chain7_head`` and ``build/sfc_1200_chain7_head``. The ECO
+is described in the floorplan document, section ECO chain7_head, and its runs
+in ``runs/chain7.rst``.
 
 =====================  ============================================  ============================================
 figure                 1.0 GHz block (on release 1.1)                1.2 GHz grade (on release 1.3)
@@ -136,6 +234,9 @@ the SDF's, which is fixed, and these:
   (warning 191), whose arcs then take their unconditional value.
 - Hold at FF is met by 1.30 ps on the 1.0 GHz block, against 1.35 ps in
   release 1.1.
+- The Liberty check takes its tolerance on the ``falling_edge`` output arcs,
+  which releases 1.1 to 1.3 have on ``scan_out[7]``, from the figure counted
+  from the rising edge, so it is looser on those arcs than elsewhere.
 
 Release 1.3
 -----------
@@ -155,8 +256,16 @@ is the RTL of release 1.1, cycle for cycle, synthesized and laid out again
 with ``clk`` at 833 ps at SS, 0.63 V, 100 C, on the floorplan of release 1.1.
 The 1.0 GHz block of releases 1.1 and 1.2 is unchanged. The grade is a
 drop-in for it: the same ports, outline, pin shapes and order, sensor place,
-M8 and M9 supply pins and block LEF. Its timing views, netlists, parasitics
-and GDS differ, and so does its current.
+M8 and M9 supply pins and block LEF, and it gives the same result in every
+cycle. Its timing views, netlists, parasitics and GDS differ, and it draws
+1.20 times the power, so the SoC grid's share of the supply drop is smaller
+(integration notes, sections Speed grades and Supply).
+
+``make grade-layout`` builds the grade in ``build/sfc_1200`` from the sources
+of release 1.1 with the grade's test patch (``grade/sfc_1200/test.patch``).
+Its closure is described in the floorplan document, section Speed grade
+1.2 GHz, and its runs in ``runs/grade.rst``. Releases 1.0 to 1.2 stay as they
+were.
 
 =====================  ===================================================
 figure                 release 1.3, the 1.2 GHz grade (sign-off run 14)
@@ -233,15 +342,26 @@ Known limitations of release 1.3 are those of release 1.2 below, and these:
 
 - Setup at SS is met by 15.6 ps. During closure the margin moved by 10 to 15 ps
   with small changes of the placement, so a later change of the grade's layout
-  may need another closure step. SLVT on the critical cones and useful skew,
-  the plan's later steps, were not applied.
+  may need another closure step. The plan's bar of +45 ps at placement was not
+  reached. SLVT on the critical cones and useful skew, the plan's later steps,
+  were not applied, since the grade met without them.
 - Hold at FF is met by 2.2 ps, with the same SRAM margins as the 1.0 GHz block.
 - The supply is not a drop-in. The grade's own drop leaves the SoC grid 0.51%
   at the sensor's pins against the 1% limit, where release 1.1 left 0.55%.
-- The locked four-state reset bench runs ``clk`` at 1.0 ns, and the capture
-  test gives its pulses 1.0 ns apart in a simulation without delays.
+- The locked four-state reset bench runs ``clk`` at 1.0 ns, so the grade's
+  netlist is checked there at the clock ratio of the 1.0 GHz block, and the
+  capture test gives its pulses 1.0 ns apart in a simulation without delays.
 - The SDF has the limitation of release 1.2 below: OpenSTA leaves 9,192 cells
   unannotated. Fixed in release 1.4.
+- ``make bench-random`` can't read the grade's cases.
+
+.. image:: layout_1200.png
+   :width: 480px
+   :alt: Final layout of the 1.2 GHz grade
+
+The final layout of the grade, the layout of sign-off run 14, drawn as the
+block's in release 1.1 (``make pictures BUILD=build/sfc_1200``). The macros,
+the sensor and the pins stand where release 1.1 has them.
 
 Release 1.2
 -----------
@@ -272,7 +392,16 @@ The block of release 1.2 is the layout of release 1.1, timed in a third mode,
 at-speed capture (``constraints/capture.sdc``), with the locked capture
 limits. No cell, wire, port or pin changed. The capture mode holds
 ``scan_en`` at 0 and ``test_mode`` and both resets at 1, and keeps the
-functional clocks, budgets and crossing bounds.
+functional clocks, budgets and crossing bounds, so it differs from function
+only in the reset network.
+
+``make capture-modes`` compares the endpoint slacks of the two modes from the
+sign-off's reports. ``make capture-test`` shows on the final netlist that two
+at-speed pulses after a scan load give the state of two functional cycles, and
+it fails on a netlist whose clock gates take ``test_mode`` as their test
+enable. The launch-on-capture procedure is in the specification, section
+Test, and in the integration notes, section Scan. The runs are recorded in
+``runs/capture.rst``.
 
 =====================  =========================================================
 figure                 release 1.2 (sign-off run 13)
@@ -297,6 +426,8 @@ Changes from release 1.1:
   tester.
 - The bench checks, in every run, the read schedule that surviving mutant 4
   is argued against.
+- The safety outputs keep their 20 fF load in every mode, and the sign-off's
+  constraint check holds it.
 - New views: Liberty and SDC of the capture mode, SDF at SS, TT and FF, the
   SRAM models, and the capture endpoint list.
 
@@ -379,8 +510,22 @@ on the band's input, so that a band read and a band write of one word never
 fall on one edge (see the specification, section Band hand-off). The ECO
 added 75 cells (31 stage registers, 30 inverters, one NOR2, 8 scan enable leaf
 buffers and 5 hold buffers of the routed repair), moved no 1.0 cell and routed
-143 nets again. The ports, pins, pin order and outline are those of release
+143 nets again, within its goals of at most 80 cells added, none moved and
+160 nets rerouted. The ports, pins, pin order and outline are those of release
 1.0, and so are the block LEF and the SDC views, byte for byte.
+
+ECO band_write_delay is a patch and a script on the released layout, as the
+requirements ask of a change after release. ``eco/band_write_delay/`` holds
+the RTL patch, the test patch and the layout script. ``make eco-layout``
+applies both patches to a copy of the frozen sources in
+``build/sfc_band_write_delay/src``, synthesizes the copy with the frozen
+synthesis script as the reference for equivalence, and runs the script on the
+routed 1.0 database. The script places the 31 stage registers with their
+inverters and reset gate beside the band's input registers, clocks them and
+stitches them into the scan chains, gives their scan enable pins new leaf
+buffers, routes the changed nets, and repairs and fills as the 1.0 flow does.
+The ECO is described in the floorplan document, section ECO band_write_delay,
+and its runs in ``runs/eco_layout.rst`` and ``runs/eco_bench.rst``.
 
 =====================  =========================================================
 figure                 release 1.1 (sign-off run 10)
@@ -451,6 +596,18 @@ band's same-edge access at W = 1, which is fixed, and these:
   and they keep the sizes of the leaf drivers that they copy.
 - The block has 40,693 cells against the estimate of about 50,000.
 
+.. image:: layout.png
+   :width: 480px
+   :alt: Final layout of releases 1.1 and 1.2
+
+The final block of releases 1.1 and 1.2, 231.3 x 165.2 um, drawn with its
+cells and macros and without wires (the layout of sign-off run 10). It shows
+the memory columns, with a bank under the thermal sensor (the small box left
+of centre), the unpacker along the west edge, where the input stream enters,
+and the back end along the east edge, where the output stream leaves.
+The routing is drawn in ``doc/layout_routing.png``, and the ECO's cells beside
+the band's input registers in ``doc/eco_band.png``.
+
 Release 1.0
 -----------
 
@@ -465,7 +622,8 @@ final database, DEF and GDS that the run's sign-off read.
 The block is the one that sign-off run 7 signed off. No input of a layout
 stage changed between ``7d02e32`` and this commit, and run 8 rebuilt the
 layout from the committed files into a final DEF equal to run 7's (sha256
-``8fa43ad5...``).
+``8fa43ad5...``). ``make finish`` still rebuilds that database exactly, and
+sign-off runs 9, 10 and 12 signed it off again.
 
 =====================  =========================================================
 figure                 release 1.0 (sign-off run 8)
