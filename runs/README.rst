@@ -95,6 +95,8 @@ d2      spare flops on clk          sign-off  +38.8   0    +1.87   -         0  
                                                                                             recorded
 d3      band write guard            sign-off  +42.2   0    +1.93   -         0      6,974   so20 SIGNOFF PASS,
                                                                                             recorded
+so21    release run of 2.0          sign-off  +42.2   0    +1.93   -         0      6,974   SIGNOFF PASS under the
+                                                                                            release bars, 69 min
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -122,4 +124,5 @@ the recorded sign-off runs so15 and so16, whose figures the rows of h1 and h2
 give, and ``so17.rst`` the release run of release 1.4, whose row gives the
 1.0 GHz block's figures. ``mbist.rst`` records the first layouts of the
 self-test derivative (d1, d2), their whole sign-off runs so18 and so19, and
-the layout of release 2.0 (d3) with its recorded sign-off run so20.
+the layout of release 2.0 (d3) with its recorded sign-off run so20, and
+``so21.rst`` the release run of release 2.0.

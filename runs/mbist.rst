@@ -114,12 +114,12 @@ macro 3. With the sign-off's power, resistances and M9 feeds the router's
 solver still read 1.92% on VDD, so the check now prices every instance from
 the sign-off's power table and solves in OpenROAD:
 
-======  =================  ===========  ===========
+======  =================  ============  ===========
 layout  sign-off VDD/VSS   check before  check after
-======  =================  ===========  ===========
-1.4     1.60% / 1.45%      1.61 / 1.50  1.60 / 1.45
-d2      1.59% / 1.45%      2.44 / 2.29  1.59 / 1.45
-======  =================  ===========  ===========
+======  =================  ============  ===========
+1.4     1.60% / 1.45%      1.61 / 1.50   1.60 / 1.45
+d2      1.59% / 1.45%      2.44 / 2.29   1.59 / 1.45
+======  =================  ============  ===========
 
 Run d3
 ------
@@ -177,15 +177,15 @@ cells                            36,491 synthesized; 42,476 standard cells in th
 
 Worst paths (``make mbist-paths`` with the router's parasitics, and run 20):
 
-========  ==============================================  ==============================================
-stage     the block's worst path                          the self-test's worst path
-========  ==============================================  ==============================================
-placed    +43.6 ps, ``u_triangulate.d11_tag[3]`` to        +96.6 ps, ``u_mbist.selftest_expect_odd`` to
-          ``d12_nx_t1[18]``                               ``u_mbist.fail_address[0]``
-final     +59.7 ps, ``u_triangulate.d13_x_t_high[0]`` to   +162.9 ps, ``u_mbist.selftest_expect_even`` to
-          ``d14_x_t[34]``                                 ``u_mbist.fail_address[0]``
-run 20    +42.2 ps SS, the same path                      not reported by the sign-off
-========  ==============================================  ==============================================
+======  ==============================================  ==============================================
+stage   the block's worst path                          the self-test's worst path
+======  ==============================================  ==============================================
+placed  +43.6 ps, ``u_triangulate.d11_tag[3]`` to       +96.6 ps, ``u_mbist.selftest_expect_odd`` to
+        ``d12_nx_t1[18]``                               ``u_mbist.fail_address[0]``
+final   +59.7 ps, ``u_triangulate.d13_x_t_high[0]`` to  +162.9 ps, ``u_mbist.selftest_expect_even`` to
+        ``d14_x_t[34]``                                 ``u_mbist.fail_address[0]``
+run 20  +42.2 ps SS, the same path                      not reported by the sign-off
+======  ==============================================  ==============================================
 
 The guard's path, from the write registers to the band macros' write
 enables, has +329.5 ps on the final layout. The project's checks on d3:
