@@ -537,16 +537,16 @@ The worst paths of the layout of release 2.0 (run d3), from
 ``make mbist-paths`` (``scripts/selftest_paths.tcl``, with the router's own
 parasitics) and from sign-off run 20 at SS:
 
-========================  ==============================================  ==============================================
-stage                     the block's worst path                          the self-test's worst path
-========================  ==============================================  ==============================================
-placed                    +43.6 ps, ``u_triangulate.d11_tag[3]`` to        +96.6 ps, ``u_mbist.selftest_expect_odd`` to
-                          ``d12_nx_t1[18]``                               ``u_mbist.fail_address[0]``
-final                     +59.7 ps, ``u_triangulate.d13_x_t_high[0]`` to   +162.9 ps, ``u_mbist.selftest_expect_even``
-                          ``d14_x_t[34]``                                 to ``u_mbist.fail_address[0]``
-sign-off run 20, SS       +42.2 ps, ``u_triangulate.d13_x_t_high[0]`` to   not reported by the sign-off
-                          ``d14_x_t[34]``
-========================  ==============================================  ==============================================
+===================  ==============================================  ============================================
+stage                the block's worst path                          the self-test's worst path
+===================  ==============================================  ============================================
+placed               +43.6 ps, ``u_triangulate.d11_tag[3]`` to       +96.6 ps, ``u_mbist.selftest_expect_odd`` to
+                     ``d12_nx_t1[18]``                               ``u_mbist.fail_address[0]``
+final                +59.7 ps, ``u_triangulate.d13_x_t_high[0]`` to  +162.9 ps, ``u_mbist.selftest_expect_even``
+                     ``d14_x_t[34]``                                 to ``u_mbist.fail_address[0]``
+sign-off run 20, SS  +42.2 ps, ``u_triangulate.d13_x_t_high[0]`` to  not reported by the sign-off
+                     ``d14_x_t[34]``
+===================  ==============================================  ============================================
 
 No self-test cell lies on the block's worst paths, which run stage to stage
 in the triangulation's multipliers, as in release 1.1. The self-test's own

@@ -254,7 +254,8 @@ A write at pulse k needs ``write_pending`` set before it, which needs
 
 A delay macro has one port, whose enable, write enable and address pins select
 a single read or a single write in a cycle, so no state gives it a read and a
-write on one edge, in any release.
+write on one edge, in any release. This rests on an argument from the macro's
+pins, not on a proof, and the delay needs no constraint either.
 
 Supply
 ------

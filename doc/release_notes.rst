@@ -21,7 +21,7 @@ guide, section Sign-off.
 ===========  ===========  ===========  ======================================  ======================================  ==================================
 release      commit       release run  layout                                  built by                                configuration
 ===========  ===========  ===========  ======================================  ======================================  ==================================
-2.0          not yet      not yet      ``build/sfc_mbist``                     ``make mbist-layout``                   ``sfc_mbist.toml``
+2.0          ``5d0a3e2``  21           ``build/sfc_mbist``                     ``make mbist-layout``                   ``sfc_mbist.toml``
 1.4          ``16d1b2e``  17           ``build/sfc_chain7_head`` (block),      ``make chain7-layout                    ``sfc_chain7_head.toml``,
                                        ``build/sfc_1200_chain7_head`` (grade)  chain7-grade-layout``                   ``sfc_1200_chain7_head.toml``
 1.3          ``c0c8c85``  14           ``build/sfc_1200``                      ``make grade-layout``                   ``sfc_1200.toml``
@@ -33,62 +33,170 @@ release      commit       release run  layout                                  b
 Release 2.0
 -----------
 
-Release 2.0 is the derivative ``sfc_mbist`` of the 1.0 GHz block. It adds a
-memory self-test and spare cells for later metal-only ECOs, and it is laid out
-anew as a drop-in for release 1.4. It has not had its release run yet. The
-figures below are those of its first whole sign-off, run 19 at commit
-``0fa8cd6``, on the layout of run d2 (``runs/mbist.rst``).
+Release 2.0 of the ``sfc`` block is commit ``5d0a3e2``, signed off by sign-off
+run 21, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty
+HOME. The run rebuilt releases 1.0 to 1.4, whose 20, 18, 28, 29, 28 and 28
+views equal the tables of their release notes below, and whose 1.3 and 1.4
+final DEF and GDS equal the checksums that the notes give. Release 1.4 is
+therefore signed off by run 17 and by its checksums, and was not signed off
+again. The run then signed off ``signoff/sfc_mbist.toml`` under the release
+bars with SIGNOFF PASS (32 checks, the record among them, 19 of 19 figures
+within 2% of run 20), and every project check, the self-test IR check, the
+band macro pins proof, the run through the scan chains, the views and the
+drop-in check passed. It took 69 minutes.
 
-The self-test runs March C- on the 22 macros. You start it through
-SELFTEST_CONTROL and read its result in SELFTEST_STATUS, both in the global
-page (specification, section Memory self-test, and interface, section Global
-page). Its structure, size, schedule and the IR drop of each step are planned
-in ``doc/selftest_plan.rst``, and ``model/selftest_model.py`` is the reference
-model of a run. The sources are the RTL and bench of release 1.1 with the scan
-benches of release 1.4 and the derivative's patches in
-``derivative/sfc_mbist/``, applied to a copy in ``build/sfc_mbist/src`` by
-``make mbist-sources``. ``make mbist-layout`` synthesizes the copy and lays it
-out on the floorplan of release 1.1 with the outline and signal pins of
-release 1.4's final DEF, 49 spare groups of eight cells on a 20 um grid, and
-chain 7 started on its falling-edge flop. The macros and the sensor stand
-where release 1.1 has them. The first layout, run d1, failed its sign-off
-(run 18) because the spare flops' clock pins were left unconnected. In run d2
-they join ``clk``.
+Release 2.0 is the derivative ``sfc_mbist`` of the 1.0 GHz block, laid out
+anew as a drop-in for release 1.4. It adds a memory self-test, which runs
+March C- on the 22 macros and reports the first mismatch, and 49 groups of
+spare cells for later metal-only ECOs. You start a run through
+SELFTEST_CONTROL and read its result in SELFTEST_STATUS, both on the global
+page (integration notes, section Memory self-test). A run takes 56,323 cycles,
+56.3 us at 1.0 GHz, and the input stream stalls for all of it. BLOCK_INFO
+reads version 0x02. Every pixel gives the same result in every cycle as in
+release 1.4 while the self-test is idle.
+
+The outline, the signal and supply pins and the block LEF are those of
+release 1.4, and the macros and the sensor stand where release 1.1 has them.
+The standard cells, the scan chains and the clock tree are new, so you must
+generate scan patterns from the 2.0 netlist and time the SoC with the 2.0
+Liberty models (section Port timing below). The seven ``clk`` chains hold
+1,294 or 1,295 flops and chain 7 holds 62 from its falling-edge flop, as in
+release 1.4. The spare flops are on no chain.
+
+The band now drops a write to the word that its bank reads on the same edge,
+so that no scan load can give a band register file a read and a write of one
+word on one edge (``make macro-pins-proof``). Releases 1.1 to 1.4 have no
+such guard, and the integration notes, section Scan, give the pattern
+generator's constraint for them.
 
 =====================  ==============================================================
-item                   run 19, the layout of run d2
+item                   run 21, the layout of run d3
 =====================  ==============================================================
-verdict                SIGNOFF PASS, 31 checks, with the ports, pins, pin order and
-                       outline of release 1.4 kept
-setup                  +38.8 ps at SS, +177.6 at TT, +255.2 at FF; shift +849.4 ps at SS
-hold                   +10.5 ps at SS, +6.1 at TT, +1.87 at FF
-cells                  36,337 synthesized, 41,982 in the final netlist, 392 of them spare
-floorplan check        56.2% utilisation, ``clk`` chains of 1,294 to 1,295 flops
-IR drop                1.59%
-power                  163.9 mW at the workload (TT), 145.0 mW of it in the macros
+verdict                SIGNOFF PASS under the release bars, with the ports, pins, pin
+                       order and outline of release 1.4 kept
+setup                  +42.2 ps at SS, +207.9 at TT, +280.7 at FF; shift +848.3 ps at SS
+hold                   +10.7 ps at SS, +6.7 at TT, +1.93 at FF
+cells                  36,491 synthesized, 42,476 in the final netlist, 539 of them spare
+floorplan check        56.29% utilisation, ``clk`` chains of 1,294 to 1,295 flops
+IR drop                1.59% on VDD, 1.46% on VSS; the sensor's pins 0.43% and 0.36%
+self-test IR drop      worst rail step 4 at 2.17%, worst at the sensor step 2 at 0.44%
+power                  164.0 mW at the workload (TT)
 bench                  16 items passed and 24 at gate level, ``selftest`` among them
 mutants                29 of 30 and 20 of 20
 coverage               100% of 1,118 lines and 499 branches
+capture test           4 loads of 9,126 bits, the load of all ones among them, with
+                       0 mismatches and 0 unknown bits
 =====================  ==============================================================
 
-On the derivative's RTL, the 11 bench runs of release 1.1 pass, and so does
-the new run ``selftest`` with 21 fault runs, refused requests and resets in a
-run. The sign-off's fault, a comparator that never reports a mismatch, is
-caught by ``selftest``. ``make mbist-selftest-scan`` starts a run through the scan
-chains on the routed netlist, and its 5 cases of 56,323 cycles each end with
-the model's status. ``make selftest-ir`` checks every step of the schedule
-with each macro at its step power. On the layout of release 1.4 it found at
-most 1.70% on a rail and 0.47% at the sensor, and on the layout of run d2
-2.44% and 0.44%. The latter's rail figures are pessimistic, since its
-workload reads 2.44% where the sign-off reads 1.59% on the same layout.
+``make signoff`` writes the views of release 2.0 to ``build/sfc_mbist/views/``.
+The manifest of the release run lists:
 
-Open for release 2.0:
+=============================  ===========  ================================================================
+view                           bytes        sha256
+=============================  ===========  ================================================================
+``sfc.gds``                     72,888,328  8cd23bc39561db7164a5e322fc57e4a28f1e89f0a43090b6b2f039cf24324963
+``sfc.v``                        5,572,426  5086a140d8c64cc67cb5f5025bc7130f910310ef7a0ffec7590ebd02d519e895
+``sfc_lvs.v``                   12,726,033  f2f4eebad4e2cd1ea4ad13e30a64998586fc6ee6c188202386c4f9240cd482a8
+``sfc.lef``                         31,308  73063c58ab39c2b3d18abbd37b9df668eda6ab10f7f473391288adf42656e813
+``sfc.spef``                    61,234,247  d5ddf0d81bf829493524f1b0c9f13097f45dfa37c4dbdf6d2f3f63db0879f1c1
+``sfc_func.sdc``                    88,748  f251268cd405b979a6b013c12ef064302508aae66996b86b8e1c45f8b7733661
+``sfc_shift.sdc``                   88,786  e46d0ee8ca872e1fce490fb2b8035b97ec7c7758bcb3d287b491d39057b0ae51
+``sfc_capture.sdc``                 88,614  5929e57409efb8d19a32669610cf9a4f25e4ccff99032859b76932a24fa055d9
+``sfc_func_ss.lib``                454,365  b74efe4926183ef3ee29ba0165914f697f4bf87c2eedbad28ba7cb09a1d40327
+``sfc_func_tt.lib``                467,545  73f6c0cdcc3357bfde921f9e115decbbc3fef83d47d5f6768781689f49ab1e90
+``sfc_func_ff.lib``                458,681  4f57484d9b93bfeb4302316c09e90652eba7391e6ac48995379e9d6a7a2a382a
+``sfc_shift_ss.lib``               452,602  c173357ee794ffeef7ce0458166fd85e88a2bdfa5c0621ea0b5d0581c89a59b4
+``sfc_shift_tt.lib``               465,830  369e2873072e846a2d41cc917a9bec942ef3465543cb1bbf0082cbe8219f2497
+``sfc_shift_ff.lib``               456,970  6d6373a2db92ae8aa329d396b84145fbd1bf0d54aaaf18f43b909ff74560ba5b
+``sfc_capture_ss.lib``             452,604  ca7eb6fd08c62977114df2566916133565d7b6d5ebdc776e41bfba4b058761ad
+``sfc_capture_tt.lib``             465,828  b3df4d34b3a8edc901494dbf06657c1db45f1f5217c49b28a07486c6451ae186
+``sfc_capture_ff.lib``             456,974  0014e256d8461b34f508233d29b82cf7895d9c892a29628f1072bd757fdc4b70
+``thermal_sensor.lef``               6,818  f11b5c575ee0aa5ca8be50d2519a6d116c19e0ca604e9cf9c65da57614f00987
+``thermal_sensor_ss.lib``            4,037  d2773de253d79c8f022547dcd1be30b49424b393a07a0c5813f8fbdda07a029f
+``thermal_sensor_tt.lib``            4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
+``thermal_sensor_ff.lib``            4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
+``thermal_sensor.v``                   192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
+``sfc_ss.sdf``                 139,311,891  f1008bc7299ffff9b0fa5c8a10a9e8a2f2263dd39c3441d4b739c84005d6a52f
+``sfc_tt.sdf``                 139,254,011  60508fa2466e8efb2331b57da123bc1b4e7e141f2883cc6b6c65ff9b20c6dd1b
+``sfc_ff.sdf``                 139,154,114  08b216ed798aedb1e85f19fb55ff2bbfa5e5bfb77c392b11043168c7d21624e6
+``fakeregfile_128x64.v``             9,960  07056ba559418c55c0cbe1e963912385d96a445c53e5042f8c247f9ad7a1bac3
+``fakeram_256x128.v``                9,120  5f0044fd254c872ae308c6f789d3324e6dd7f08cf7fea22999d6c29b1f6c7799
+``sfc_capture_endpoints.tsv``      113,473  e726c83961cd9ae9d70d3e116202ee580108cf21be25a2cc6af2484714939f3a
+``sfc_rtl.f``                          274  df4cb6b4b83fb3d05cf09373da3a85f5b2d6df872e08b797b8610b9c3f0d9671
+``sfc_floorplan.rst``               29,934  c27144a2f41ccb899587a51ca80629c35eef6e3665e617807c0eb493702d2951
+``rtl/sfc_clock_gate.v``               291  37e8e929e2f0beb561a9b091dcb49feadac1baa4aa34e3ae013c33900326f4d9
+``rtl/sfc_sync.v``                     446  7279dd03f84ddb42a0007cdec914dbb71d3387e65de1c486c6d895db03fd3212
+``rtl/sfc_reset_sync.v``             1,209  b707a6ee354bdfa5bec296e2e8ab93c976763fc263cc0dff0521692fd33436a5
+``rtl/sfc_band_ram.v``                 631  33b6becaba9f44f5ee5f127ac592c33c4421f7cdc8cf6f1e3dde5d617be84d64
+``rtl/sfc_delay_ram.v``                471  11e2bcc2e7148cad939adf2e9cf251cdf1a280350411700985d485566f91efbb
+``rtl/sfc_unpack.v``                20,154  d9bc929d489cde28af401abbfabf1ec9d9f3f83e48573737c5ec13c2ed936afd
+``rtl/sfc_band.v``                  17,522  3c586694b8fd1702b8258590e548a054934e322fa1e65bc5c6328e63b4f7738b
+``rtl/sfc_delay.v``                 18,640  db54b99e7b1e397c066e1c81540e5a0eb8f2f6990cef82bcf8becefd2a03eb73
+``rtl/sfc_gather.v``                 9,084  879c142e073576c58809cea159905e0276fb78f399859e561907f6b9fcf2bbd1
+``rtl/sfc_check.v``                  4,291  6468827163f26ff1e8a1bba3355f677ea80ae4624435c418e2471edd4224c4ba
+``rtl/sfc_recip.v``                  9,467  1f44f8b46e1173bbf91e084cf19ffa58637e7c162943b5c4fed3eff3ea3f7380
+``rtl/sfc_triangulate.v``           11,685  26d97a4731d59644edcfa37390460ce3cc863bdaba833314bd8909b2929b065e
+``rtl/sfc_pack.v``                   3,672  7267b2b6d4a69a6545b909f2dc36a0e7c06e898e0de142524d5fe755ca65e3de
+``rtl/sfc_thermal.v``                9,628  2a21299bcca32b38b5d1326783ed02accfc06eb686d4196fc0c3b7467356399b
+``rtl/sfc_mbist.v``                  8,733  82487062ac4e598193ae876045ec9b4eb80d90e318ab81e4a4e53830bd794007
+``rtl/sfc.v``                       20,122  98cec89ee55de1863f66c8ea4cebbe2df672d3f2e8d73a527704f5f35b2fa96b
+=============================  ===========  ================================================================
 
-- The capture test fails its load of all ones. It unloads 64 unknown bits, all
-  of them from the band's read register ``u_band.bank_pixel``, because with
-  every scan flop at 1 the self-test's pipeline drives a read and a write of
-  one band word on one edge. A functional run never reaches that state.
-- The documents of the derivative's layout and hand-off, and its release run.
+The RTL files are those that ``make mbist-sources`` writes and that the
+layout was synthesized from, listed in ``sfc_rtl.f`` (hand-off guide). The
+SRAM models are the derivative's, which return an unknown word for a read
+that meets a write of the same word on one edge and take injected faults
+(hand-off guide, section SRAM models). OpenSTA reads each SDF back with
+41,260 of 41,260 cells annotated at SS, TT and FF, and 926,886 of 948,348
+cell arcs, 138,649 of 138,673 wires and 182,159 of 191,512 timing checks.
+The arcs it leaves out are conditional IOPATH and width entries, as in
+release 1.4.
+
+Port timing
+~~~~~~~~~~~
+
+``make mbist-dropin-check`` found the block LEF equal to release 1.4's and
+every port arc of the nine Liberty views present in both releases. 4,326 of
+8,718 tables moved by more than its tolerance of 5 ps, in 289 arcs, which
+*Release 2.0 against release 1.4: port arcs that moved* lists with both
+releases' figures. The largest moves at SS are:
+
+=======================  ========================  ==============  ======  ======
+pin                      arc                       change at SS    1.4     2.0
+=======================  ========================  ==============  ======  ======
+``scan_out[3]``          clock to output, late     -187.1 ps       657.6   471.1
+``s_axis_tdata[36]``     setup                     +117.9 ps       -80.3   36.6
+``s_axis_tdata[37]``     setup                     +109.1 ps       -80.7   28.1
+``scan_out[5]``          clock to output, late     +106.3 ps       537.5   643.7
+``s_axis_tuser[0]``      setup                     -95.3 ps        242.9   162.9
+``s_axis_tuser[2]``      hold                      +82.2 ps        60.5    142.0
+``s_axis_tready``        output transition         +84.0 ps        45.9    55.6
+=======================  ========================  ==============  ======  ======
+
+The figures of the last two columns are the tables' middle points in ps.
+Every arc stays within the block's port budgets, which the sign-off checks in
+every mode and corner, but a top level timed with release 1.4's models must
+be timed again with those of release 2.0.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Known limitations of release 2.0 are those of release 1.4 below, and these:
+
+- The self-test IR check is an upper bound. Every macro keeps its workload
+  power and a macro under test takes its step power on top, and the logic
+  keeps its workload power although the datapath idles in a run. The step
+  power comes from the requirements' energy per access. The SRAMs' Liberty
+  power at one access per cycle was not used, and may price a macro under
+  test above it.
+- A mutant that holds the band's write guard at 0 changes no functional
+  result, so the bench can't catch it. The capture test's load of all ones
+  and ``make macro-pins-proof`` do.
+- The sign-off reports no separate figure for the self-test's paths. The
+  router's own extraction gives +162.9 ps for the self-test's worst path and
+  +329.5 ps for the band's write guard on the final layout.
+- A run stalls the input stream for 56.3 us, so it is meant for start-up or a
+  test window.
 
 Release 1.4
 -----------

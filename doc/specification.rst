@@ -355,6 +355,12 @@ testbench requires every read of a slot's old row to be issued by edge A + 4,
 where A accepts the first pixel of the row that replaces it, and every read of
 a word to find it last written for the row of the read.
 
+Those schedules hold in function, but a scan load sets the band's read and
+write registers independently. In release 2.0 a bank therefore drops a write
+to the word that it reads on the same edge, so that no register state gives a
+register file a read and a write of one word on one edge. No functional state
+reaches that guard, and the assertion above still fails on such a schedule.
+
 Release 1.0 had Lw = 5, with the band write of row r + 8 and the last read of
 row r - 1 on the same edge at W = 1. It relied on the register file returning
 the old word. Release 1.1 adds one register stage on the band's input, which
