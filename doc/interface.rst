@@ -28,7 +28,7 @@ m_axis_tlast           out  1      clk         last pixel of a row
 m_axis_tdest           out  4      clk         context number
 safety_temp_code       out  10     clk         latest sensor code
 safety_temp_valid      out  1      clk         safety_temp_code is valid
-safety_overtemp        out  1      clk         valid code at or above OVERTEMP_THRESHOLD
+safety_overtemp        out  1      clk         over-temperature alarm (see Over-temperature alarm)
 scan_en                in   1      -           scan shift enable, also clock gate test enable
 test_mode              in   1      -           reset synchroniser bypass
 scan_in                in   8      clk         scan chain inputs, chain 7 on sensor_clk
@@ -71,7 +71,7 @@ index  register            bits   reset   acc.  function
                            17     0       ro    over-temperature, as safety_overtemp
 0x03   BLOCK_INFO          4:0    fixed   ro    CONTEXTS
                            15:8   fixed   ro    version: 0x01 in releases 1.0 to 1.4, 0x02 in
-                                                release 2.0
+                                                release 2.0, 0x03 in release 2.1
 0x04   SELFTEST_CONTROL    0      0       wo    writing 1 requests a memory self-test run;
                                                 reads return 0
 0x05   SELFTEST_STATUS     0      0       ro    RUNNING: a run is in progress
@@ -85,7 +85,7 @@ index  register            bits   reset   acc.  function
                                                 1 checkerboard
 =====  ==================  =====  ======  ====  ===============================================
 
-Indexes 0x04 and 0x05 exist in release 2.0 only. In releases 1.0 to 1.4 they
+Indexes 0x04 and 0x05 exist in releases 2.0 and 2.1 only. In releases 1.0 to 1.4 they
 read as 0, and writes to them have no effect. The specification, section Memory
 self-test, gives when a request is taken, what a run does and how the status
 bits change.
@@ -93,6 +93,36 @@ bits change.
 A write to SENSOR_CONTROL is sent to the sensor domain as one word. Writes
 that arrive while an earlier one is still in flight are merged, and the last
 value written is the one that the scheduler ends with.
+
+Over-temperature alarm
+----------------------
+
+In release 2.1 ``safety_overtemp`` and bit 17 of SENSOR_STATUS are held. The
+alarm rises in the cycle in which a valid code is at or above
+OVERTEMP_THRESHOLD, stays high while the code stays valid, and falls with the
+fourth code in a row below the threshold, in the cycle in which that code
+reaches ``safety_temp_code``. A code counts once, however long it is held, and
+a code equal to the one before it counts too, although ``safety_temp_code``
+does not change. In releases 1.0 to 2.0 the alarm follows every compare of the
+code with the threshold.
+
+=============================================  ================================================
+case                                           outcome in release 2.1
+=============================================  ================================================
+code at or above the threshold while the       the count restarts, and four more codes below
+alarm is high                                  the threshold are needed
+threshold raised above the held code while     the alarm stays high until the fourth code below
+the alarm is high                              the new threshold
+threshold lowered to or below the held code    the alarm stays high and the count restarts; a
+                                               low alarm rises, as in release 2.0
+codes below the threshold while the alarm is   the alarm stays low and nothing is counted
+low
+conversions disabled while the alarm is high   the alarm stays high until four codes below the
+                                               threshold after conversions are enabled again,
+                                               or a reset
+``rst_n`` or ``sensor_rst_n`` while the alarm  all three safety outputs go to 0 with the code,
+is high                                        and the count is cleared
+=============================================  ================================================
 
 Requests that meet
 ------------------

@@ -403,6 +403,78 @@ two cycles after the ``clk`` side captures the code. The code is valid from
 its capture until a reset of either domain. After a reset, all three outputs
 are 0 until a code is captured.
 
+In releases 1.0 to 2.0 the alarm follows every compare of the code with the
+threshold. Release 2.1 holds it, as the next section describes.
+
+Over-temperature alarm (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 ``safety_overtemp`` rises in the first cycle in which the code
+is valid and at or above OVERTEMP_THRESHOLD, as in release 2.0. Once high, it
+stays high while the code stays valid, and falls with the fourth code in a row
+below the threshold. It falls in the cycle in which that code reaches
+``safety_temp_code``, which is the cycle in which release 2.0 drops the alarm
+for the same code.
+
+A code is counted once, in the cycle after the ``clk`` side takes it, however
+long it is then held. A code equal to the one before it is counted as well,
+although ``safety_temp_code`` does not change. The count runs only while the
+alarm is high. Every cycle in which the code is at or above the threshold in
+force restarts it, so a lower threshold that reaches the held code restarts
+the count without a new code. A raised threshold does not end the alarm, and
+four codes below the new threshold are needed. While the alarm is low, no code
+is counted and the alarm follows the compare. Either reset makes the code
+invalid and clears the alarm and the count.
+
+While conversions are disabled, the last code stays valid and no code is
+counted. A high alarm then stays high until four codes below the threshold
+have arrived after conversions are enabled again, or until a reset, although
+SENSOR_STATUS may show a code below the threshold for as long as conversions
+are off.
+
+The compare stage holds two registers for the rule.
+
+==================  =====  ==============================================================
+register            bits   content
+==================  =====  ==============================================================
+``code_mark``       1      high in the cycle after the code register is written, by a
+                           code taken or by a reset
+``overtemp_count``  2      codes below the threshold since the alarm last saw a code at
+                           or above it, 0 while the alarm is low
+==================  =====  ==============================================================
+
+The sequence below runs at INTERVAL 0, so a code reaches the outputs every
+10,240 cycles of ``clk``. Cycle 0 is the cycle in which the first code
+reaches ``safety_temp_code``. The count is the value after the cycle shown.
+
+=======  ===========================  ======  =========  =====  ===================
+cycle    event                        code    threshold  count  ``safety_overtemp``
+=======  ===========================  ======  =========  =====  ===================
+0        code                         0x1FF   0x200      0      0
+10240    code                         0x200   0x200      0      1
+20480    code                         0x1FF   0x200      1      1
+30720    code                         0x1FF   0x200      2      1
+40960    code                         0x1FE   0x200      3      1
+51200    code                         0x201   0x200      0      1
+55000    OVERTEMP_THRESHOLD written   0x201   0x280      0      1
+61440    code                         0x27F   0x280      1      1
+71680    code                         0x27E   0x280      2      1
+75000    OVERTEMP_THRESHOLD written   0x27E   0x27E      0      1
+81920    code                         0x27D   0x27E      1      1
+92160    code                         0x27C   0x27E      2      1
+102400   code                         0x27B   0x27E      3      1
+112640   code                         0x27A   0x27E      0      0
+122880   code                         0x27D   0x27E      0      0
+=======  ===========================  ======  =========  =====  ===================
+
+The written thresholds take effect a few cycles after the write is accepted.
+At cycle 30720 the code repeats and is counted. The threshold written after
+cycle 51200 is above the held code, and the alarm stays high. The threshold
+written after cycle 71680 equals the held code and restarts the count. The
+code at cycle 112640 is the fourth in a row below the threshold, and the alarm
+falls in that cycle. At cycle 122880 the alarm is low and the code below the
+threshold is not counted.
+
 Resets
 ------
 
@@ -496,7 +568,8 @@ Memory self-test
 This section describes release 2.0, the derivative of the 1.0 GHz block with a
 memory self-test. Releases 1.0 to 1.4 have no self-test. In them global
 indexes 0x04 and 0x05 do not exist, and BLOCK_INFO gives version 0x01, where
-release 2.0 gives 0x02.
+release 2.0 gives 0x02. Release 2.1 is release 2.0 with the alarm of section
+Over-temperature alarm (release 2.1) and version 0x03.
 
 A run writes and reads every word of the 22 SRAM macros with March C-, once on
 a solid background and once on a checkerboard, and keeps the first mismatch in
