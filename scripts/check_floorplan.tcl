@@ -569,11 +569,11 @@ proc clock_of {inst} {
 # Check the scan flops and the flops kept out
 set scan_flops {}
 set plain_flops {}
-set spare_flops 0
+set spare_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
-    incr spare_flops
+    lappend spare_flops $inst
   } elseif {[string match SDF* $master]} {
     lappend scan_flops $inst
   } elseif {[string match DFF* $master]} {
@@ -613,6 +613,7 @@ if {[llength $scan_flops] == 0} {
 
 # Trace the chains from scan_in to scan_out
 set stitched 0
+set stitched_spares {}
 for {set chain 0} {$chain <= $required_clock_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [llength [lindex [fan_out [$bterm getNet]] 0]] > 0} {
@@ -623,6 +624,7 @@ if {!$stitched} {
   skip "scan chains" "no scan_in port drives a flop, the chains are not stitched yet"
 } else {
   set on_chain {}
+  set chain_ends {}
   set lengths {}
   for {set chain 0} {$chain <= $required_clock_chains} {incr chain} {
     set clock [expr {$chain < $required_clock_chains ? "clk" : "sensor_clk"}]
@@ -635,11 +637,13 @@ if {!$stitched} {
     set net [$bterm getNet]
     set length 0
     set last NULL
+    set reached 0
     set problem ""
     while {1} {
       lassign [fan_out $net] pins ports
       set inputs [lmap pin $pins {expr {[[$pin getMTerm] getName] eq "SI" ? $pin : [continue]}}]
       if {"scan_out\[$chain\]" in $ports} {
+        set reached 1
         break
       }
       if {[llength $inputs] != 1} {
@@ -652,6 +656,9 @@ if {!$stitched} {
         break
       }
       dict set on_chain [$flop getName] $chain
+      if {$last eq "NULL"} {
+        lappend chain_ends [$flop getName]
+      }
       if {[clock_of $flop] ne $clock} {
         set problem "[$flop getName] is clocked from '[clock_of $flop]', not $clock"
         break
@@ -663,6 +670,9 @@ if {!$stitched} {
         set problem "[$flop getName] has no QN net"
         break
       }
+    }
+    if {$reached && $last ne "NULL"} {
+      lappend chain_ends [$last getName]
     }
     if {$problem eq "" && $length == 0} {
       set problem "no flop between scan_in and scan_out"
@@ -680,11 +690,43 @@ if {!$stitched} {
       fail $item $problem
     }
   }
-  set missed [expr {[llength $scan_flops] - [dict size $on_chain]}]
-  if {$missed == 0} {
-    pass "scan coverage" "every scan flop is on a chain[expr {$spare_flops ? ", and the $spare_flops spare flops on none" : ""}]"
-  } else {
+
+  # Count a spare flop on a chain as a scan flop, and the unused ones apart
+  foreach inst $spare_flops {
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend stitched_spares [$inst getName]
+    }
+  }
+  set unused_spares [expr {[llength $spare_flops] - [llength $stitched_spares]}]
+  set missed 0
+  foreach inst $scan_flops {
+    if {![dict exists $on_chain [$inst getName]]} {
+      incr missed
+    }
+  }
+  if {$missed > 0} {
     fail "scan coverage" "$missed scan flops are on no chain"
+  } elseif {[llength $stitched_spares] > 0} {
+    pass "scan coverage" "every scan flop is on a chain, with [llength $stitched_spares] spare flops stitched in,\
+      and the $unused_spares unused spare flops on none"
+  } else {
+    pass "scan coverage" "every scan flop is on a chain[expr {$unused_spares ? ", and the $unused_spares spare flops on none" : ""}]"
+  }
+
+  # Keep spare flops off the hops from scan_in and to scan_out, which set the port timing
+  if {[llength $stitched_spares] > 0} {
+    set at_ports {}
+    foreach name $stitched_spares {
+      if {$name in $chain_ends} {
+        lappend at_ports "$name on chain [dict get $on_chain $name]"
+      }
+    }
+    if {[llength $at_ports] == 0} {
+      pass "spare flops on chains" "[join [lmap name $stitched_spares {expr {"$name on chain [dict get $on_chain $name]"}}] {, }],\
+        each between two chain flops"
+    } else {
+      fail "spare flops on chains" "next to a scan port: [join $at_ports {, }]"
+    }
   }
   set clock_lengths [lrange $lengths 0 [expr {$required_clock_chains - 1}]]
   if {[llength $clock_lengths] == $required_clock_chains} {
@@ -707,7 +749,7 @@ foreach pin $pins {
     incr enables
   }
 }
-set expected_enables [llength $scan_flops]
+set expected_enables [expr {[llength $scan_flops] + [llength $stitched_spares]}]
 foreach inst $cells {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     incr expected_enables

@@ -509,6 +509,59 @@ def connection(cell, group, masters, instances, drivers, loads):
     return "; ".join(f"{', '.join(sorted(ports))} {source}" for source, ports in sources.items())
 
 
+def in_use(cell, instances, drivers, loads):
+    """Whether an input other than the clock has left the tie cells, or the output drives a pin."""
+    if cell["master"].startswith("TIE"):
+        return False
+    for port, net in instances[cell["name"]][1].items():
+        if port in scan_chains.OUTPUT_PINS:
+            if loads[net]:
+                return True
+        elif port != "CLK":
+            driver = drivers.get(net)
+            if driver is not None and driver[0] != "assign" and not instances[driver[0]][0].startswith("TIE"):
+                return True
+    return False
+
+
+def used_source(name, port, net, instances, drivers):
+    driver = drivers.get(net)
+    if driver is None or driver[0] == "assign":
+        return "open"
+    if port == "CLK":
+        try:
+            clock, _ = scan_chains.clock_of(drivers, instances, name)
+        except scan_chains.ChainError:
+            return "on no clock"
+        return f"on the {clock} tree"
+    driver_cell = instances[driver[0]][0]
+    if driver_cell.startswith("TIEHI"):
+        return "tied high"
+    if driver_cell.startswith("TIE"):
+        return "tied low"
+    root, root_driver, _ = scan_chains.source(drivers, instances, net, f"input {port} of {name}")
+    if root_driver is None and root != net:
+        return f"on the {root} tree"
+    return f"from {driver[0]}/{driver[1]}"
+
+
+def used_rows(used, masters, instances, drivers, loads):
+    """Each spare cell in use, with its region, the sources of its inputs and the pins that it drives."""
+    rows = []
+    for group, cell in used:
+        name = cell["name"]
+        pins = instances[name][1]
+        inputs = []
+        for port, pin in sorted(masters[cell["master"]]["pins"].items()):
+            if pin["direction"] == "INPUT" and pin["use"] in ("SIGNAL", "CLOCK"):
+                inputs.append(f"{port} {used_source(name, port, pins.get(port), instances, drivers)}")
+        driven = [f"{load}/{load_port}" for port, net in sorted(pins.items()) if port in scan_chains.OUTPUT_PINS
+                  for load, load_port in loads[net]]
+        drives = ", ".join(driven) if len(driven) <= 2 else f"{len(driven)} pins"
+        rows.append([name, cell["master"], group["region"], "; ".join(inputs), drives or "nothing"])
+    return table(["cell in use", "master", "region", "inputs", "drives"], rows)
+
+
 # Tables
 
 def table(header, rows):
@@ -760,13 +813,18 @@ def spare_rows(groups, plan, masters, instances, drivers):
             if port not in scan_chains.OUTPUT_PINS:
                 loads[net].append((name, port))
 
-    # Kinds and their connections in the netlist
+    # Kinds and their connections in the netlist, for the cells that no ECO uses yet
     kinds = {}
+    used = []
     for group in groups:
         for cell in group["cells"]:
+            line = connection(cell, group, masters, instances, drivers, loads)
+            if in_use(cell, instances, drivers, loads):
+                used.append((group, cell))
+                continue
             entry = kinds.setdefault(cell["kind"], {"masters": Counter(), "connections": Counter()})
             entry["masters"][cell["master"]] += 1
-            entry["connections"][connection(cell, group, masters, instances, drivers, loads)] += 1
+            entry["connections"][line] += 1
     rows = []
     for kind in sorted(kinds):
         entry = kinds[kind]
@@ -788,6 +846,7 @@ def spare_rows(groups, plan, masters, instances, drivers):
             x1, y1, x2, y2 = area["box"]
             if x1 - 1e-6 <= x <= x2 + 1e-6 and y1 - 1e-6 <= y <= y2 + 1e-6:
                 held[area["name"]].append(group)
+                group["region"] = area["name"]
                 break
         else:
             raise NoteError(f"spare group {group['name']} at {um(x)}, {um(y)} um lies in no region")
@@ -797,11 +856,13 @@ def spare_rows(groups, plan, masters, instances, drivers):
         if not members:
             continue
         x1, y1, x2, y2 = area["box"]
-        rows.append([area["name"], span(x1, x2), span(y1, y2), len(members),
-                     sum(len(group["cells"]) for group in members),
-                     ", ".join(group["name"] for group in members)])
-    rows.append(["total", "-", "-", len(groups), sum(len(group["cells"]) for group in groups), "-"])
-    region_table = table(["region", "x (um)", "y (um)", "groups", "cells", "groups (ROW_COL)"], rows)
+        rows.append([area["name"], span(x1, x2), span(y1, y2), *region_counts(members, used)])
+    totals = region_counts(groups, used)
+    rows.append(["total", "-", "-", totals[0], totals[1], *["-"] * (len(totals) - 2)])
+    header = ["region", "x (um)", "y (um)", "groups", "cells", "groups (ROW_COL)"]
+    if used:
+        header[3:6] = ["unused groups", "unused cells", "unused groups (ROW_COL)", "groups in use (ROW_COL)"]
+    region_table = table(header, rows)
 
     # Groups that differ from the usual content
     contents = Counter(tuple(sorted(cell["kind"] for cell in group["cells"])) for group in groups)
@@ -809,7 +870,22 @@ def spare_rows(groups, plan, masters, instances, drivers):
     odd = [group["name"] for group in groups if tuple(sorted(cell["kind"] for cell in group["cells"])) != usual]
     extent = (max(group["box"][2] - group["box"][0] for group in groups),
               max(group["box"][3] - group["box"][1] for group in groups))
-    return kind_table, region_table, {"size": len(usual), "odd": odd, "extent": extent}
+    used_table = used_rows(used, masters, instances, drivers, loads) if used else None
+    busy = len({group["name"] for group, _ in used})
+    return kind_table, region_table, used_table, {"size": len(usual), "odd": odd, "extent": extent,
+                                                  "used": len(used), "busy": busy}
+
+
+def region_counts(members, used):
+    """Groups and cells of a region, and once an ECO uses spare cells, only the unused ones."""
+    if not used:
+        return [len(members), sum(len(group["cells"]) for group in members),
+                ", ".join(group["name"] for group in members)]
+    taken = {cell["name"] for _, cell in used}
+    busy = [group["name"] for group in members if any(cell["name"] in taken for cell in group["cells"])]
+    free = [group["name"] for group in members if group["name"] not in busy]
+    cells = sum(1 for group in members for cell in group["cells"] if cell["name"] not in taken)
+    return [len(free), cells, ", ".join(free) or "-", ", ".join(busy) or "-"]
 
 
 def scan_rows(instances, drivers):
@@ -820,14 +896,12 @@ def scan_rows(instances, drivers):
                       if scan_chains.is_scan_flop(cell) and is_spare(name))
     rows = []
     stitched = 0
+    stitched_spares = 0
     for chain in range(scan_chains.CHAINS):
         clocks = set()
         edges = []
         try:
             flops, parity = scan_chains.trace_chain(instances, drivers, chain)
-            spares = [flop for flop in flops if is_spare(flop)]
-            if spares:
-                raise NoteError(f"spare flop {spares[0]} is on chain {chain}")
             for flop in flops:
                 port, inversions = scan_chains.clock_of(drivers, instances, flop)
                 clocks.add(port)
@@ -843,15 +917,18 @@ def scan_rows(instances, drivers):
                 break
             net = instances[driver][1]["SI"]
         stitched += len(flops)
+        stitched_spares += sum(1 for flop in flops if is_spare(flop))
         cycles = [f"{scan_chains.own_bits(edges):,}"] if OWN_BITS else []
         rows.append([chain, ", ".join(sorted(clocks)), f"{len(flops):,}", edges.count(False), *cycles,
                      f"{scan_chains.shift_delay(edges):,}", inverters, "inverted" if parity else "as shifted in"])
-    if stitched != scan_flops:
-        raise NoteError(f"{scan_flops - stitched} scan flops are on no chain")
+    # Count a spare flop on a chain as a scan flop
+    if stitched - stitched_spares != scan_flops:
+        raise NoteError(f"{scan_flops - stitched + stitched_spares} scan flops are on no chain")
     header = ["chain", "clock", "flops", "on falling edge", "shift cycles", "inverters on hops", "data at scan_out"]
     if OWN_BITS:
         header[4:5] = ["shift cycles", "scan_in to scan_out"]
-    return table(header, rows), enable_rows(instances), scan_flops, spare_flops, other_flops
+    return (table(header, rows), enable_rows(instances), scan_flops + stitched_spares,
+            spare_flops - stitched_spares, stitched_spares, other_flops)
 
 
 def enable_rows(instances):
@@ -890,7 +967,7 @@ def write_note(layout, plan, groups, masters, netlist, out):
     sensor_table = sensor_rows(plan, layout)
     span_table, pin_table, supply_table, signal_count, supply_count = pin_rows(layout, plan)
     instances, drivers = scan_chains.read_netlist(str(netlist))
-    chain_table, enable_table, scan_flops, spare_flops, other_flops = scan_rows(instances, drivers)
+    chain_table, enable_table, scan_flops, spare_flops, stitched_spares, other_flops = scan_rows(instances, drivers)
     lines = [
         ".. Generated by scripts/floorplan_note.py (make floorplan-note) from the final",
         ".. layout and its netlist. Do not edit: make floorplan-note-check fails when this",
@@ -919,7 +996,7 @@ def write_note(layout, plan, groups, masters, netlist, out):
         "it. The second table gives the heights at which pin edges face a channel from both "
         "sides."], *channel_rows(plan))
     if groups:
-        kind_table, region_table, content = spare_rows(groups, plan, masters, instances, drivers)
+        kind_table, region_table, used_table, content = spare_rows(groups, plan, masters, instances, drivers)
         cells = sum(len(group["cells"]) for group in groups)
         if content["odd"]:
             content_text = (f"Most groups hold {content['size']} cells, and {len(content['odd'])} hold "
@@ -935,7 +1012,13 @@ def write_note(layout, plan, groups, masters, netlist, out):
             "The second table places each group by the centre of its cells in a region of the core "
             "without macros: a channel of section Channels, the rows between the blocks of a column "
             "(section Logic between blocks) or the street of a bank. Regions without a group are "
-            "left out."], kind_table, region_table)
+            "left out.",
+            *([f"{content['used']} spare cells of {content['busy']} groups are in use (third table). A cell is "
+               "in use once an input other than its clock leaves the tie cells or its output drives a pin. "
+               "The first table then counts the cells still unused, tie cells included, and the second "
+               "gives the groups of a region with no cell in use and the cells still unused in all of "
+               "its groups."] if used_table else [])],
+            kind_table, region_table, *([used_table] if used_table else []))
     lines += section("Signal pins", [f"{signal_count} signal pins. The span runs from the centre of the first pin "
                                      "to that of the last."], span_table, pin_table)
     lines += section("Supply pins", [f"{supply_count} pin shapes on {' and '.join(SUPPLY_PIN_LAYERS)}."],
@@ -951,7 +1034,11 @@ def write_note(layout, plan, groups, masters, netlist, out):
         cycles_text = ("A flop holds one bit of its chain. Shift cycles count the rising edges from a bit "
                        "at scan_in to the same bit at scan_out, where a falling-edge flop after a "
                        "rising-edge one passes its bit on within the cycle.")
-    if spare_flops:
+    if stitched_spares:
+        flop_text = (f"{scan_flops:,} scan flops on the chains, {stitched_spares} of them spare flops, "
+                     f"{spare_flops} unused spare scan flops on none (section Spare cells), and "
+                     f"{other_flops} flops kept off the chains.")
+    elif spare_flops:
         flop_text = (f"{scan_flops:,} scan flops on the chains, {spare_flops} spare scan flops on none "
                      f"(section Spare cells), and {other_flops} flops kept off the chains.")
     else:
