@@ -130,6 +130,9 @@ include eco/chain7_head/eco.mk
 include derivative/sfc_mbist/sources.mk
 include derivative/sfc_mbist/layout.mk
 include derivative/sfc_mbist/proof.mk
+include eco/overtemp_release/sources.mk
+include eco/overtemp_release/eco.mk
+include eco/overtemp_release/chains.mk
 
 # Placement checks in both modes
 $(BUILD)/check_placed.stamp: FORCE $(BUILD)/placed.odb
@@ -330,7 +333,7 @@ chain7-lef-check:
 # The sensor check runs in OpenROAD, which reads the sign-off's report with
 # tcllib's json package.
 SENSOR_CHECKS := func-slow func-fast shift-slow shift-fast
-ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES) $(MBIST_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME)),)
 SENSOR_CHECKS += capture-slow capture-fast
 CAPTURE_CHECKS := yes
 endif
@@ -343,9 +346,14 @@ endif
 # the tracer and benches.
 SCAN_TEST = scan-shift SCAN_NETLIST=$(BUILD)/final.v
 CAPTURE_TEST = capture-test CAPTURE_NETLIST=$(BUILD)/final.v
-ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES) $(MBIST_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME)),)
 SCAN_TEST = chain-cycles-check chain7-scan-shift BUILD=$(BUILD)
 CAPTURE_TEST = chain7-capture-test BUILD=$(BUILD)
+endif
+
+# Release 2.1 adds spare flops to a chain, so its chains are compared with release 2.0's too
+ifeq ($(SIGNOFF_NAME),$(OTR_NAME))
+SCAN_TEST += chain-polarity-check
 endif
 project-checks: $(BUILD)/final.v
 	@echo "check: floorplan targets of the final layout"
@@ -487,7 +495,7 @@ VIEW_MODEL_SRC := $(ECO_SRC)
 ifneq ($(filter $(SIGNOFF_NAME),$(GRADE_NAME) $(CHAIN7_GRADE_NAME)),)
 VIEW_MODEL_SRC := $(GRADE_SRC)
 endif
-ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES) $(MBIST_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME)),)
 VIEW_MODES := func shift capture
 VIEW_TEST_FILES = $(VIEW_SDF) $(VIEW_MODELS) $(VIEW_ENDPOINTS)
 VIEW_TEST_SOURCES = $(SRAM_MODELS:%=$(VIEW_MODEL_SRC)/tb/models/%.v)
@@ -495,7 +503,7 @@ VIEW_TEST_CHECKS = $(VIEWS)/work/check_sdf.log
 endif
 
 # Release 1.4 reads each delay file back with OpenSTA, which must annotate every cell
-ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES) $(MBIST_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME)),)
 VIEW_TEST_CHECKS += $(VIEW_CORNERS:%=$(VIEWS)/work/sdf_readback_%.log)
 endif
 

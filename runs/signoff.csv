@@ -112,3 +112,20 @@ sfc_mbist,setup_slack_ns,0.04218
 sfc_mbist,synth_cells,36491
 sfc_mbist,timed_endpoints,61836
 sfc_mbist,wire_length_um,428719
+sfc_mbist_overtemp_release,bench_cycles,29046
+sfc_mbist_overtemp_release,bench_latency_cycles,23
+sfc_mbist_overtemp_release,bench_pixels_per_cycle,1
+sfc_mbist_overtemp_release,bench_selftest_run_cycles,56323
+sfc_mbist_overtemp_release,cell_area_um2,6974.23
+sfc_mbist_overtemp_release,core_area_um2,36531.4
+sfc_mbist_overtemp_release,die_area_um2,38226
+sfc_mbist_overtemp_release,excepted_endpoints,162
+sfc_mbist_overtemp_release,exceptions,22
+sfc_mbist_overtemp_release,hold_slack_ns,0.001934
+sfc_mbist_overtemp_release,max_delays_ns,1
+sfc_mbist_overtemp_release,period_ns,1
+sfc_mbist_overtemp_release,power_mw,163.984
+sfc_mbist_overtemp_release,setup_slack_ns,0.042179
+sfc_mbist_overtemp_release,synth_cells,36370
+sfc_mbist_overtemp_release,timed_endpoints,61854
+sfc_mbist_overtemp_release,wire_length_um,429122

@@ -1,12 +1,12 @@
 # Hand-off views of the memory self-test derivative
 
-.PHONY: mbist-dropin-check view-table
+.PHONY: mbist-dropin-check otr-dropin-check dropin-check view-table
 
 # The views of BUILD, as a view table for the release notes
 view-table:
 	python3 handoff/view_table.py $(VIEWS)
 
-ifeq ($(SIGNOFF_NAME),$(MBIST_NAME))
+ifneq ($(filter $(SIGNOFF_NAME),$(MBIST_NAME) $(OTR_NAME)),)
 
 # The copy that the build folder was laid out from, with its RTL, tracer and SRAM models
 # The SRAM models are those that the derivative's tests simulated. Beyond the models of
@@ -35,8 +35,8 @@ $(MBIST_RTL_LIST) $(VIEWS)/work/rtl_views.log &: $(VIEWS)/views.stamp $(MBIST_VI
 		--list $(MBIST_RTL_LIST) | tee $(VIEWS)/work/rtl_views.log.new
 	mv $(VIEWS)/work/rtl_views.log.new $(VIEWS)/work/rtl_views.log
 
-# Floorplan tables of the final DEF, traced with the derivative's scan tracer, which
-# leaves the spare flops off the chains
+# Floorplan tables of the final DEF, traced with the copy's scan tracer, which keeps the
+# spare flops that no chain holds apart
 $(MBIST_FLOORPLAN): $(VIEWS)/views.stamp $(MBIST_VIEW_SRC)/design.json scripts/floorplan_note.py
 	@test -f $(BUILD)/final.v || { echo "views: FAIL, $(BUILD)/final.v is missing"; exit 1; }
 	@echo "views: floorplan tables"
@@ -45,22 +45,32 @@ $(MBIST_FLOORPLAN): $(VIEWS)/views.stamp $(MBIST_VIEW_SRC)/design.json scripts/f
 		|| { tail -n 5 $(VIEWS)/work/floorplan_note.log; exit 1; }
 	@tail -n 1 $(VIEWS)/work/floorplan_note.log
 
-# Drop-in check against release 1.4
-# The block LEF must equal release 1.4's byte for byte, and every port arc of the nine
+# Drop-in check against the release before
+# The block LEF must equal the released one byte for byte, and every port arc of the nine
 # Liberty views must exist in both releases. An arc that moves by more than the tolerance
-# is listed with the figures of both releases but does not fail the check, since the
-# derivative is laid out anew. The check then runs on altered views, which must fail.
-# Each table of both releases is read at every index point of release 1.4's table, and
-# the tolerance of 5 ps is half a percent of the clock period.
+# is listed with the figures of both releases in a generated document, which must equal the
+# committed one, so that every such arc is named. The check then runs on altered views,
+# which must fail. Each table of both releases is read at every index point of the released
+# table, and the tolerance of 5 ps is half a percent of the clock period. Release 2.0 is
+# checked against release 1.4, and release 2.1 against release 2.0.
+ifeq ($(SIGNOFF_NAME),$(OTR_NAME))
+DROPIN_NAME := release 2.1
+DROPIN_RELEASE := release 2.0
+DROPIN_RELEASE_VIEWS := $(MBIST_BUILD)/views
+DROPIN_ARCS := doc/dropin_arcs_2.1.rst
+DROPIN_TITLE := Release 2.1 against release 2.0: port arcs that moved
+else
+DROPIN_NAME := release 2.0
 DROPIN_RELEASE := release 1.4
 DROPIN_RELEASE_VIEWS := $(CHAIN7_BUILD)/views
+DROPIN_ARCS := doc/dropin_arcs.rst
+DROPIN_TITLE := Release 2.0 against release 1.4: port arcs that moved
+endif
 DROPIN_TOLERANCE := 5
 DROPIN_DIR := $(VIEWS)/work/dropin
 DROPIN_PAIRS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	--pair $(mode)_$(corner) $(DROPIN_RELEASE_VIEWS)/$(DESIGN)_$(mode)_$(corner).lib $(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 DROPIN_COMPARE = python3 handoff/compare_liberty.py --tolerance $(DROPIN_TOLERANCE)
-DROPIN_ARCS := doc/dropin_arcs.rst
-DROPIN_TITLE := Release 2.0 against release 1.4: port arcs that moved
 
 # Compare a released block LEF, $(1), with a new one, $(2)
 define dropin_lef
@@ -73,7 +83,9 @@ define dropin_lef
 	fi
 endef
 
-mbist-dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
+mbist-dropin-check otr-dropin-check: dropin-check
+
+dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 	@mkdir -p $(DROPIN_DIR)
 	@for file in $(DROPIN_RELEASE_VIEWS)/$(DESIGN).lef $(DROPIN_RELEASE_VIEWS)/$(DESIGN)_func_ss.lib; do \
 		test -f $$file || { echo "dropin: FAIL, $$file of $(DROPIN_RELEASE) is missing"; exit 1; }; \
@@ -81,7 +93,7 @@ mbist-dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 	@echo "dropin: $(VIEWS) against $(DROPIN_RELEASE_VIEWS)"
 	@status=0; \
 	{ $(call dropin_lef,$(DROPIN_RELEASE_VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN).lef); } || status=1; \
-	$(DROPIN_COMPARE) --released-name "$(DROPIN_RELEASE)" --name "release 2.0" \
+	$(DROPIN_COMPARE) --released-name "$(DROPIN_RELEASE)" --name "$(DROPIN_NAME)" \
 		--report $(DROPIN_DIR)/liberty.rpt $(DROPIN_PAIRS) || status=1; \
 	echo "dropin: report in $(DROPIN_DIR)/liberty.rpt"; \
 	test $$status -eq 0 || { echo "dropin: FAIL"; exit 1; }
@@ -103,7 +115,7 @@ mbist-dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 	@echo "dropin: func at ss against a copy with a shifted delay table and a missing hold arc, which must fail"
 	python3 handoff/alter_liberty.py $(VIEWS)/$(DESIGN)_func_ss.lib $(DROPIN_DIR)/altered.lib \
 		--shift m_axis_tvalid=20 --drop 'scan_in[0]=hold_rising'
-	$(DROPIN_COMPARE) --released-name "release 2.0" --name "altered copy" --report $(DROPIN_DIR)/altered.rpt \
+	$(DROPIN_COMPARE) --released-name "$(DROPIN_NAME)" --name "altered copy" --report $(DROPIN_DIR)/altered.rpt \
 		--pair func_ss $(VIEWS)/$(DESIGN)_func_ss.lib $(DROPIN_DIR)/altered.lib \
 		> $(DROPIN_DIR)/altered.log && status=0 || status=$$?; \
 	grep -E '^(MOVED|MISSING|FAIL)|liberty compare' $(DROPIN_DIR)/altered.log; \
@@ -124,13 +136,16 @@ mbist-dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 
 else ifeq ($(SIGNOFF_NAME),$(DESIGN))
 
-# Without a SIGNOFF_NAME, check the derivative's own build folder
+# Without a SIGNOFF_NAME, check the release's own build folder
 mbist-dropin-check:
-	$(MAKE) --no-print-directory mbist-dropin-check BUILD=$(MBIST_BUILD) SIGNOFF_NAME=$(MBIST_NAME)
+	$(MAKE) --no-print-directory dropin-check BUILD=$(MBIST_BUILD) SIGNOFF_NAME=$(MBIST_NAME)
+
+otr-dropin-check:
+	$(MAKE) --no-print-directory dropin-check BUILD=$(OTR_BUILD) SIGNOFF_NAME=$(OTR_NAME)
 
 else
 
-mbist-dropin-check:
-	@echo "dropin: FAIL, the drop-in check runs on SIGNOFF_NAME=$(MBIST_NAME) only"; exit 1
+mbist-dropin-check otr-dropin-check dropin-check:
+	@echo "dropin: FAIL, the drop-in check runs on SIGNOFF_NAME=$(MBIST_NAME) or $(OTR_NAME) only"; exit 1
 
 endif
