@@ -184,6 +184,10 @@ ci:
 	signoff run $(MBIST_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-mbist
 	@echo "ci: the band macro pins over every register state"
 	$(MAKE) --no-print-directory macro-pins-proof
+	@echo "ci: the design, bench, mutants and coverage of release 2.1, and its alarm check on the RTL of release 2.0"
+	$(MAKE) --no-print-directory otr-sources
+	signoff run $(OTR_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-otr
+	$(MAKE) --no-print-directory otr-old-rtl-check
 	@echo "ci: synthesis"
 	$(MAKE) --no-print-directory synth
 	@echo "ci: layout through placement"
@@ -207,37 +211,39 @@ $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%) &: $(CAPTURE_FILES:%=$(ECO_BUILD)/%)
 
 capture-layout: $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%)
 
-# Release sign-off of release 2.0, the memory self-test derivative
-# The derivative's sign-off is followed by the project's own checks of what the sign-off
-# does not measure, the self-test checks, the hand-off views and their drop-in check.
-# Releases 1.0 to 1.4 are rebuilt from a clean build and compared with their release
-# notes. Release 1.4 was signed off by run 17, so its two configurations are not signed
-# off again, and its rebuilt databases and views must equal its notes instead. The worst
-# of the verdicts, checks, views and comparisons is the make target's result.
+# Release sign-off of release 2.1, the metal-only ECO overtemp_release on release 2.0
+# The ECO's sign-off is followed by the project's own checks of what the sign-off does not
+# measure, the alarm check against the RTL of release 2.0, the self-test checks, the
+# hand-off views and their drop-in check against release 2.0. Releases 1.0 to 2.0 are
+# rebuilt from a clean build and compared with their release notes. Each was signed off
+# by its own release run, so its configurations are not signed off again, and its rebuilt
+# databases and views must equal its notes instead. The worst of the verdicts, checks,
+# views and comparisons is the make target's result.
 RELEASE_LAYOUTS = finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layout $(GRADE_BUILD)/final.v \
-	$(CHAIN7_BUILD)/final.v $(CHAIN7_GRADE_BUILD)/final.v
+	$(CHAIN7_BUILD)/final.v $(CHAIN7_GRADE_BUILD)/final.v $(MBIST_BUILD)/final.v
 
 # Pass FLOORPLAN_NOTE_CHECK=yes, so that a value given on the command line can't turn off
 # the note check of the layout that the tables describe.
-signoff: $(RELEASE_LAYOUTS) $(MBIST_BUILD)/final.v
+signoff: $(RELEASE_LAYOUTS) $(OTR_BUILD)/final.v
 	worst=0; \
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	$(MAKE) --no-print-directory release-check || note 1; \
 	$(MAKE) --no-print-directory chain7-lef-check check-sdf-readback-fault || note 1; \
-	signoff run $(MBIST_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
-	$(MAKE) --no-print-directory project-checks BUILD=$(MBIST_BUILD) SIGNOFF_NAME=$(MBIST_NAME) FLOORPLAN_NOTE_CHECK=yes || note 1; \
-	$(MAKE) --no-print-directory selftest-ir SELFTEST_IR_BUILD=$(MBIST_BUILD) || note 1; \
+	signoff run $(OTR_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(OTR_BUILD) SIGNOFF_NAME=$(OTR_NAME) FLOORPLAN_NOTE_CHECK=yes || note 1; \
+	$(MAKE) --no-print-directory otr-old-rtl-check || note 1; \
+	$(MAKE) --no-print-directory selftest-ir SELFTEST_IR_BUILD=$(OTR_BUILD) || note 1; \
 	$(MAKE) --no-print-directory macro-pins-proof || note 1; \
-	$(MAKE) --no-print-directory mbist-selftest-scan || note 1; \
-	$(MAKE) --no-print-directory views BUILD=$(MBIST_BUILD) SIGNOFF_NAME=$(MBIST_NAME) || note 1; \
-	$(MAKE) --no-print-directory mbist-dropin-check || note 1; \
+	$(MAKE) --no-print-directory otr-selftest-scan || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(OTR_BUILD) SIGNOFF_NAME=$(OTR_NAME) || note 1; \
+	$(MAKE) --no-print-directory otr-dropin-check || note 1; \
 	exit $$worst
 
 # Full sign-off of every configuration, for a change to the flow that touches the
-# released builds: releases 1.0 to 1.4 as they were signed off, then release 2.0
-# The floorplan tables describe the layout of release 2.0, so the older layouts skip
+# released builds: releases 1.0 to 2.0 as they were signed off, then release 2.1
+# The floorplan tables describe the layout of release 2.1, so the older layouts skip
 # the floorplan note check.
-signoff-all: $(RELEASE_LAYOUTS) $(MBIST_BUILD)/final.v
+signoff-all: $(RELEASE_LAYOUTS) $(OTR_BUILD)/final.v
 	worst=0; \
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
@@ -260,10 +266,16 @@ signoff-all: $(RELEASE_LAYOUTS) $(MBIST_BUILD)/final.v
 	$(MAKE) --no-print-directory grade-checks || note 1; \
 	$(MAKE) --no-print-directory project-checks BUILD=$(CHAIN7_GRADE_BUILD) SIGNOFF_NAME=$(CHAIN7_GRADE_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
 	$(MAKE) --no-print-directory views BUILD=$(CHAIN7_GRADE_BUILD) SIGNOFF_NAME=$(CHAIN7_GRADE_NAME) || note 1; \
+	signoff run $(MBIST_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(MBIST_BUILD) SIGNOFF_NAME=$(MBIST_NAME) FLOORPLAN_NOTE_CHECK= || note 1; \
+	$(MAKE) --no-print-directory selftest-ir SELFTEST_IR_BUILD=$(MBIST_BUILD) || note 1; \
+	$(MAKE) --no-print-directory mbist-selftest-scan || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(MBIST_BUILD) SIGNOFF_NAME=$(MBIST_NAME) || note 1; \
+	$(MAKE) --no-print-directory mbist-dropin-check || note 1; \
 	$(MAKE) --no-print-directory signoff || note 1; \
 	exit $$worst
 
-# Views of releases 1.0 to 1.4 against their release notes
+# Views of releases 1.0 to 2.0 against their release notes
 # Each release's views are built again from its rebuilt layout, without the manifest,
 # and compared with the view table of its release notes. Release 1.4 has a table for the
 # block and one for the grade, and each views folder is compared with the table that the
@@ -274,7 +286,8 @@ signoff-all: $(RELEASE_LAYOUTS) $(MBIST_BUILD)/final.v
 # release 1.0, on the 1.4 grade against the block's table and checksums, and on a table
 # row that it can't read.
 RELEASED := 1.0:$(MAIN_BUILD):$(DESIGN) 1.1:$(ECO_BUILD):$(ECO_NAME) 1.2:$(CAPTURE_BUILD):$(CAPTURE_NAME) \
-	1.3:$(GRADE_BUILD):$(GRADE_NAME) 1.4:$(CHAIN7_BUILD):$(CHAIN7_NAME) 1.4:$(CHAIN7_GRADE_BUILD):$(CHAIN7_GRADE_NAME)
+	1.3:$(GRADE_BUILD):$(GRADE_NAME) 1.4:$(CHAIN7_BUILD):$(CHAIN7_NAME) 1.4:$(CHAIN7_GRADE_BUILD):$(CHAIN7_GRADE_NAME) \
+	2.0:$(MBIST_BUILD):$(MBIST_NAME)
 RELEASE_FAULT_NOTES := tests/cases/release_notes_unreadable.rst
 
 .PHONY: release-check view-files signoff-all

@@ -296,11 +296,72 @@ and ends at once. The testbench found that the down elements of a band step
 reported the word address plus 128 in SELFTEST_STATUS, which was fixed in the
 RTL patch.
 
+Review of the over-temperature alarm release
+--------------------------------------------
+
+The plan for release 2.1, the metal-only ECO ``overtemp_release`` on release
+2.0, was reviewed by reading the requirements, the plan, the thermal unit's
+RTL, the testbench, the floorplan tables of release 2.0 and the kit's scan
+flop, before the ECO was written. Findings 41 to 45 of that review are rows 1
+to 5.
+
+===  ===========================================  ========  =============================================  ==================================
+#    failing case                                 severity  fix                                            covered by
+===  ===========================================  ========  =============================================  ==================================
+1    The locked testbench checks the alarm of     high      The ECO's test patch replaces the check with   the 12 runs of the 2.1 sign-off on
+     release 2.0 in every cycle. In the                     the hold rule, counting codes from the sensor  the RTL and, at gate level, on the
+     ``thermal`` run, threshold 0 and code                  model's ``done`` events, and keeps every       ECO's netlist; ``overtemp_release``
+     0x001 raise the alarm and threshold 0x200              stimulus. A code equal to the one shown is     starts with the ``thermal`` run's
+     is then written, so release 2.1 keeps the              counted once in its arrival window, 43 to 48   stimulus; ``make
+     alarm where the check wants it low; codes              cycles after ``done``. The RTL of release 2.0  otr-old-rtl-check``, where the RTL
+     0x1FF, 0x200, 0x3FF and 0x000 leave it                 fails the patched check                        of release 2.0 fails the patched
+     high on 0x000                                                                                         check in ``thermal`` and
+                                                                                                           ``overtemp_release``
+2    The version bump lies outside the ECO's      medium    The ECO takes an AOI21 and an inverter from    ``config`` and ``test_mode`` at
+     logic. Bit 8 of BLOCK_INFO is a folded                 the spare group nearest the read data          gate level on the ECO's netlist;
+     constant 0 in the D logic of the                       register of bit 8 and puts them on A1 of the   the sign-off's ``equiv`` and
+     unpacker's ``resp_data[8]``, so an ECO                 register's last gate, which gives a 1 for a    ``rtl``; the ECO's record
+     near the sensor alone reads 0x0210                     global read of index 3. No net of the netlist
+                                                            carries that read, so one gate was not enough
+3    The project's layout checks reject a spare   medium    The floorplan check, the floorplan note and    project checks and the floorplan
+     flop on a chain: the floorplan check's                 the ECO's copy of the tracer count a spare     note on the ECO's final layout
+     scan coverage goes negative, the note                  flop on a chain as a scan flop and keep the
+     stops, and a new build name falls back to              unused ones apart; the ECO's build name takes
+     the locked tracer                                      its own copy of the tracer
+4    The nearest hop can be a port hop, and       low       The spare flops go only between two ``clk``    ``make chain-polarity-check``
+     three inserted flops flip the chain,                   chain flops, and a spare inverter on the hop   against release 2.0's chain table;
+     since every SDFHx1 inverts                             into the first of them keeps the polarity      the floorplan check's item for
+                                                                                                           spare flops on scan-port hops; the
+                                                                                                           drop-in check on the shift arcs
+5    With conversions disabled a high alarm       low       Stated as the rule: a high alarm stays high    bench run ``overtemp_release``:
+     never falls. At threshold 0x200, code                  until four codes below the threshold after     code 0x1FF held for three slots
+     0x200 raises it, code 0x1FF counts 1 and               conversions are enabled again, or a reset,     with conversions off and the alarm
+     conversions are disabled, so the code                  which keeps an alarm that no longer has a      checked high, then 0x1FE and 0x1FD
+     stays valid and no code comes, while                   measurement behind it                          keep it high and 0x1FC drops it
+     SENSOR_STATUS shows 0x1FF                                                                             as it arrives
+===  ===========================================  ========  =============================================  ==================================
+
+The sign-off allows 12 bench runs, and release 2.0 has 12, so the run
+``overtemp_release`` takes the place of ``thermal`` in the ECO's copy and
+begins with the whole stimulus of ``thermal``. The ``thermal`` case is still
+generated and passes on the RTL of release 2.1 (``make otr-old-rtl-check``).
+
 Found later
 -----------
 
 These weaknesses were found in the implementation, each with what became of
 it.
+
+- The plan puts the read data register of BLOCK_INFO's version bit in the west
+  strip. In release 2.0's layout ``u_unpack.resp_data[8]`` stands at
+  (109.3, 86.1) um, east of the sensor, so the ECO took its two gates from group
+  4_5, 6.6 um away, the nearest group to that register.
+- Three hand-made mutants of the alarm's new lines survive the bench: dropping
+  ``core_reset`` or ``sensor_reset_seen`` from ``code_mark``, and removing the
+  reset of ``overtemp_count``. In each, the alarm and the count are cleared in
+  the cycle after a reset anyway, because the code is then invalid, so no
+  output changes. The terms stay in, since the ECO's gates must equal the RTL.
+  The sign-off's own draw put no mutant on the new logic.
 
 - In the grade, chain 7 did not end on the falling-edge flop
   ``u_thermal.sensor_start``, which then shared a load bit with the next flop,

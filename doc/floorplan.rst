@@ -557,6 +557,87 @@ and the band's write registers to the band macros' write enables, has
 FF. The runs are recorded in *Self-test derivative: layout runs d1 to d3,
 sign-off runs 18 to 20*.
 
+Over-temperature alarm ECO
+--------------------------
+
+Release 2.1 is the layout of release 2.0 with the metal-only ECO
+``overtemp_release``, which holds the over-temperature alarm (specification,
+section Over-temperature alarm (release 2.1)). ``make otr-layout`` copies
+release 2.0's final database into ``build/sfc_mbist_overtemp_release`` and runs
+``eco/overtemp_release/eco.tcl`` on the copy, then the finish stage. The stage
+adds, removes, resizes and moves no cell, and fill stays, so the base layers
+and the clock tree are those of release 2.0.
+
+.. image:: eco_overtemp_release.png
+   :width: 100%
+
+The picture shows the 21 spare cells that the ECO wired (highlighted), their
+new wires, and the two cells whose pins moved onto the new logic: the alarm
+register ``u_thermal.stage_overtemp`` and the last gate of the read data
+register ``u_unpack.resp_data[8]``, east of the sensor on the right.
+
+The patch is written in the stage as a netlist of 17 gates and three flops,
+the next state of ``stage_overtemp``, ``overtemp_count`` and ``code_mark`` in
+the RTL. Its gates use no more NAND2, NOR2 and AOI21 than a group holds of
+each, and two inverters a group, so that three groups can hold the alarm
+logic. The stage takes the three spare flops nearest the alarm register and
+places each gate on the spare cell nearest the cells that it connects, in two
+passes. An AOI21 can serve as a NOR2 or a NAND2, at a cost that keeps it for
+gates that need it. The version bit of BLOCK_INFO (0x03) takes an AOI21 and an
+inverter from group 4_5, the group nearest the read data register of bit 8,
+since no net of the netlist carries a global read of index 3 and one gate
+could not set the bit.
+
+=======================  ==========  =======  ============================================
+use                      groups      cells    note
+=======================  ==========  =======  ============================================
+``code_mark``            4_2         1 flop   D on the load select of ``received_code``
+``overtemp_count[0:1]``  4_3, 3_3    2 flops
+alarm and count logic    4_2, 4_3,   15
+                         3_3, 5_3
+version bit              4_5         2        AOI21 and inverter into ``resp_data[8]``
+chain inverter           4_2         1        keeps chain 1's polarity
+=======================  ==========  =======  ============================================
+
+The flops are stitched into the ``clk`` chain hop that adds the least wire
+within 40 um of the alarm register, from ``u_unpack.g_context[6].cx[14]`` to
+``u_unpack.g_context[6].cx[6]`` on chain 1. The hop runs through the chain
+inverter into ``code_mark``, then ``overtemp_count[0]`` and
+``overtemp_count[1]``, and on to ``cx[6]``. With four inversions added, chain 1
+keeps its polarity, and it holds 1,298 flops against 1,294 to 1,295 for the
+other ``clk`` chains (0.3%). The inverter stands on the hop into the first
+spare flop because the spare flops hang on later clock leaves: without it
+that hop missed hold by 1.0 ps at FF in the stage's first trial. Each spare
+flop's SE joins the ``scan_en`` net of ``cx[6]``. The flops' D, SE and SI left
+their own tie cells, which stay in place with no load.
+
+The stage routes the 44 nets whose pins changed (21 of them new) with
+incremental global routing and detailed routing, and the router routed 5
+more nets again beside them, 49 in all (``scripts/rerouted_nets.py`` on the
+final DEFs of releases 2.0 and 2.1). The stage's record,
+``reports/overtemp_release.txt`` in the build folder, lists each spare cell
+used with its group and mean distance to the cells that it connects, every
+pin moved with its old and new net, the nets made, the tie nets left without
+loads, the nets routed again and the 44 groups still unused. The floorplan
+tables give the unused groups by region, and every cell in use with its
+inputs and loads (section Spare cells).
+
+The worst slack at the endpoints that the ECO changed, from sign-off run 22
+(``make otr-paths``):
+
+=======  ======================================  ======================================
+corner   setup                                   hold
+=======  ======================================  ======================================
+SS       +179.0 ps, ``resp_data[8]``, from       +26.2 ps, ``cx[6]`` SI, from
+         ``port_dest[0]``                        ``overtemp_count[1]`` (spare_3_3_flop)
+TT       +418.8 ps, the same path                +13.1 ps, ``code_mark`` SI, from ``cx[14]``
+FF       +546.0 ps, the same path                +5.3 ps, ``code_mark`` SI, from ``cx[14]``
+=======  ======================================  ======================================
+
+The figures are the same in ``func`` and ``capture``, and setup is 9 ns
+larger in ``shift``. The block's worst paths are those of release 2.0, +42.2 ps
+setup at SS and +1.93 ps hold at FF, on no cell of the ECO.
+
 Running the layout
 ------------------
 
@@ -669,10 +750,11 @@ and M9, the wiring layers and the scan chains. ``make floorplan-note`` writes
 the tables to ``build/doc/floorplan_tables.rst``, and
 ``make floorplan-note-check`` compares them with the copy in ``doc/`` and
 fails on any difference, printing the first lines of it. The copy in ``doc/``
-describes the layout of the current release, which is the derivative's
-(``build/sfc_mbist``) from release 2.0 on. The project checks of ``make
-signoff`` make that comparison on the derivative's layout, so a new layout
-fails them until its tables are copied into ``doc/`` and committed with it.
+describes the layout of the current release, which is release 2.1's
+(``build/sfc_mbist_overtemp_release``). The project checks of ``make
+signoff`` make that comparison on that layout, so a new layout fails them
+until its tables are copied into ``doc/`` and committed with it. The views of
+release 2.0 hold that release's tables, written from its own layout.
 ``make floorplan-note BUILD=build/sfc_chain7_head`` still writes the tables
 of release 1.4, and ``BUILD=build/sfc`` those of the 1.0 layout.
 
@@ -686,5 +768,5 @@ The script stops with an error and writes nothing when the DEF or the netlist
 is missing, a DEF section ends early, a component is not placed, a master is
 in no LEF, a signal pin is off the die edge, a chain cannot be traced from
 ``scan_out`` back to ``scan_in``, a spare cell is not named
-``spare_ROW_COL_KIND``, a spare group lies over a macro, or a spare flop is on
-a chain.
+``spare_ROW_COL_KIND``, a spare group lies over a macro, or a scan flop is on
+no chain.

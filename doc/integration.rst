@@ -21,6 +21,14 @@ it. The floorplan tables describe its layout (run d3). Its outline, pins and
 supply straps are those of releases 1.1 to 1.4, and its scan chains are its
 own.
 
+Release 2.1 is release 2.0 with the metal-only ECO ``overtemp_release``,
+which holds the over-temperature alarm (section Thermal sensor) and sets
+BLOCK_INFO's version to 0x03. Every cell, the clock tree, the outline, the pins
+and the block LEF are those of release 2.0, and every port arc lies within
+5 ps of release 2.0's, so the SoC's timing of release 2.0 holds. Its scan
+chain 1 gained three flops (section Scan). The floorplan tables describe the
+layout of release 2.1.
+
 Speed grades
 ------------
 
@@ -155,6 +163,27 @@ length, and ``scan_out[7]`` changes on the rising edge like the other chains.
 Stop ``sensor_clk`` low after its falling edge at the end of a load, so that
 the head flop keeps its bit. Scan patterns for release 1.4 must be generated
 from the 1.4 netlists, since chain 7's order and its inversions changed.
+
+In release 2.1 the ECO put its three flops on chain 1, between
+``u_unpack.g_context[6].cx[14]`` and ``u_unpack.g_context[6].cx[6]``, with a
+spare inverter on the hop into the first of them, so chain 1 keeps its
+polarity. A test program of release 2.0 therefore does not fit release 2.1,
+and you must generate its patterns from the 2.1 netlist. The chains of both
+releases (``handoff/chains_2.0.tsv`` and ``handoff/chains_2.1.tsv``, written by
+``scripts/check_chain_cycles.py`` from each final netlist):
+
+=====  ==========  ====================  ====================  ===============
+chain  clock       flops, release 2.0    flops, release 2.1    polarity
+=====  ==========  ====================  ====================  ===============
+0      clk         1,294                 1,294                 not inverting
+1      clk         1,295                 1,298                 inverting
+2-6    clk         1,295                 1,295                 inverting
+7      sensor_clk  62                    62                    not inverting
+=====  ==========  ====================  ====================  ===============
+
+The three flops are ``spare_4_2_flop`` (``code_mark``), ``spare_4_3_flop``
+(``overtemp_count[0]``) and ``spare_3_3_flop`` (``overtemp_count[1]``), in
+that order from ``scan_in[1]``. The other 46 spare flops stay off the chains.
 
 Releases 1.0 to 1.3 end chain 7 on that flop. There it takes the last
 rising-edge flop's bit on the falling edge of the same shift cycle, so the two
@@ -484,7 +513,8 @@ flop                                   status
 =====================================  ========================================
 
 Their places in the chains come from the stitch of the release 2.0 layout, so
-you must take them from the release 2.0 netlist. A load through the chains
+you must take them from the netlist of your release. In release 2.1 they sit
+three places later on chain 1 if they follow the ECO's hop there. A load through the chains
 clocks the macros with addresses and enables from the shifting flops, so a run
 started this way begins on unknown contents. For some faults the failure
 fields then differ from run to run, but whether the run passes does not.
@@ -515,6 +545,18 @@ hold of the flops that take them as if both outputs could change at the edge
 itself, with a minimum of 0 ns. If the sensor that you place states a
 minimum, that margin is spare. The sensor's own LEF, Liberty and Verilog views
 are handed off with the block.
+
+The over-temperature alarm of release 2.1 rises as in release 2.0, in the
+cycle in which a valid code is at or above OVERTEMP_THRESHOLD. Once high, it
+stays high until the fourth code in a row below the threshold reaches
+``safety_temp_code``, and it falls in that cycle. A code at or above the
+threshold restarts the count, a raised threshold does not end the alarm, and
+either reset clears it. While conversions are disabled no code is counted, so
+a high alarm stays high. Your safety manager therefore sees one event for a
+die that sits at the threshold, not one for each conversion. The
+specification, section Over-temperature alarm (release 2.1), gives a worked
+sequence. Releases 1.0 to 2.0 keep the alarm that follows every compare, and
+BLOCK_INFO's version (0x01, 0x02 or 0x03) tells you which rule a block has.
 
 Hand-off views
 --------------

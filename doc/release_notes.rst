@@ -21,6 +21,7 @@ guide, section Sign-off.
 ===========  ===========  ===========  ======================================  ======================================  ==================================
 release      commit       release run  layout                                  built by                                configuration
 ===========  ===========  ===========  ======================================  ======================================  ==================================
+2.1          -            23           ``build/sfc_mbist_overtemp_release``    ``make otr-layout``                     ``sfc_mbist_overtemp_release.toml``
 2.0          ``5d0a3e2``  21           ``build/sfc_mbist``                     ``make mbist-layout``                   ``sfc_mbist.toml``
 1.4          ``16d1b2e``  17           ``build/sfc_chain7_head`` (block),      ``make chain7-layout                    ``sfc_chain7_head.toml``,
                                        ``build/sfc_1200_chain7_head`` (grade)  chain7-grade-layout``                   ``sfc_1200_chain7_head.toml``
@@ -29,6 +30,141 @@ release      commit       release run  layout                                  b
 1.1          ``ca65a78``  10           ``build/sfc_band_write_delay``          ``make eco-layout``                     ``sfc_band_write_delay.toml``
 1.0          ``4cdd5d1``  8            ``build/sfc``                           ``make finish``                         ``sfc.toml``
 ===========  ===========  ===========  ======================================  ======================================  ==================================
+
+Release 2.1
+-----------
+
+Release 2.1 of the ``sfc`` block is signed off by sign-off run 23, ``make
+signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty HOME. The run rebuilt releases 1.0 to 2.0, whose 20, 18, 28, 29, 28,
+28 and 46 views equal the tables of their release notes, and whose 1.3, 1.4
+and 2.0 final DEF and GDS equal the checksums that the notes give. The run
+then signed off ``signoff/sfc_mbist_overtemp_release.toml`` under the release
+bars with SIGNOFF PASS, and every project check, the alarm check against the
+RTL of release 2.0, the self-test IR check, the band macro pins proof, the
+self-test run through the chains, the views and the drop-in check against
+release 2.0 passed.
+
+Release 2.1 is release 2.0 with the metal-only ECO ``overtemp_release``. The
+over-temperature alarm now holds: ``safety_overtemp`` rises as before, and
+once high it falls only with the fourth code in a row below
+OVERTEMP_THRESHOLD (specification, section Over-temperature alarm (release
+2.1), and integration notes, section Thermal sensor). BLOCK_INFO reads version
+0x03. The ECO wires 21 of release 2.0's spare cells in 5 groups. No cell is
+added, removed, resized or moved, and the base layers, the clock tree, the
+outline, the pins and the block LEF are those of release 2.0. Every port arc of
+the nine Liberty views lies within 5 ps of release 2.0's (0 of 8,718 tables
+moved, ``doc/dropin_arcs_2.1.rst``), so the SoC's timing of release 2.0 holds.
+
+The three new registers are spare flops on chain 1, which now holds 1,298
+flops and keeps its polarity. Scan patterns of release 2.0 do not fit the
+chains of release 2.1, so you must generate them from the 2.1 netlist. The
+chains are listed in ``handoff/chains_2.1.tsv`` and in the integration notes,
+section Scan.
+
+=====================  ==============================================================
+item                   run 23
+=====================  ==============================================================
+verdict                SIGNOFF PASS under the release bars, with the base layers,
+                       clock tree, ports, pins, pin order and outline of release 2.0
+                       kept, and no cell added, removed, resized or moved
+ECO                    21 spare cells in 5 groups, 44 nets routed again by the ECO
+                       and 49 by the sign-off's count
+setup                  +42.2 ps at SS, +208.1 at TT, +280.4 at FF; shift +848.2 ps at
+                       SS; at the ECO's endpoints +179.0 ps at SS
+hold                   +10.5 ps at SS, +6.7 at TT, +1.93 at FF; at the ECO's
+                       endpoints +5.3 ps at FF
+cells                  36,370 synthesized, 42,476 in the final netlist, 539 of them
+                       spare, 21 of those in use
+floorplan check        56.29% utilisation, ``clk`` chains of 1,294 to 1,298 flops
+IR drop                1.59% on VDD, 1.46% on VSS
+self-test IR drop      worst rail step 4 at 2.17%, worst at the sensor step 2 at 0.44%
+power                  164.0 mW at the workload (TT)
+bench                  16 items passed and 24 at gate level, ``overtemp_release``
+                       and ``selftest`` among them
+mutants                29 of 30 and 20 of 20
+coverage               100% of 1,122 lines and 501 branches
+capture test           4 loads of 9,129 bits, the load of all ones among them, with
+                       0 mismatches and 0 unknown bits, each flop with an unloaded
+                       bit of its own
+=====================  ==============================================================
+
+=====================  ==========================================================================================================================================
+figure                 release 2.1
+=====================  ==========================================================================================================================================
+final DEF, GDS         ``240fc32816c523300a808ab60c913ba140613c180080250e15be6687d0faa0ef``, ``cf95a46a77e9da0572f0b7ea36e887a3775797449bb633bd665297159b0090b8``
+=====================  ==========================================================================================================================================
+
+``make signoff`` writes the views of release 2.1 to
+``build/sfc_mbist_overtemp_release/views/``. They are the 46 views of release
+2.0, written from the ECO's layout. The manifest of the release run lists:
+
+=============================  ===========  ================================================================
+view                           bytes        sha256
+=============================  ===========  ================================================================
+``sfc.gds``                     72,918,762  cf95a46a77e9da0572f0b7ea36e887a3775797449bb633bd665297159b0090b8
+``sfc.v``                        5,574,223  7ed5e1ca2a474d4ca7ff312a7ee20ad66fd9f5ba69a9d36f73d5575344c7bf0a
+``sfc_lvs.v``                   12,727,830  37f8cd85576272819e83c485bb68ad5cd4b9976885411fef7d71ffd3969b6d83
+``sfc.lef``                         31,308  73063c58ab39c2b3d18abbd37b9df668eda6ab10f7f473391288adf42656e813
+``sfc.spef``                    61,282,340  273f9551b5ba3f60e05f4b27bf60b9deb58fa1a4e177ac7388b964f8f5c58dc2
+``sfc_func.sdc``                    88,748  f251268cd405b979a6b013c12ef064302508aae66996b86b8e1c45f8b7733661
+``sfc_shift.sdc``                   88,786  e46d0ee8ca872e1fce490fb2b8035b97ec7c7758bcb3d287b491d39057b0ae51
+``sfc_capture.sdc``                 88,614  5929e57409efb8d19a32669610cf9a4f25e4ccff99032859b76932a24fa055d9
+``sfc_func_ss.lib``                454,428  d0303bc32ec7ac894e93fd30c004311231152f653850cb387d0951a2e7df3c4f
+``sfc_func_tt.lib``                467,579  809402f6594e7319296b447c56bee4427c3cce1924aaa3ef21e2e3b0c1a97e6f
+``sfc_func_ff.lib``                458,624  be41812d38fc19e95a73113cff6c0305dd003eea4caa42f0d684fadffdd94ddc
+``sfc_shift_ss.lib``               452,671  95a7419cb7f8d9a2f3ce1f4a7a5431de5826939bcb847ff04b0695a675d4ef25
+``sfc_shift_tt.lib``               465,880  fca27a39fbc2cac25fef62c071a483312adf9a6411792a9584aef4b9060c3549
+``sfc_shift_ff.lib``               456,897  e0df2cb68ec8f0ac809e3f08197e3ccecbe67ee973075d87695fe4de0cdc3943
+``sfc_capture_ss.lib``             452,673  9cce34a4a9e3421d81678bffe07293129af6916beb8ac70fdea3889cc63ff5e6
+``sfc_capture_tt.lib``             465,872  aff96dc129f062a3e8295a39642bc37ad6dadedd51ae7ae7f783f34228b0cfb3
+``sfc_capture_ff.lib``             456,909  97f57546a3654d0e34711590d65d6f2414a1f64cb9917db1e74e08f7038dcef4
+``thermal_sensor.lef``               6,818  f11b5c575ee0aa5ca8be50d2519a6d116c19e0ca604e9cf9c65da57614f00987
+``thermal_sensor_ss.lib``            4,037  d2773de253d79c8f022547dcd1be30b49424b393a07a0c5813f8fbdda07a029f
+``thermal_sensor_tt.lib``            4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
+``thermal_sensor_ff.lib``            4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
+``thermal_sensor.v``                   192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
+``sfc_ss.sdf``                 139,312,792  c2eb2cf75fb9c5fce17e0f77e088da67ffa0a56145d9038357755e1147c995f2
+``sfc_tt.sdf``                 139,254,928  6a8f9bc9133991eb0e69caa9878b9517ce60573c8f31713ed99c952bca3423eb
+``sfc_ff.sdf``                 139,155,055  f1019ddc25f6d5c37ce7452cd38fd3fd94ec7d171af41af3bb355e2a5af710ae
+``fakeregfile_128x64.v``             9,960  07056ba559418c55c0cbe1e963912385d96a445c53e5042f8c247f9ad7a1bac3
+``fakeram_256x128.v``                9,120  5f0044fd254c872ae308c6f789d3324e6dd7f08cf7fea22999d6c29b1f6c7799
+``sfc_capture_endpoints.tsv``      113,577  71815f9b1d2e68f561781b8e93d0858335d3d40608440e8c5a7b2d99d085f82b
+``sfc_rtl.f``                          274  df4cb6b4b83fb3d05cf09373da3a85f5b2d6df872e08b797b8610b9c3f0d9671
+``sfc_floorplan.rst``               36,540  01b360864a5263506dc663da448840f9f2aac42496ccef237812a9d789c703f3
+``rtl/sfc_clock_gate.v``               291  37e8e929e2f0beb561a9b091dcb49feadac1baa4aa34e3ae013c33900326f4d9
+``rtl/sfc_sync.v``                     446  7279dd03f84ddb42a0007cdec914dbb71d3387e65de1c486c6d895db03fd3212
+``rtl/sfc_reset_sync.v``             1,209  b707a6ee354bdfa5bec296e2e8ab93c976763fc263cc0dff0521692fd33436a5
+``rtl/sfc_band_ram.v``                 631  33b6becaba9f44f5ee5f127ac592c33c4421f7cdc8cf6f1e3dde5d617be84d64
+``rtl/sfc_delay_ram.v``                471  11e2bcc2e7148cad939adf2e9cf251cdf1a280350411700985d485566f91efbb
+``rtl/sfc_unpack.v``                20,154  686eafb0bdaf3b5c6d338e2db21a0615347658baae09d6247ab14f375c78ad9d
+``rtl/sfc_band.v``                  17,522  3c586694b8fd1702b8258590e548a054934e322fa1e65bc5c6328e63b4f7738b
+``rtl/sfc_delay.v``                 18,640  db54b99e7b1e397c066e1c81540e5a0eb8f2f6990cef82bcf8becefd2a03eb73
+``rtl/sfc_gather.v``                 9,084  879c142e073576c58809cea159905e0276fb78f399859e561907f6b9fcf2bbd1
+``rtl/sfc_check.v``                  4,291  6468827163f26ff1e8a1bba3355f677ea80ae4624435c418e2471edd4224c4ba
+``rtl/sfc_recip.v``                  9,467  1f44f8b46e1173bbf91e084cf19ffa58637e7c162943b5c4fed3eff3ea3f7380
+``rtl/sfc_triangulate.v``           11,685  26d97a4731d59644edcfa37390460ce3cc863bdaba833314bd8909b2929b065e
+``rtl/sfc_pack.v``                   3,672  7267b2b6d4a69a6545b909f2dc36a0e7c06e898e0de142524d5fe755ca65e3de
+``rtl/sfc_thermal.v``               10,367  f104c6f14e809c97821f38096f0e39f815c1560fa506a3824f4ebde237a29ca9
+``rtl/sfc_mbist.v``                  8,733  82487062ac4e598193ae876045ec9b4eb80d90e318ab81e4a4e53830bd794007
+``rtl/sfc.v``                       20,122  98cec89ee55de1863f66c8ea4cebbe2df672d3f2e8d73a527704f5f35b2fa96b
+=============================  ===========  ================================================================
+
+The delay files read back whole: 41,260 of 41,260 cells of the netlist view
+are annotated at SS, TT and FF.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Releases 1.0 to 2.0 keep the alarm that follows every compare of the code
+  with the threshold. Only release 2.1 holds it.
+- A high alarm stays high while conversions are disabled, although
+  SENSOR_STATUS then shows a code below the threshold, until four codes below
+  it arrive after conversions are enabled again or a reset.
+- The bench has 12 runs, the most that the sign-off takes, so the run
+  ``overtemp_release`` begins with the whole stimulus of ``thermal`` and takes
+  its place.
+- 44 of the 49 spare groups, with 518 spare cells in all, are left for later
+  ECOs (floorplan tables, section Spare cells).
 
 Release 2.0
 -----------
@@ -87,6 +223,12 @@ coverage               100% of 1,118 lines and 499 branches
 capture test           4 loads of 9,126 bits, the load of all ones among them, with
                        0 mismatches and 0 unknown bits
 =====================  ==============================================================
+
+=====================  ==========================================================================================================================================
+figure                 release 2.0
+=====================  ==========================================================================================================================================
+final DEF, GDS         ``61229273707c06152475374ce9b3d5326861dd512a73ccf374a5e7b94a9364f0``, ``8cd23bc39561db7164a5e322fc57e4a28f1e89f0a43090b6b2f039cf24324963``
+=====================  ==========================================================================================================================================
 
 ``make signoff`` writes the views of release 2.0 to ``build/sfc_mbist/views/``.
 The manifest of the release run lists:

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("report", type=pathlib.Path)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--title", required=True)
+    parser.add_argument("--columns", nargs=2, default=("1.4", "2.0"), metavar=("RELEASED", "NEW"),
+                        help="releases named in the headers of the two value columns")
     arguments = parser.parse_args()
 
     # Read every moved table, and the comparison's own count
@@ -55,7 +57,8 @@ def main():
 
     # Write one row per arc, the largest change first
     rows = sorted(arcs.items(), key=lambda item: (-abs(item[1]["change"]), item[0]))
-    header = ("pin", "related", "arc", "tables", "largest change", "where", "1.4 mid", "2.0 mid")
+    header = ("pin", "related", "arc", "tables", "largest change", "where",
+              f"{arguments.columns[0]} mid", f"{arguments.columns[1]} mid")
     cells = [header] + [(f"``{pin}``", related, kind, str(entry["tables"]), f"{entry['change']:+.1f} ps",
                          f"{entry['pair']} {entry['table']}", entry["old"], entry["new"])
                         for (pin, related, kind), entry in rows]

@@ -97,6 +97,10 @@ d3      band write guard            sign-off  +42.2   0    +1.93   -         0  
                                                                                             recorded
 so21    release run of 2.0          sign-off  +42.2   0    +1.93   -         0      6,974   SIGNOFF PASS under the
                                                                                             release bars, 69 min
+o1      overtemp_release, first     eco       +34.5   0    -1.0    -         -      -       hold miss at the first
+        ECO trial                                                                           spare flop, 3 slew misses
+o2      patch within three groups,  sign-off  +42.2   0    +1.93   -         0      6,974   so22 SIGNOFF PASS,
+        inverter on the first hop                                                           recorded
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -125,4 +129,7 @@ give, and ``so17.rst`` the release run of release 1.4, whose row gives the
 1.0 GHz block's figures. ``mbist.rst`` records the first layouts of the
 self-test derivative (d1, d2), their whole sign-off runs so18 and so19, and
 the layout of release 2.0 (d3) with its recorded sign-off run so20, and
-``so21.rst`` the release run of release 2.0.
+``so21.rst`` the release run of release 2.0. ``otr.rst`` records the trials
+of ECO overtemp_release (o1, whose figures are the ECO stage's own, and o2) and
+the recorded sign-off run so22, and ``so23.rst`` the release run of release
+2.1.

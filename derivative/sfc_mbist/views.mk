@@ -59,12 +59,14 @@ DROPIN_RELEASE := release 2.0
 DROPIN_RELEASE_VIEWS := $(MBIST_BUILD)/views
 DROPIN_ARCS := doc/dropin_arcs_2.1.rst
 DROPIN_TITLE := Release 2.1 against release 2.0: port arcs that moved
+DROPIN_COLUMNS := 2.0 2.1
 else
 DROPIN_NAME := release 2.0
 DROPIN_RELEASE := release 1.4
 DROPIN_RELEASE_VIEWS := $(CHAIN7_BUILD)/views
 DROPIN_ARCS := doc/dropin_arcs.rst
 DROPIN_TITLE := Release 2.0 against release 1.4: port arcs that moved
+DROPIN_COLUMNS := 1.4 2.0
 endif
 DROPIN_TOLERANCE := 5
 DROPIN_DIR := $(VIEWS)/work/dropin
@@ -99,14 +101,11 @@ dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 	test $$status -eq 0 || { echo "dropin: FAIL"; exit 1; }
 
 	@echo "dropin: the moved arcs, against $(DROPIN_ARCS)"
-	python3 handoff/dropin_summary.py $(DROPIN_DIR)/liberty.rpt --out $(DROPIN_DIR)/dropin_arcs.rst --title "$(DROPIN_TITLE)"
+	python3 handoff/dropin_summary.py $(DROPIN_DIR)/liberty.rpt --out $(DROPIN_DIR)/dropin_arcs.rst --title "$(DROPIN_TITLE)" \
+		--columns $(DROPIN_COLUMNS)
 	@cmp -s $(DROPIN_ARCS) $(DROPIN_DIR)/dropin_arcs.rst \
 		|| { diff $(DROPIN_ARCS) $(DROPIN_DIR)/dropin_arcs.rst | head -n 10 || true; \
 			echo "dropin: FAIL, $(DROPIN_ARCS) differs from the arcs of these views; copy $(DROPIN_DIR)/dropin_arcs.rst once the layout is final"; exit 1; }
-	@echo "dropin: the summary of a report with a moved table left out, which must fail"
-	sed '0,/^MOVED /{/^MOVED /d}' $(DROPIN_DIR)/liberty.rpt > $(DROPIN_DIR)/short.rpt
-	! python3 handoff/dropin_summary.py $(DROPIN_DIR)/short.rpt --out $(DROPIN_DIR)/short.rst --title "$(DROPIN_TITLE)"
-
 	@echo "dropin: altered LEF, which must fail"
 	sed '0,/^  SIZE /s/^  SIZE \([0-9.]*\)/  SIZE 1\1/' $(VIEWS)/$(DESIGN).lef > $(DROPIN_DIR)/altered.lef
 	@! { $(call dropin_lef,$(DROPIN_RELEASE_VIEWS)/$(DESIGN).lef,$(DROPIN_DIR)/altered.lef); } \
@@ -123,6 +122,24 @@ dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 		&& grep -q '^MOVED func_ss m_axis_tvalid clk rising_edge late cell_rise: .* +20.00 ps' $(DROPIN_DIR)/altered.log \
 		&& test $$(grep -c '^MISSING func_ss scan_in\[0\] clk hold_rising' $(DROPIN_DIR)/altered.log) -eq 2 \
 		|| { echo "dropin: FAIL, the comparison did not catch both faults"; exit 1; }
+
+	@echo "dropin: the summary of a report with a moved table left out, which must fail"
+	@# Without a moved table of its own, the check takes a comparison with a copy of one
+	@# shifted delay table, which passes with that table listed.
+	report=$(DROPIN_DIR)/liberty.rpt; \
+	if ! grep -q '^MOVED ' $$report; then \
+		report=$(DROPIN_DIR)/shifted.rpt; \
+		python3 handoff/alter_liberty.py $(VIEWS)/$(DESIGN)_func_ss.lib $(DROPIN_DIR)/shifted.lib --shift m_axis_tvalid=20; \
+		$(DROPIN_COMPARE) --released-name "$(DROPIN_NAME)" --name "shifted copy" --report $$report \
+			--pair func_ss $(VIEWS)/$(DESIGN)_func_ss.lib $(DROPIN_DIR)/shifted.lib > $(DROPIN_DIR)/shifted.log; \
+	fi; \
+	echo "dropin: leaving the first moved table out of $$report"; \
+	sed '0,/^MOVED /{/^MOVED /d}' $$report > $(DROPIN_DIR)/short.rpt
+	python3 handoff/dropin_summary.py $(DROPIN_DIR)/short.rpt --out $(DROPIN_DIR)/short.rst --title "$(DROPIN_TITLE)" \
+		> $(DROPIN_DIR)/short.log 2>&1 && status=0 || status=$$?; \
+	cat $(DROPIN_DIR)/short.log; \
+	test $$status -ne 0 && grep -q 'moved tables read, the report counts' $(DROPIN_DIR)/short.log \
+		|| { echo "dropin: FAIL, the summary did not catch the missing table"; exit 1; }
 
 	@echo "dropin: func at ss against a copy with a line that can't be parsed, which must fail"
 	python3 handoff/alter_liberty.py $(VIEWS)/$(DESIGN)_func_ss.lib $(DROPIN_DIR)/garbled.lib --garble safety_overtemp

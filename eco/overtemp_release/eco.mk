@@ -41,8 +41,11 @@ $(OTR_BUILD)/final.odb: $(OTR_BUILD)/final.stamp
 	$(call run_layout,flow/finish.tcl,$(OTR_BUILD)/finish.log)
 	@test -f $(OTR_BUILD)/final.gds || { echo "eco: $(OTR_BUILD)/final.gds was not written"; exit 1; }
 
+# Write the netlist, and list the nets whose wiring differs from release 2.0's
 $(OTR_BUILD)/final.v: $(OTR_BUILD)/final.odb
 	$(call run_write_netlist,$(OTR_BUILD)/final.odb,$(OTR_BUILD)/final.v)
+	python3 scripts/rerouted_nets.py $(MBIST_BUILD)/final.def $(OTR_BUILD)/final.def \
+		--list $(OTR_BUILD)/reports/rerouted_nets.tsv
 
 otr-layout: $(OTR_BUILD)/final.v
 
@@ -68,3 +71,18 @@ otr-picture:
 		timeout 600 openroad -gui -threads $(THREADS) -no_splash $(OTR_PICTURE_SCRIPT) > $(DOC_BUILD)/otr_picture.log 2>&1
 	@grep '^eco picture' $(DOC_BUILD)/otr_picture.log
 	@test -s $(DOC_BUILD)/eco_overtemp_release.png || { echo "otr-picture: FAIL, eco_overtemp_release.png was not drawn"; exit 1; }
+
+# A self-test run started through the chains, on the ECO's netlist with its own tracer
+.PHONY: otr-selftest-scan
+otr-selftest-scan: $(OTR_BUILD)/final.v
+	$(MAKE) --no-print-directory otr-sources
+	$(MAKE) --no-print-directory -C $(OTR_SRC) -f tb/bench.mk selftest-scan \
+		SELFTEST_SCAN_NETLIST=$(CURDIR)/$(OTR_BUILD)/final.v BENCH_BUILD=$(CURDIR)/$(OTR_BUILD)/scan_bench
+	$(MAKE) --no-print-directory -C $(OTR_SRC) -f tb/bench.mk selftest-scan-no-request \
+		SELFTEST_SCAN_NETLIST=$(CURDIR)/$(OTR_BUILD)/final.v BENCH_BUILD=$(CURDIR)/$(OTR_BUILD)/scan_bench
+
+# Worst paths through the ECO's cells at each mode and corner, from the sign-off's timing
+.PHONY: otr-paths
+otr-paths:
+	@test -f build/signoff/$(OTR_NAME)/report.json || { echo "otr paths: FAIL, no sign-off run of $(OTR_NAME)"; exit 1; }
+	python3 scripts/eco_paths.py build/signoff/$(OTR_NAME) --record $(OTR_BUILD)/reports/overtemp_release.txt

@@ -547,6 +547,13 @@ puts $record "hop\t[$hop_from getName]\t[$hop_to getName]\t$chain_inverter [join
 foreach move $moves {
   puts $record "pin\t[join $move \t]"
 }
+foreach {role d_net q_net} $flops {
+  puts $record "endpoint\t[dict get $flop_of $role]/D"
+  puts $record "endpoint\t[dict get $flop_of $role]/SI"
+}
+puts $record "endpoint\t$alarm_flop/D"
+puts $record "endpoint\t$read_flop/D"
+puts $record "endpoint\t[$hop_to getName]/SI"
 foreach name [lsort [dict keys $new_nets]] {
   puts $record "made\tovertemp_release_$name"
 }

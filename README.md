@@ -7,7 +7,10 @@ consistency checks and returns the 3-D motion of every accepted pixel, one
 pixel per cycle at 1.0 GHz (SS, 0.63 V, 100 C). The block holds 16 band and 6
 delay SRAM macros, the thermal sensor black box and 16 stream contexts.
 
-Release 2.0 is the derivative `sfc_mbist`. It adds a memory self-test (March
+Release 2.1 is release 2.0 with the metal-only ECO `overtemp_release`, built
+from 21 of its spare cells: the over-temperature alarm holds until four codes
+in a row lie below the threshold, and BLOCK_INFO reads version 0x03. Release
+2.0 is the derivative `sfc_mbist`. It adds a memory self-test (March
 C- on the 22 macros, started and read through SELFTEST_CONTROL and
 SELFTEST_STATUS in the global page) and spare cells for later metal-only ECOs,
 and it is laid out anew as a drop-in for release 1.4. Release 1.4 is the
@@ -17,50 +20,51 @@ configuration are listed in the release notes (`doc/release_notes.rst`).
 
 <img src="doc/layout_mbist.png" width="480" alt="Final layout of release 2.0">
 
-The layout of release 2.0 (run d3, signed off by run 21), 231.3 x 165.2 um,
-drawn with its cells and macros and without wires. The macros and the
-thermal sensor (the small box left of centre) stand where release 1.1 has
-them.
+The layout of release 2.0 (run d3), which release 2.1 keeps cell for cell,
+231.3 x 165.2 um, drawn without wires. The thermal sensor is the small box
+left of centre.
 
 Test command: make ci
 
 ## Targets and results
 
-The release 2.0 column gives sign-off run 21 at `5d0a3e2`, the release run of
-release 2.0, with the project's checks and the testbench inside it
+The release 2.1 column gives sign-off run 23, the release run of release 2.1
+(`runs/so23.rst`), and the release 2.0 column sign-off run 21 at `5d0a3e2`, the
+release run of release 2.0, with the project's checks and the testbench inside it
 (`runs/so21.rst`). The 1.4 columns give run 17 at `16d1b2e`, the release run
 of release 1.4 (`runs/so17.rst`). Release 1.4 changes only the wiring of chain
 7 of releases 1.1 and 1.3.
 
-| target | requirement | release 2.0, run 21 at `5d0a3e2` | 1.4 block, run 17 at `16d1b2e` | 1.4 grade, run 17 at `16d1b2e` | check |
-|---|---|---|---|---|---|
-| clock | 1.0 GHz (grade 1.2 GHz) at SS, 0.63 V, 100 C, met at every corner | setup +42.2 ps SS, +207.9 TT, +280.7 FF; hold +10.7 ps SS, +6.7 TT, +1.93 FF | setup +27.3 ps SS, +175.3 TT, +256.7 FF; hold +12.7 ps SS, +6.2 TT, +1.30 FF | setup +15.6 ps SS, +123.0 TT, +164.6 FF; hold +10.0 ps SS, +6.5 TT, +2.2 FF | sign-off |
-| shift | 10 ns, every corner | setup +848.3 ps SS | setup +847.0 ps SS | setup +666.2 ps SS | sign-off |
-| modes | func, shift and capture, every corner | all 57 slack items met | all 57 met | all 57 met | sign-off |
-| capture against function | differs only in the reset network | met at SS, TT and FF | met | met | `make capture-modes` |
-| capture test | two pulses equal two functional cycles | 4 loads of 9,126 bits, the load of all ones among them, 0 mismatches, 0 unknown bits | 4 loads of 9,000 bits, 0 mismatches, 0 unknown bits | the same | `make chain7-capture-test` |
-| band macro pins | no read and write of one word on one edge | proved over every register state | such states exist (integration notes, Scan) | the same | `make macro-pins-proof` |
-| scan chain 7 | one shift per chain flop | 62 flops, 62 shift cycles | 62 flops, 62 shift cycles | the same | `make chain-cycles-check` |
-| scan chains | balanced within 1% | 1,294 to 1,295 flops on `clk` | 1,272 to 1,285 | 1,276 to 1,277 | floorplan check |
-| memory self-test | a run of 56,323 cycles with the model's status | bench run `selftest`; 5 runs through the chains on the netlist | - | - | bench, `make mbist-selftest-scan` |
-| self-test IR drop | every step within 3% per rail and 1% at the sensor | worst rail step 4 at 2.17%, sensor step 2 at 0.44% | - | - | `make selftest-ir` |
-| IR drop | 3% per rail | 1.59% VDD, 1.46% VSS | 1.60% VDD, 1.45% VSS | 1.89% VDD, 1.73% VSS | sign-off |
-| IR drop at the sensor | 1% | 0.43% VDD, 0.36% VSS | 0.45% VDD, 0.37% VSS | 0.49% VDD, 0.40% VSS | sensor check |
-| sensor place and keep-out | centre at 40% of width, 50% of height; no cell within 3 um | met | 40.0%, 50.0%, met | the same | floorplan check |
-| sensor interface | met in every mode | met in every mode at SS and FF | met | met | sensor check |
-| drop-in | ports, pins, pin order, outline and LEF of the release replaced | those of 1.4 kept, LEF equal; 289 port arcs moved over 5 ps | those of 1.1 kept | those of 1.1 kept | sign-off frozen, `make mbist-dropin-check` |
-| delay files | every cell annotated when OpenSTA reads them back | 41,260 of 41,260 at SS, TT and FF | 39,673 of 39,673 | 42,109 of 42,109 | `make views` |
-| released views | earlier releases rebuilt to their notes' checksums | 20, 18, 28, 29, 28 and 28 views of 1.0 to 1.4 equal, with the 1.3 and 1.4 final DEF and GDS | 1.0 to 1.3 equal | - | `make release-check` |
-| throughput | 1 pixel per cycle | 1.000 | 1.000 | 1.000 | bench `workload` |
-| latency | at most 26 cycles | 23 cycles | 23 cycles | 23 cycles | bench |
-| size | about 50,000 cells (estimate) | 36,491 synthesized, 42,476 in the final netlist, 539 of them spare | 35,395 synthesized, 40,693 placed | 37,066 synthesized, 43,129 placed | sign-off |
-| contexts | 4 to 16, nearest the estimate | 16 | 16 | 16 | synthesis |
-| utilisation | 56% | 56.29% | 55.7% | 56.3% | floorplan check |
-| outline | die area at most 39,449 um2 (grade: 38,226) | 38,226 um2, aspect 1.400 | 38,226 um2 | 38,226 um2 | sign-off |
-| SLVT share | at most 32% | 1.6% | 1.7% | 11.9% | SLVT check |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| coverage | 90% of lines and branches | 100% of 1,118 lines and 499 branches | 100% | 100% | sign-off |
-| power | (workload, TT) | 164.0 mW (estimate) | 163.5 mW (estimate) | 196.1 mW (estimate) | sign-off |
+| target | requirement | release 2.1, run 23 | release 2.0, run 21 at `5d0a3e2` | 1.4 block, run 17 at `16d1b2e` | 1.4 grade, run 17 at `16d1b2e` | check |
+|---|---|---|---|---|---|---|
+| clock | 1.0 GHz (grade 1.2 GHz) at SS, 0.63 V, 100 C, met at every corner | setup +42.2 ps SS, +208.1 TT, +280.4 FF; hold +10.5 ps SS, +6.7 TT, +1.93 FF; ECO endpoints +179.0 ps setup SS, +5.3 ps hold FF | setup +42.2 ps SS, +207.9 TT, +280.7 FF; hold +10.7 ps SS, +6.7 TT, +1.93 FF | setup +27.3 ps SS, +175.3 TT, +256.7 FF; hold +12.7 ps SS, +6.2 TT, +1.30 FF | setup +15.6 ps SS, +123.0 TT, +164.6 FF; hold +10.0 ps SS, +6.5 TT, +2.2 FF | sign-off |
+| shift | 10 ns, every corner | setup +848.2 ps SS | setup +848.3 ps SS | setup +847.0 ps SS | setup +666.2 ps SS | sign-off |
+| modes | func, shift and capture, every corner | all 57 met | all 57 slack items met | all 57 met | all 57 met | sign-off |
+| capture against function | differs only in the reset network | met at SS, TT and FF | met at SS, TT and FF | met | met | `make capture-modes` |
+| capture test | two pulses equal two functional cycles | 4 loads of 9,129 bits, all ones among them, 0 mismatches, 0 unknown bits, each new flop with a bit of its own | 4 loads of 9,126 bits, the load of all ones among them, 0 mismatches, 0 unknown bits | 4 loads of 9,000 bits, 0 mismatches, 0 unknown bits | the same | `make chain7-capture-test` |
+| band macro pins | no read and write of one word on one edge | proved over every register state | proved over every register state | such states exist (integration notes, Scan) | the same | `make macro-pins-proof` |
+| scan chain 7 | one shift per chain flop | 62 flops, 62 shift cycles | 62 flops, 62 shift cycles | 62 flops, 62 shift cycles | the same | `make chain-cycles-check` |
+| scan chains | balanced within 1% | 1,294 to 1,298 flops on `clk` (0.3%), polarity of 2.0 kept | 1,294 to 1,295 flops on `clk` | 1,272 to 1,285 | 1,276 to 1,277 | floorplan check |
+| over-temperature alarm | falls with the fourth code in a row below the threshold (2.1) | bench run `overtemp_release` on the RTL and the netlist; the 2.0 RTL fails the check | - | - | - | bench, `make otr-old-rtl-check` |
+| memory self-test | a run of 56,323 cycles with the model's status | bench run `selftest`; 5 runs through the chains | bench run `selftest`; 5 runs through the chains on the netlist | - | - | bench, `make mbist-selftest-scan` |
+| self-test IR drop | every step within 3% per rail and 1% at the sensor | worst rail step 4 at 2.17%, sensor step 2 at 0.44% | worst rail step 4 at 2.17%, sensor step 2 at 0.44% | - | - | `make selftest-ir` |
+| IR drop | 3% per rail | 1.59% VDD, 1.46% VSS | 1.59% VDD, 1.46% VSS | 1.60% VDD, 1.45% VSS | 1.89% VDD, 1.73% VSS | sign-off |
+| IR drop at the sensor | 1% | 0.43% VDD, 0.36% VSS | 0.43% VDD, 0.36% VSS | 0.45% VDD, 0.37% VSS | 0.49% VDD, 0.40% VSS | sensor check |
+| sensor place and keep-out | centre at 40% of width, 50% of height; no cell within 3 um | met | met | 40.0%, 50.0%, met | the same | floorplan check |
+| sensor interface | met in every mode | met in every mode at SS and FF | met in every mode at SS and FF | met | met | sensor check |
+| drop-in | ports, pins, pin order, outline and LEF of the release replaced | base layers, clock tree, cells and LEF of 2.0 kept; 0 of 8,718 port tables moved over 5 ps | those of 1.4 kept, LEF equal; 289 port arcs moved over 5 ps | those of 1.1 kept | those of 1.1 kept | sign-off frozen, `make mbist-dropin-check` |
+| delay files | every cell annotated when OpenSTA reads them back | 41,260 of 41,260 at SS, TT and FF | 41,260 of 41,260 at SS, TT and FF | 39,673 of 39,673 | 42,109 of 42,109 | `make views` |
+| released views | earlier releases rebuilt to their notes' checksums | 1.0 to 2.0 equal, with the 1.3, 1.4 and 2.0 final DEF and GDS | 20, 18, 28, 29, 28 and 28 views of 1.0 to 1.4 equal, with the 1.3 and 1.4 final DEF and GDS | 1.0 to 1.3 equal | - | `make release-check` |
+| throughput | 1 pixel per cycle | 1.000 | 1.000 | 1.000 | 1.000 | bench `workload` |
+| latency | at most 26 cycles | 23 cycles | 23 cycles | 23 cycles | 23 cycles | bench |
+| size | about 50,000 cells (estimate) | 36,370 synthesized, 42,476 in the final netlist, 21 of 539 spares in use | 36,491 synthesized, 42,476 in the final netlist, 539 of them spare | 35,395 synthesized, 40,693 placed | 37,066 synthesized, 43,129 placed | sign-off |
+| contexts | 4 to 16, nearest the estimate | 16 | 16 | 16 | 16 | synthesis |
+| utilisation | 56% | 56.29% | 56.29% | 55.7% | 56.3% | floorplan check |
+| outline | die area at most 39,449 um2 (grade: 38,226) | 38,226 um2 | 38,226 um2, aspect 1.400 | 38,226 um2 | 38,226 um2 | sign-off |
+| SLVT share | at most 32% | 1.6% | 1.6% | 1.7% | 11.9% | SLVT check |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| coverage | 90% of lines and branches | 100% of 1,122 lines and 501 branches | 100% of 1,118 lines and 499 branches | 100% | 100% | sign-off |
+| power | (workload, TT) | 164.0 mW (estimate) | 164.0 mW (estimate) | 163.5 mW (estimate) | 196.1 mW (estimate) | sign-off |
 
 ## Building
 
@@ -72,14 +76,15 @@ tool is installed and fails when one is missing. Each stage is redone only
 when the content of its inputs changes.
 
 | command | what it does | time here |
-|---|---|---|
+|---|---|---|---|
 | `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources, on the ECO's patched copy and on the self-test derivative's, the self-test model's checks, the band macro pins proof, the locks of the capture, grade and release 1.4 configurations, the grade's cases check, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 10 minutes (618 s from a clean clone of `5d0a3e2`, beside the release run) |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, ECO band_write_delay on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
 | `make grade-layout` | synthesis and layout of the 1.2 GHz grade in `build/sfc_1200` | about 3 minutes |
 | `make chain7-layout chain7-grade-layout` | ECO chain7_head on the layouts of releases 1.1 and 1.3 | about a minute each |
 | `make mbist-layout` | the self-test derivative's sources, synthesis and layout in `build/sfc_mbist` | about 2 minutes |
-| `make signoff` | the release run: releases 1.0 to 1.4 rebuilt and compared with their notes, then the whole sign-off of release 2.0, its project checks, its views and the drop-in check | about 70 minutes (69 min 29 s in run 21) |
+| `make otr-layout` | ECO overtemp_release on a copy of the 2.0 database, in `build/sfc_mbist_overtemp_release` | about 3 minutes |
+| `make signoff` | the release run: releases 1.0 to 2.0 rebuilt and compared with their notes, then the whole sign-off of release 2.1, its project checks, its views and the drop-in check against 2.0 | about 80 minutes |
 | `make signoff-all` | every configuration signed off as in its release run, for a change to the flow that touches the released builds | not run |
 | `make views` | the hand-off views of a final layout, their Liberty check and manifest | about a minute |
 | `make pictures`, `make eco-pictures` | the layout pictures, and those of the ECO's cells | under a minute |
@@ -90,6 +95,10 @@ release's sign-off configuration and the project's own checks.
 
 ## What is closed and open
 
+- Release 2.1 is signed off (run 23), with its views, documents and the
+  drop-in check against release 2.0. Its scan chain 1 holds three more flops,
+  so patterns come from its own netlist (integration notes, section Scan).
+  Releases 1.0 to 2.0 keep the alarm that follows every compare.
 - Release 2.0 is signed off (run 21), with its views, documents and the
   drop-in check against release 1.4. Its port timing moved, and the self-test
   IR figures are an upper bound (release notes, section Release 2.0).
@@ -104,15 +113,15 @@ release's sign-off configuration and the project's own checks.
 ## Documents
 
 | document | content |
-|---|---|
+|---|---|---|
 | `doc/specification.rst` | the block's behaviour, formats, arithmetic, timing, resets, test and memory self-test |
 | `doc/interface.rst` | ports, registers and the outcome of requests that meet |
 | `doc/microarchitecture.rst` | units, pipeline stages and the signals between them |
 | `doc/floorplan.rst` | die, macro, sensor and pin placement, power grid, scan, clock trees, routing and the ECOs |
-| `doc/floorplan_tables.rst` | the figures of the layout of release 2.0, generated by `make floorplan-note` |
-| `doc/dropin_arcs.rst` | the port arcs of release 2.0 that moved against release 1.4, generated by the drop-in check |
+| `doc/floorplan_tables.rst` | the figures of the layout of release 2.1, generated by `make floorplan-note` |
+| `doc/dropin_arcs.rst`, `doc/dropin_arcs_2.1.rst` | the port arcs of release 2.0 that moved against release 1.4, and of 2.1 against 2.0 (none), generated by the drop-in check |
 | `doc/integration.rst` | how the SoC connects the block: budgets, clocks, resets, scan, supply and views |
-| `doc/release_notes.rst` | releases 1.0 to 2.0: commits, release runs, ECOs, views and known limitations |
+| `doc/release_notes.rst` | releases 1.0 to 2.1: commits, release runs, ECOs, views and known limitations |
 | `doc/selftest_plan.rst` | the memory self-test of release 2.0: structure, size, spare cells, schedule, power and IR drop of each step |
 | `doc/design_review.rst` | the findings of the design reviews and the tests that cover them |
 | `handoff/README.rst` | the hand-off views, the sign-off configurations and the project's checks |
