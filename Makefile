@@ -224,7 +224,7 @@ RELEASE_LAYOUTS = finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capt
 
 # Pass FLOORPLAN_NOTE_CHECK=yes, so that a value given on the command line can't turn off
 # the note check of the layout that the tables describe.
-signoff: $(RELEASE_LAYOUTS) $(OTR_BUILD)/final.v
+signoff: $(RELEASE_LAYOUTS) $(OTR_BUILD)/final.v $(OTR_SRC)/design.json $(OTR_BUILD)/synth.v
 	worst=0; \
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	$(MAKE) --no-print-directory release-check || note 1; \
@@ -243,7 +243,7 @@ signoff: $(RELEASE_LAYOUTS) $(OTR_BUILD)/final.v
 # released builds: releases 1.0 to 2.0 as they were signed off, then release 2.1
 # The floorplan tables describe the layout of release 2.1, so the older layouts skip
 # the floorplan note check.
-signoff-all: $(RELEASE_LAYOUTS) $(OTR_BUILD)/final.v
+signoff-all: $(RELEASE_LAYOUTS) $(OTR_BUILD)/final.v $(OTR_SRC)/design.json $(OTR_BUILD)/synth.v
 	worst=0; \
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \

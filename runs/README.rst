@@ -101,6 +101,8 @@ o1      overtemp_release, first     eco       +34.5   0    -1.0    -         -  
         ECO trial                                                                           spare flop, 3 slew misses
 o2      patch within three groups,  sign-off  +42.2   0    +1.93   -         0      6,974   so22 SIGNOFF PASS,
         inverter on the first hop                                                           recorded
+so23    release run of 2.1          sign-off  -       -    -       -         -      -       FAIL: no 2.1 sources,
+                                                                                            1.0 to 2.0 equal
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),

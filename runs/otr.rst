@@ -84,3 +84,12 @@ the new logic. Its draw put none on them, so 22 mutants of the new lines were
 run by hand through the thermal runs: 19 are caught by ``overtemp_release``,
 and the 3 that survive drop a reset term that changes no output (the design
 review, section Found later).
+
+``make otr-equiv`` (``scripts/map_spare_flops.py``, then the equivalence
+check at 4 threads) proved the final netlist, with ``spare_4_2_flop``,
+``spare_4_3_flop`` and ``spare_3_3_flop`` renamed to ``code_mark``,
+``overtemp_count[0]`` and ``overtemp_count[1]`` from the ECO's record, equal to
+the synthesized 2.1 RTL. Its control, the same netlist with the two count bits
+swapped, ended undecided after the checker's budget of 1,200 s (397 compare
+points open), not with a difference, so the target now fails on that control.
+The whole target took 23 minutes beside the release run.

@@ -86,3 +86,28 @@ otr-selftest-scan: $(OTR_BUILD)/final.v
 otr-paths:
 	@test -f build/signoff/$(OTR_NAME)/report.json || { echo "otr paths: FAIL, no sign-off run of $(OTR_NAME)"; exit 1; }
 	python3 scripts/eco_paths.py build/signoff/$(OTR_NAME) --record $(OTR_BUILD)/reports/overtemp_release.txt
+
+# Equivalence of the ECO's netlist with the 2.1 RTL, each spare flop mapped to its register
+# A copy of the final netlist takes the names that synthesis of the 2.1 sources gives the
+# new registers, from the ECO's record. The check must then find a difference with the two
+# count bits swapped. In run so22's layout the swapped netlist ended undecided within the
+# checker's budget (exit 2), so the target fails on that control.
+OTR_REGISTERS := mark=u_thermal.code_mark$$_DFF_P_ count0=u_thermal.overtemp_count[0]$$_DFF_P_ \
+	count1=u_thermal.overtemp_count[1]$$_DFF_P_
+OTR_SWAPPED := mark=u_thermal.code_mark$$_DFF_P_ count0=u_thermal.overtemp_count[1]$$_DFF_P_ \
+	count1=u_thermal.overtemp_count[0]$$_DFF_P_
+OTR_RECORD = $(OTR_BUILD)/reports/overtemp_release.txt
+
+.PHONY: otr-equiv
+otr-equiv: private RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(OTR_SRC)/design.json"))["files"]))')
+otr-equiv: $(OTR_BUILD)/final.v $(OTR_BUILD)/synth.v
+	python3 scripts/map_spare_flops.py $(OTR_BUILD)/final.v $(OTR_RECORD) $(OTR_REGISTERS:%=--register '%') \
+		--out $(OTR_BUILD)/final_mapped.v
+	$(call run_equivalence,$(OTR_BUILD)/final_mapped.v,$(OTR_BUILD)/synth/stages,$(OTR_BUILD)/equiv)
+	@echo "otr equiv: the count bits swapped, which must fail"
+	python3 scripts/map_spare_flops.py $(OTR_BUILD)/final.v $(OTR_RECORD) $(OTR_SWAPPED:%=--register '%') \
+		--out $(OTR_BUILD)/final_swapped.v
+	$(call run_equivalence,$(OTR_BUILD)/final_swapped.v,$(OTR_BUILD)/synth/stages,$(OTR_BUILD)/equiv_swapped) \
+		&& status=0 || status=$$?; \
+	test $$status -eq 1 || { echo "otr equiv: FAIL, the swapped netlist ended with status $$status, not a difference"; exit 1; }
+	@echo "otr equiv: PASS, the mapped netlist equals the 2.1 RTL and the swapped one differs"
