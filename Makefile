@@ -214,6 +214,7 @@ capture-layout: $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%)
 # Release sign-off of release 2.1, the metal-only ECO overtemp_release on release 2.0
 # The ECO's sign-off is followed by the project's own checks of what the sign-off does not
 # measure, the alarm check against the RTL of release 2.0, the self-test checks, the
+# equivalence of the ECO's netlist with its spare flops mapped (otr-equiv), the
 # hand-off views and their drop-in check against release 2.0. Releases 1.0 to 2.0 are
 # rebuilt from a clean build and compared with their release notes. Each was signed off
 # by its own release run, so its configurations are not signed off again, and its rebuilt
@@ -235,6 +236,7 @@ signoff: $(RELEASE_LAYOUTS) $(OTR_BUILD)/final.v $(OTR_SRC)/design.json $(OTR_BU
 	$(MAKE) --no-print-directory selftest-ir SELFTEST_IR_BUILD=$(OTR_BUILD) || note 1; \
 	$(MAKE) --no-print-directory macro-pins-proof || note 1; \
 	$(MAKE) --no-print-directory otr-selftest-scan || note 1; \
+	$(MAKE) --no-print-directory otr-equiv || note 1; \
 	$(MAKE) --no-print-directory views BUILD=$(OTR_BUILD) SIGNOFF_NAME=$(OTR_NAME) || note 1; \
 	$(MAKE) --no-print-directory otr-dropin-check || note 1; \
 	exit $$worst

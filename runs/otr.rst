@@ -89,7 +89,17 @@ review, section Found later).
 check at 4 threads) proved the final netlist, with ``spare_4_2_flop``,
 ``spare_4_3_flop`` and ``spare_3_3_flop`` renamed to ``code_mark``,
 ``overtemp_count[0]`` and ``overtemp_count[1]`` from the ECO's record, equal to
-the synthesized 2.1 RTL. Its control, the same netlist with the two count bits
-swapped, ended undecided after the checker's budget of 1,200 s (397 compare
-points open), not with a difference, so the target now fails on that control.
-The whole target took 23 minutes beside the release run.
+the synthesized 2.1 RTL. Its first control, the same netlist with the two count
+bits swapped, ended undecided after the checker's budget of 1,200 s (397
+compare points open). That control was wrong: the check pairs registers by
+behaviour, and swapping the two bits only renames the count's states, so the
+swapped netlist is equal at every port and could never give a difference. The
+whole target then took 23 minutes beside a release run, and failed on it.
+
+The control now puts the alarm register's D pin
+(``u_thermal.stage_overtemp$_DFF_P_/D``) back on its net from before the ECO
+(``_41109_``, from the record's pin line), which is the 2.0 alarm that follows
+every code (``map_spare_flops.py --undo``). Run on 2026-12-24 at 4 threads on
+the run 22 layout: the mapped netlist was proved equal to the 2.1 RTL in about
+30 s, and the control ended NOT-EQUIVALENT (exit 1) in about 80 s, with the
+difference at port ``safety_overtemp``. ``make otr-equiv`` passed.

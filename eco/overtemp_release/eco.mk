@@ -89,13 +89,14 @@ otr-paths:
 
 # Equivalence of the ECO's netlist with the 2.1 RTL, each spare flop mapped to its register
 # A copy of the final netlist takes the names that synthesis of the 2.1 sources gives the
-# new registers, from the ECO's record. The check must then find a difference with the two
-# count bits swapped. In run so22's layout the swapped netlist ended undecided within the
-# checker's budget (exit 2), so the target fails on that control.
+# new registers, from the ECO's record. The check must then find a difference in a copy with
+# the alarm register's D pin put back on its net from before the ECO (the 2.0 per-code alarm).
+# An earlier control, the two count bits swapped, is equal at every port (the check pairs
+# registers by behaviour, and the count's order only renames its states), so it could only end
+# undecided; it is no longer used.
 OTR_REGISTERS := mark=u_thermal.code_mark$$_DFF_P_ count0=u_thermal.overtemp_count[0]$$_DFF_P_ \
 	count1=u_thermal.overtemp_count[1]$$_DFF_P_
-OTR_SWAPPED := mark=u_thermal.code_mark$$_DFF_P_ count0=u_thermal.overtemp_count[1]$$_DFF_P_ \
-	count1=u_thermal.overtemp_count[0]$$_DFF_P_
+OTR_UNDO := u_thermal.stage_overtemp$$_DFF_P_/D
 OTR_RECORD = $(OTR_BUILD)/reports/overtemp_release.txt
 
 .PHONY: otr-equiv
@@ -104,10 +105,10 @@ otr-equiv: $(OTR_BUILD)/final.v $(OTR_BUILD)/synth.v
 	python3 scripts/map_spare_flops.py $(OTR_BUILD)/final.v $(OTR_RECORD) $(OTR_REGISTERS:%=--register '%') \
 		--out $(OTR_BUILD)/final_mapped.v
 	$(call run_equivalence,$(OTR_BUILD)/final_mapped.v,$(OTR_BUILD)/synth/stages,$(OTR_BUILD)/equiv)
-	@echo "otr equiv: the count bits swapped, which must fail"
-	python3 scripts/map_spare_flops.py $(OTR_BUILD)/final.v $(OTR_RECORD) $(OTR_SWAPPED:%=--register '%') \
-		--out $(OTR_BUILD)/final_swapped.v
-	$(call run_equivalence,$(OTR_BUILD)/final_swapped.v,$(OTR_BUILD)/synth/stages,$(OTR_BUILD)/equiv_swapped) \
+	@echo "otr equiv: the alarm register's D pin put back on its 2.0 net, which must fail"
+	python3 scripts/map_spare_flops.py $(OTR_BUILD)/final.v $(OTR_RECORD) $(OTR_REGISTERS:%=--register '%') \
+		--undo '$(OTR_UNDO)' --out $(OTR_BUILD)/final_undone.v
+	$(call run_equivalence,$(OTR_BUILD)/final_undone.v,$(OTR_BUILD)/synth/stages,$(OTR_BUILD)/equiv_undone) \
 		&& status=0 || status=$$?; \
-	test $$status -eq 1 || { echo "otr equiv: FAIL, the swapped netlist ended with status $$status, not a difference"; exit 1; }
-	@echo "otr equiv: PASS, the mapped netlist equals the 2.1 RTL and the swapped one differs"
+	test $$status -eq 1 || { echo "otr equiv: FAIL, the netlist with the ECO pin undone ended with status $$status, not a difference"; exit 1; }
+	@echo "otr equiv: PASS, the mapped netlist equals the 2.1 RTL and the one with the ECO pin undone differs"

@@ -101,8 +101,7 @@ release's sign-off configuration and the project's own checks.
   views and the drop-in check against release 2.0, but its release run is
   open: run 23 rebuilt releases 1.0 to 2.0 to their notes and then stopped,
   because `make signoff` did not make the 2.1 sources first (fixed since).
-  The equivalence control with swapped count bits (`make otr-equiv`) ends
-  undecided. Its scan chain 1 holds three more flops,
+  Its scan chain 1 holds three more flops,
   so patterns come from its own netlist (integration notes, section Scan).
   Releases 1.0 to 2.0 keep the alarm that follows every compare.
 - Release 2.0 is signed off (run 21), with its views, documents and the
