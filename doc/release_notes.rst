@@ -21,7 +21,7 @@ guide, section Sign-off.
 ===========  ===========  ===========  ======================================  ======================================  ==================================
 release      commit       release run  layout                                  built by                                configuration
 ===========  ===========  ===========  ======================================  ======================================  ==================================
-2.1          -            -            ``build/sfc_mbist_overtemp_release``    ``make otr-layout``                     ``sfc_mbist_overtemp_release.toml``
+2.1          ``5aad238``  24           ``build/sfc_mbist_overtemp_release``    ``make otr-layout``                     ``sfc_mbist_overtemp_release.toml``
 2.0          ``5d0a3e2``  21           ``build/sfc_mbist``                     ``make mbist-layout``                   ``sfc_mbist.toml``
 1.4          ``16d1b2e``  17           ``build/sfc_chain7_head`` (block),      ``make chain7-layout                    ``sfc_chain7_head.toml``,
                                        ``build/sfc_1200_chain7_head`` (grade)  chain7-grade-layout``                   ``sfc_1200_chain7_head.toml``
@@ -34,14 +34,16 @@ release      commit       release run  layout                                  b
 Release 2.1
 -----------
 
-Release 2.1 is not released yet. Its layout passes sign-off, SIGNOFF PASS on
-``signoff/sfc_mbist_overtemp_release.toml`` in recorded run 22, and the
-project's checks, the views and the drop-in check against release 2.0 passed
-on it. Its release run 23 rebuilt releases 1.0 to 2.0, whose 20, 18, 28, 29,
-28, 28 and 46 views and whose 1.3, 1.4 and 2.0 final DEF and GDS equal their
-notes, and then stopped: ``make signoff`` did not make the 2.1 sources and
-their synthesis before the sign-off, so the sign-off found no design
-description. The figures below are those of run 22.
+Release 2.1 of the ``sfc`` block is commit ``5aad238``, signed off by sign-off
+run 24: ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty
+HOME and an empty build folder, 75 min 42 s. It gave SIGNOFF PASS on
+``signoff/sfc_mbist_overtemp_release.toml`` (32 checks), every project check
+passed, and releases 1.0 to 2.0 rebuilt with 20, 18, 28, 29, 28, 28 and 46
+views and with 1.3, 1.4 and 2.0 final DEF and GDS equal to their notes
+(``runs/so24.rst``). Its figures equal those of run 22, the recorded sign-off
+of the ECO's layout (19 of 19 recorded figures), and its final DEF, GDS and 46
+views equal the tables below. An earlier release run, 23, stopped before the
+sign-off because ``make signoff`` did not then make the 2.1 sources.
 
 Release 2.1 is release 2.0 with the metal-only ECO ``overtemp_release``. The
 over-temperature alarm now holds: ``safety_overtemp`` rises as before, and
@@ -61,7 +63,7 @@ chains are listed in ``handoff/chains_2.1.tsv`` and in the integration notes,
 section Scan.
 
 =====================  ==============================================================
-item                   run 22
+item                   runs 22 and 24
 =====================  ==============================================================
 verdict                SIGNOFF PASS under the release bars, with the base layers,
                        clock tree, ports, pins, pin order and outline of release 2.0
@@ -95,7 +97,9 @@ final DEF, GDS         ``240fc32816c523300a808ab60c913ba140613c180080250e15be668
 
 ``make signoff`` writes the views of release 2.1 to
 ``build/sfc_mbist_overtemp_release/views/``. They are the 46 views of release
-2.0, written from the ECO's layout. The manifest of run 22's views lists:
+2.0, written from the ECO's layout. The manifest of run 22's views lists the
+following, and run 24's views are equal to it
+(``scripts/release_check.py --release 2.1``):
 
 =============================  ===========  ================================================================
 view                           bytes        sha256

@@ -103,6 +103,8 @@ o2      patch within three groups,  sign-off  +42.2   0    +1.93   -         0  
         inverter on the first hop                                                           recorded
 so23    release run of 2.1          sign-off  -       -    -       -         -      -       FAIL: no 2.1 sources,
                                                                                             1.0 to 2.0 equal
+so24    release run of 2.1          sign-off  +42.2   0    +1.93   -         0      6,974   SIGNOFF PASS under the
+                                                                                            release bars, 76 min
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -133,5 +135,6 @@ self-test derivative (d1, d2), their whole sign-off runs so18 and so19, and
 the layout of release 2.0 (d3) with its recorded sign-off run so20, and
 ``so21.rst`` the release run of release 2.0. ``otr.rst`` records the trials
 of ECO overtemp_release (o1, whose figures are the ECO stage's own, and o2) and
-the recorded sign-off run so22, and ``so23.rst`` the release run of release
+the recorded sign-off run so22, ``so23.rst`` a release run of release 2.1
+that stopped before the sign-off, and ``so24.rst`` the release run of release
 2.1.

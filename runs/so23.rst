@@ -19,7 +19,8 @@ neither existed when the sign-off ran. The project checks, the alarm check
 against the 2.0 RTL, the self-test IR check, the proof, the run through the
 chains and the views ran after it, but on a build without a sign-off report.
 ``make signoff`` and ``make signoff-all`` now depend on the 2.1 sources and
-synthesis. A new release run has not been made.
+synthesis. The next release run, 24 (``so24.rst``), is the release run of
+release 2.1.
 
 The layout and its checks passed in the working build (sign-off run 22,
 ``runs/otr.rst``).

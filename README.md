@@ -28,16 +28,17 @@ Test command: make ci
 
 ## Targets and results
 
-The release 2.1 column gives sign-off run 22, the recorded sign-off of the
-ECO's layout, with the project's checks run on it (`runs/otr.rst`). Its release
-run 23 stopped before the sign-off (`runs/so23.rst`). The release 2.0 column
+The release 2.1 column gives sign-off run 24 at `5aad238`, the release run of
+release 2.1, with the project's checks and the testbench inside it
+(`runs/so24.rst`); its figures equal those of run 22, the recorded sign-off of
+the ECO's layout (`runs/otr.rst`). The release 2.0 column
 gives sign-off run 21 at `5d0a3e2`, the
 release run of release 2.0, with the project's checks and the testbench inside it
 (`runs/so21.rst`). The 1.4 columns give run 17 at `16d1b2e`, the release run
 of release 1.4 (`runs/so17.rst`). Release 1.4 changes only the wiring of chain
 7 of releases 1.1 and 1.3.
 
-| target | requirement | release 2.1, run 22 (release run open) | release 2.0, run 21 at `5d0a3e2` | 1.4 block, run 17 at `16d1b2e` | 1.4 grade, run 17 at `16d1b2e` | check |
+| target | requirement | release 2.1, run 24 at `5aad238` | release 2.0, run 21 at `5d0a3e2` | 1.4 block, run 17 at `16d1b2e` | 1.4 grade, run 17 at `16d1b2e` | check |
 |---|---|---|---|---|---|---|
 | clock | 1.0 GHz (grade 1.2 GHz) at SS, 0.63 V, 100 C, met at every corner | setup +42.2 ps SS, +208.1 TT, +280.4 FF; hold +10.5 ps SS, +6.7 TT, +1.93 FF; ECO endpoints +179.0 ps setup SS, +5.3 ps hold FF | setup +42.2 ps SS, +207.9 TT, +280.7 FF; hold +10.7 ps SS, +6.7 TT, +1.93 FF | setup +27.3 ps SS, +175.3 TT, +256.7 FF; hold +12.7 ps SS, +6.2 TT, +1.30 FF | setup +15.6 ps SS, +123.0 TT, +164.6 FF; hold +10.0 ps SS, +6.5 TT, +2.2 FF | sign-off |
 | shift | 10 ns, every corner | setup +848.2 ps SS | setup +848.3 ps SS | setup +847.0 ps SS | setup +666.2 ps SS | sign-off |
@@ -79,14 +80,14 @@ when the content of its inputs changes.
 
 | command | what it does | time here |
 |---|---|---|---|
-| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources, on the ECO's patched copy and on the self-test derivative's, the self-test model's checks, the band macro pins proof, the locks of the capture, grade and release 1.4 configurations, the grade's cases check, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 10 minutes (618 s from a clean clone of `5d0a3e2`, beside the release run) |
+| `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources, on the ECO's patched copy and on the self-test derivative's, the self-test model's checks, the band macro pins proof, the locks of the capture, grade and release 1.4 configurations, the grade's cases check, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 12 minutes (746 s for `.ci/run` on a clean clone of `5aad238`, beside the release run) |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, ECO band_write_delay on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
 | `make grade-layout` | synthesis and layout of the 1.2 GHz grade in `build/sfc_1200` | about 3 minutes |
 | `make chain7-layout chain7-grade-layout` | ECO chain7_head on the layouts of releases 1.1 and 1.3 | about a minute each |
 | `make mbist-layout` | the self-test derivative's sources, synthesis and layout in `build/sfc_mbist` | about 2 minutes |
 | `make otr-layout` | ECO overtemp_release on a copy of the 2.0 database, in `build/sfc_mbist_overtemp_release` | about 3 minutes |
-| `make signoff` | the release run: releases 1.0 to 2.0 rebuilt and compared with their notes, then the whole sign-off of release 2.1, its project checks, its views and the drop-in check against 2.0 | about 80 minutes (not yet run whole for 2.1) |
+| `make signoff` | the release run: releases 1.0 to 2.0 rebuilt and compared with their notes, then the whole sign-off of release 2.1, its project checks, its views and the drop-in check against 2.0 | 75 min 42 s (run 24, from a clean clone of `5aad238`) |
 | `make signoff-all` | every configuration signed off as in its release run, for a change to the flow that touches the released builds | not run |
 | `make views` | the hand-off views of a final layout, their Liberty check and manifest | about a minute |
 | `make pictures`, `make eco-pictures` | the layout pictures, and those of the ECO's cells | under a minute |
@@ -97,11 +98,9 @@ release's sign-off configuration and the project's own checks.
 
 ## What is closed and open
 
-- Release 2.1 passes sign-off on its layout (run 22), with its project checks,
-  views and the drop-in check against release 2.0, but its release run is
-  open: run 23 rebuilt releases 1.0 to 2.0 to their notes and then stopped,
-  because `make signoff` did not make the 2.1 sources first (fixed since).
-  Its scan chain 1 holds three more flops,
+- Release 2.1 is signed off (run 24), with its project checks, views and the
+  drop-in check against release 2.0, and releases 1.0 to 2.0 rebuilt to their
+  notes in the same run. Its scan chain 1 holds three more flops,
   so patterns come from its own netlist (integration notes, section Scan).
   Releases 1.0 to 2.0 keep the alarm that follows every compare.
 - Release 2.0 is signed off (run 21), with its views, documents and the
