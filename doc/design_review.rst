@@ -362,6 +362,13 @@ it.
   the cycle after a reset anyway, because the code is then invalid, so no
   output changes. The terms stay in, since the ECO's gates must equal the RTL.
   The sign-off's own draw put no mutant on the new logic.
+- The first control of the equivalence with spare flops mapped
+  (``make otr-equiv``) swapped the two count bits. The check pairs registers
+  by behaviour, and the swap only renames the count's states, so that netlist
+  is equal at every port and the control could only end undecided. The
+  control now puts the alarm register's D pin back on its net from before the
+  ECO, and the check finds the difference at ``safety_overtemp``
+  (``runs/otr.rst``; release run 24, ``runs/so24.rst``).
 
 - In the grade, chain 7 did not end on the falling-edge flop
   ``u_thermal.sensor_start``, which then shared a load bit with the next flop,
