@@ -10,13 +10,10 @@ delay SRAM macros, the thermal sensor black box and 16 stream contexts.
 Release 2.1 is release 2.0 with the metal-only ECO `overtemp_release`, built
 from 21 of its spare cells: the over-temperature alarm holds until four codes
 in a row lie below the threshold, and BLOCK_INFO reads version 0x03. Release
-2.0 is the derivative `sfc_mbist`. It adds a memory self-test (March
-C- on the 22 macros, started and read through SELFTEST_CONTROL and
-SELFTEST_STATUS in the global page) and spare cells for later metal-only ECOs,
-and it is laid out anew as a drop-in for release 1.4. Release 1.4 is the
-1.0 GHz block and its 1.2 GHz speed grade with scan chain 7 started on its
-falling-edge flop. Every release, its commit, its layout and its sign-off
-configuration are listed in the release notes (`doc/release_notes.rst`).
+2.0, the derivative `sfc_mbist`, adds a memory self-test (March C- on the 22
+macros, through SELFTEST_CONTROL and SELFTEST_STATUS) and spare cells, laid
+out anew as a drop-in for release 1.4, the 1.0 GHz block and its 1.2 GHz
+grade. The release notes (`doc/release_notes.rst`) list every release.
 
 <img src="doc/layout_mbist.png" width="480" alt="Final layout of release 2.0">
 
@@ -28,15 +25,10 @@ Test command: make ci
 
 ## Targets and results
 
-The release 2.1 column gives sign-off run 24 at `5aad238`, the release run of
-release 2.1, with the project's checks and the testbench inside it
-(`runs/so24.rst`); its figures equal those of run 22, the recorded sign-off of
-the ECO's layout (`runs/otr.rst`). The release 2.0 column
-gives sign-off run 21 at `5d0a3e2`, the
-release run of release 2.0, with the project's checks and the testbench inside it
-(`runs/so21.rst`). The 1.4 columns give run 17 at `16d1b2e`, the release run
-of release 1.4 (`runs/so17.rst`). Release 1.4 changes only the wiring of chain
-7 of releases 1.1 and 1.3.
+Each column gives a release run, with the project's checks and the testbench
+inside it: run 24 for release 2.1 (`runs/so24.rst`; its figures equal those of
+run 22, `runs/otr.rst`), run 21 for 2.0 (`runs/so21.rst`) and run 17 for 1.4
+(`runs/so17.rst`), which changes only the wiring of chain 7 of 1.1 and 1.3.
 
 | target | requirement | release 2.1, run 24 at `5aad238` | release 2.0, run 21 at `5d0a3e2` | 1.4 block, run 17 at `16d1b2e` | 1.4 grade, run 17 at `16d1b2e` | check |
 |---|---|---|---|---|---|---|
