@@ -134,6 +134,9 @@ include eco/overtemp_release/sources.mk
 include eco/overtemp_release/eco.mk
 include eco/overtemp_release/chains.mk
 
+# Release 3.0, the cost-down derivative in a smaller outline
+include derivative/sfc_compact/layout.mk
+
 # Placement checks in both modes
 $(BUILD)/check_placed.stamp: FORCE $(BUILD)/placed.odb
 	$(call stamp,$(BUILD)/placed.odb scripts/check_placed.tcl flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC))

@@ -70,8 +70,9 @@ set core_height [expr {sqrt($core_area / $target_aspect)}]
 # Round to row pairs, but keep the core high enough for a bank below the sensor's margin.
 # The sensor's row may round down by one pin track.
 set core_height [expr {round($core_height / $row_pair) * $row_pair}]
+# The smaller outline has no bank below the sensor.
 set lowest_height [expr {2 * (2 * $band_height + $sensor_height / 2 + $sensor_keepout + $pin_grid)}]
-if {$core_height < $lowest_height} {
+if {$macro_arrangement eq "columns" && $core_height < $lowest_height} {
   set core_height [expr {ceil($lowest_height / $row_pair) * $row_pair}]
   puts [format "core raised to %.2f um for the bank below the sensor" $core_height]
 }
@@ -86,6 +87,20 @@ set core_height [setting CORE_HEIGHT $core_height]
 # rows stay on the sites' grid from the die's corner. The core keeps a pin margin of 2.16 um
 # all round.
 set margin 2.16
+proc die_width_of {core_height} {
+  return [expr {round(($core_height + 2 * $::margin) * $::target_aspect / $::site_width) * $::site_width}]
+}
+
+# Lower the core by row pairs until the die lies within the configuration's ceiling
+if {$max_die_area > 0} {
+  set first_height $core_height
+  while {[die_width_of $core_height] * ($core_height + 2 * $margin) > $max_die_area} {
+    set core_height [expr {$core_height - $row_pair}]
+  }
+  if {$core_height < $first_height} {
+    puts [format "core lowered to %.2f um for a die of at most %.0f um2" $core_height $max_die_area]
+  }
+}
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {round($die_height * $target_aspect / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $margin}]
@@ -219,37 +234,43 @@ proc bank {index} {
   return [lrange $::band_insts [expr {4 * $index}] [expr {4 * $index + 3}]]
 }
 
-# Lay out the memory columns
-# Each column holds a delay pair at one end and a bank at the other, and neighbouring
-# columns alternate ends, so that no channel is faced by two pin edges at one height.
-# The channel between columns 2 and 3 takes both flow pairs' pins, one pair in each half,
-# and is made 2 um wider, which cleared its crowding in the global route.
-set column_width [expr {2 * $delay_width}]
-set bank_height [expr {2 * $band_height}]
-set flow_channel [expr {$pin_channel + 2.0}]
-set column_1 [expr {$keepout_left - $pin_channel - $column_width}]
-set column_2 [expr {$keepout_right + $pin_channel}]
-set column_3 [expr {$column_2 + $column_width + $flow_channel}]
-set delay_north [expr {$core_top - $delay_height}]
-set bank_north [expr {$core_top - $bank_height}]
-if {$column_1 < $core_left + $pin_channel || $column_3 + $column_width > $core_right - $pin_channel} {
-  error "the memory columns do not fit in a core $core_width um wide"
-}
-if {$core_bottom + $bank_height > $keepout_bottom || $bank_north < $core_bottom + $delay_height} {
-  error "the banks do not fit below the sensor or beside the delay pairs in a core $core_height um high"
-}
+# Lay out the memories of the smaller outline, or the memory columns
+if {$macro_arrangement eq "compact"} {
+  source $flow_dir/arrange_compact.tcl
+} elseif {$macro_arrangement ne "columns"} {
+  error "unknown macro arrangement $macro_arrangement"
+} else {
+  # Each column holds a delay pair at one end and a bank at the other, and neighbouring
+  # columns alternate ends, so that no channel is faced by two pin edges at one height.
+  # The channel between columns 2 and 3 takes both flow pairs' pins, one pair in each half,
+  # and is made 2 um wider, which cleared its crowding in the global route.
+  set column_width [expr {2 * $delay_width}]
+  set bank_height [expr {2 * $band_height}]
+  set flow_channel [expr {$pin_channel + 2.0}]
+  set column_1 [expr {$keepout_left - $pin_channel - $column_width}]
+  set column_2 [expr {$keepout_right + $pin_channel}]
+  set column_3 [expr {$column_2 + $column_width + $flow_channel}]
+  set delay_north [expr {$core_top - $delay_height}]
+  set bank_north [expr {$core_top - $bank_height}]
+  if {$column_1 < $core_left + $pin_channel || $column_3 + $column_width > $core_right - $pin_channel} {
+    error "the memory columns do not fit in a core $core_width um wide"
+  }
+  if {$core_bottom + $bank_height > $keepout_bottom || $bank_north < $core_bottom + $delay_height} {
+    error "the banks do not fit below the sensor or beside the delay pairs in a core $core_height um high"
+  }
 
-# Place the disparity pair next to the unpacker and the four flow macros, which share their
-# write data and read mux, side by side east of the sensor. Banks 0 and 2 take the even
-# columns' write word and banks 1 and 3 the odd ones', so each word stays on one side.
-place_delay_pair [lrange $delay_insts 0 1] $column_1 $core_bottom
-place_bank [bank 0] $column_1 [expr {$column_1 + $column_width}] $bank_north
-place_bank [bank 2] $keepout_left $keepout_right $core_bottom
-place_delay_pair [lrange $delay_insts 2 3] $column_2 $delay_north
-place_bank [bank 1] $column_2 [expr {$column_2 + $column_width}] $core_bottom
-place_delay_pair [lrange $delay_insts 4 5] $column_3 $core_bottom
-place_bank [bank 3] $column_3 [expr {$column_3 + $column_width}] $bank_north
-puts [format "columns at x = %.3f, %.3f and %.3f um" $column_1 $column_2 $column_3]
+  # Place the disparity pair next to the unpacker and the four flow macros, which share their
+  # write data and read mux, side by side east of the sensor. Banks 0 and 2 take the even
+  # columns' write word and banks 1 and 3 the odd ones', so each word stays on one side.
+  place_delay_pair [lrange $delay_insts 0 1] $column_1 $core_bottom
+  place_bank [bank 0] $column_1 [expr {$column_1 + $column_width}] $bank_north
+  place_bank [bank 2] $keepout_left $keepout_right $core_bottom
+  place_delay_pair [lrange $delay_insts 2 3] $column_2 $delay_north
+  place_bank [bank 1] $column_2 [expr {$column_2 + $column_width}] $core_bottom
+  place_delay_pair [lrange $delay_insts 4 5] $column_3 $core_bottom
+  place_bank [bank 3] $column_3 [expr {$column_3 + $column_width}] $bank_north
+  puts [format "columns at x = %.3f, %.3f and %.3f um" $column_1 $column_2 $column_3]
+}
 
 # Cut the rows under the sensor's margin
 foreach row [$block getRows] {

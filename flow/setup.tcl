@@ -82,13 +82,20 @@ set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
+set m6_strap_pitch [setting M6_STRAP_PITCH 5.4]
+set m7_strap_pitch [setting M7_STRAP_PITCH 10.8]
 
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
 
 # Set the floorplan targets
-set target_utilisation 0.56
+# A configuration may give its own utilisation target, a ceiling on the die area (MAX_DIE_AREA
+# in um2) and its macro arrangement: columns, the three memory columns of releases 1.0 to 2.1,
+# or compact, the arrangement of the smaller outline of release 3.0 (flow/arrange_compact.tcl).
+set target_utilisation [setting TARGET_UTILISATION 0.56]
+set max_die_area [setting MAX_DIE_AREA 0]
+set macro_arrangement [setting ARRANGEMENT columns]
 set target_aspect 1.4
 set sensor_x_fraction 0.40
 set sensor_y_fraction 0.50

@@ -3,7 +3,10 @@
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 
 # Set the floorplan and scan targets
-set required_utilisation 0.56
+# A configuration gives its own utilisation target and die area ceiling (in um2, none by
+# default), as release 3.0 does for its smaller outline.
+set required_utilisation [setting REQUIRED_UTILISATION 0.56]
+set required_die_area [setting REQUIRED_DIE_AREA 0]
 set utilisation_tolerance 0.02
 set required_aspect 1.4
 set required_sensor_x 0.40
@@ -94,6 +97,14 @@ if {[near $aspect $required_aspect 0.01]} {
 } else {
   fail aspect [format "%.3f:1, not %.1f:1, %s" $aspect $required_aspect $shape]
 }
+set die_area [expr {$die_width * $die_height}]
+if {$required_die_area == 0} {
+  pass "die area" [format "%.0f um2, no ceiling in this configuration" $die_area]
+} elseif {$die_area <= $required_die_area} {
+  pass "die area" [format "%.0f um2, within %.0f um2" $die_area $required_die_area]
+} else {
+  fail "die area" [format "%.0f um2, over %.0f um2" $die_area $required_die_area]
+}
 
 # Sort the instances
 set cell_area 0.0
@@ -123,13 +134,14 @@ set detail [format "%.1f%% (%.0f um2 of cells and taps, %.0f um2 of macros, %.0f
 # The target holds for the finished block. Before the clock tree and its hold buffers the
 # placed block may lie up to 6 points below it, never above.
 set stage [setting STAGE placed]
+set target [format %g%% [expr {100 * $required_utilisation}]]
 if {$stage ne "final" && $utilisation <= $required_utilisation + $utilisation_tolerance &&
     $utilisation >= $required_utilisation - 0.06} {
-  pass utilisation "$detail, at the $stage stage, within 6 points below 56%"
+  pass utilisation "$detail, at the $stage stage, within 6 points below $target"
 } elseif {[near $utilisation $required_utilisation $utilisation_tolerance]} {
-  pass utilisation "$detail, within [expr {100 * $utilisation_tolerance}] points of 56%"
+  pass utilisation "$detail, within [expr {100 * $utilisation_tolerance}] points of $target"
 } else {
-  fail utilisation "$detail, outside [expr {100 * $utilisation_tolerance}] points of 56%"
+  fail utilisation "$detail, outside [expr {100 * $utilisation_tolerance}] points of $target"
 }
 
 # Check the macros
