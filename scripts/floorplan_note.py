@@ -42,6 +42,11 @@ ORIENTATIONS = {
     "FE": ("MYR90", (0, -1, -1, 0)),
 }
 SIDES = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
+# Macros less than this far apart in x stand back to back (release 3.0 keeps its band macros
+# 0.052 um apart): they belong to one column and one stack, and their gap is no street
+BACK_TO_BACK = 1.0
+# A gap lower than this between a block and its neighbour holds no row of cells
+SLIVER = 1.0
 
 
 class NoteError(Exception):
@@ -305,9 +310,10 @@ def short_names(macros):
             macro["short"] = ".".join(part[:len(part) - tail]) if tail else macro["name"]
 
 
-def merge(items, low, high, touching=False):
-    """Group items whose intervals overlap, or also touch, in order of the interval."""
-    reach = 1e-9 if touching else -1e-9
+def merge(items, low, high, touching=False, gap=None):
+    """Group items whose intervals overlap, or also touch, or lie less than gap apart, in order
+    of the interval."""
+    reach = gap if gap is not None else 1e-9 if touching else -1e-9
     groups = []
     for item in sorted(items, key=lambda item: (item[low], item[high])):
         if groups and item[low] < groups[-1]["high"] + reach:
@@ -318,7 +324,8 @@ def merge(items, low, high, touching=False):
     return groups
 
 
-def block_label(members):
+def block_label(members, whole=True):
+    """Name of a block: the instance that holds its macros, when whole, else its macros' names."""
     names = [macro["short"] for macro in members]
     if len(names) == 1:
         return names[0]
@@ -329,7 +336,7 @@ def block_label(members):
             break
         common.append(parts[0])
     prefix = ".".join(common)
-    if prefix.endswith("]"):
+    if whole and prefix.endswith("]"):
         return prefix
     tokens = [re.split(r"(\d+)", name) for name in names]
     if len({len(token) for token in tokens}) == 1:
@@ -391,7 +398,8 @@ def floorplan(layout, masters):
         raise NoteError(f"{len(sensors)} instances of {SENSOR_MASTER}, expected 1")
 
     # Columns west to east, blocks south to north, stacks west to east
-    columns = merge(macros, "x", "x2", touching=True)
+    # Macros back to back, less than BACK_TO_BACK apart, stand in one column and one stack.
+    columns = merge(macros, "x", "x2", gap=BACK_TO_BACK)
     number = 0
     for column in columns:
         if sensors[0] in column["items"]:
@@ -404,10 +412,27 @@ def floorplan(layout, masters):
         column["blocks"] = merge(column["items"], "y", "y2", touching=True)
         for block in column["blocks"]:
             block["label"] = block_label(block["items"])
-            block["stacks"] = merge(block["items"], "x", "x2")
+            block["stacks"] = merge(block["items"], "x", "x2", gap=BACK_TO_BACK)
+    # A block split in parts, as bank 2 of release 3.0 around the sensor, is named by its macros
+    labels = Counter(block["label"] for column in columns for block in column["blocks"])
+    for column in columns:
+        for block in column["blocks"]:
+            if labels[block["label"]] > 1:
+                block["label"] = block_label(block["items"], whole=False)
+
+    # Gaps between macros back to back, side by side in a block
+    back_to_back = []
+    for column in columns:
+        for block in column["blocks"]:
+            for west in block["items"]:
+                for east in block["items"]:
+                    gap = east["x"] - west["x2"]
+                    if (1e-6 < gap < BACK_TO_BACK
+                            and min(west["y2"], east["y2"]) - max(west["y"], east["y"]) > 1e-6):
+                        back_to_back.append((west, east, gap))
 
     return {"die": die, "core": core, "macros": macros, "sensor": sensors[0], "columns": columns,
-            "cells": cells, "areas": areas}
+            "cells": cells, "areas": areas, "back_to_back": back_to_back}
 
 
 # Spare groups
@@ -464,6 +489,17 @@ def regions(plan):
             for west, east in zip(block["stacks"], block["stacks"][1:]):
                 found.append({"name": f"{title}, street of {block['label']}",
                               "box": (west["high"], block["low"], east["low"], block["high"])})
+    # A block that stands back from its column's side leaves room beside it that belongs to
+    # the channel on that side
+    for index, column in enumerate(columns):
+        for block in column["blocks"]:
+            west, east = block["stacks"][0]["low"], block["stacks"][-1]["high"]
+            if west - column["low"] > BACK_TO_BACK:
+                found.append({"name": f"{bounds[index][0]} to {column['title']}, beside {block['label']}",
+                              "box": (column["low"], block["low"], west, block["high"])})
+            if column["high"] - east > BACK_TO_BACK:
+                found.append({"name": f"{column['title']} to {bounds[index + 2][0]}, beside {block['label']}",
+                              "box": (east, block["low"], column["high"], block["high"])})
     # Slivers of a column beside a block's stacks, where no street runs
     for column in columns:
         for block in column["blocks"]:
@@ -668,8 +704,11 @@ def column_rows(plan):
             for west, east in zip(stacks, stacks[1:]):
                 if east["low"] - west["high"] < 1e-6:
                     continue
-                facing = (all(macro["side"] == "east" for macro in west["items"])
-                          and all(macro["side"] == "west" for macro in east["items"]))
+                # The macros of a stack at the street, not those back to back behind them
+                facing = (all(macro["side"] == "east" for macro in west["items"]
+                              if macro["x2"] > west["high"] - BACK_TO_BACK)
+                          and all(macro["side"] == "west" for macro in east["items"]
+                                  if macro["x"] < east["low"] + BACK_TO_BACK))
                 streets.append(f"{span(west['high'], east['low'])} ({um(east['low'] - west['high'])}"
                                f"{', pins both sides' if facing else ''})")
             rows.append([column["name"], block["label"], len(block["items"]),
@@ -679,27 +718,50 @@ def column_rows(plan):
 
 
 def gap_rows(plan):
+    """Rows of logic between the blocks of each column, and the slivers under SLIVER left out."""
     core_y1, core_y2 = plan["core"][1], plan["core"][3]
+    # The note of release 2.1 (doc/floorplan_tables.rst, make floorplan-note-check) lists the
+    # 0.024 um slivers above its blocks, so a layout without macros back to back keeps them.
+    least = SLIVER if plan["back_to_back"] else 1e-6
     rows = []
+    slivers = []
     for column in plan["columns"]:
         blocks = column["blocks"]
         edges = [("core south edge", core_y1, core_y1)] + [(block["label"], block["low"], block["high"]) for block in blocks]
         edges.append(("core north edge", core_y2, core_y2))
         for lower, upper in zip(edges, edges[1:]):
             gap = upper[1] - lower[2]
-            if gap > 1e-6:
+            if gap > least:
                 rows.append([column["name"], lower[0], upper[0], span(lower[2], upper[1]), um(gap)])
-    return table(["column", "below", "above", "y (um)", "height (um)"], rows)
+            elif gap > 1e-6:
+                slivers.append(gap)
+    return table(["column", "below", "above", "y (um)", "height (um)"], rows), slivers
 
 
 def facing(column, side):
-    """Macros on one side of a column, and whether their pins face out that way."""
+    """Macros on one side of a column, and whether their pins face out that way from the
+    stack's side, not from behind a macro back to back with them."""
     beside = []
     for block in column["blocks"]:
         stack = block["stacks"][-1 if side == "east" else 0]
+        outer = stack["high"] if side == "east" else stack["low"]
         for macro in stack["items"]:
-            beside.append((macro, macro["side"] == side))
+            beside.append((macro, macro["side"] == side and abs(macro["edge"] - outer) < BACK_TO_BACK))
     return beside
+
+
+def room(plan, macro):
+    """The narrowest room in front of a macro's west or east pin edge along its length, up to
+    the nearest macro or the core edge: the far side's x and its name."""
+    core_x1, core_x2 = plan["core"][0], plan["core"][2]
+    edge = macro["edge"]
+    beside = [other for other in plan["macros"]
+              if other is not macro and min(other["y2"], macro["y2"]) - max(other["y"], macro["y"]) > 1e-6]
+    if macro["side"] == "east":
+        ahead = [(other["x"], other["short"]) for other in beside if other["x"] > edge - 1e-6]
+        return min(ahead + [(core_x2, "core east edge")])
+    ahead = [(other["x2"], other["short"]) for other in beside if other["x2"] < edge + 1e-6]
+    return max(ahead + [(core_x1, "core west edge")])
 
 
 def channel_rows(plan):
@@ -713,11 +775,18 @@ def channel_rows(plan):
                      facing(columns[-1], "east"), []))
     rows = []
     overlaps = []
+    rooms = []
+    back = 0.0
     for west_name, east_name, x1, x2, west_side, east_side in channels:
         name = f"{west_name} to {east_name}"
         pins = [(macro, "west") for macro, out in west_side if out] + [(macro, "east") for macro, out in east_side if out]
         for macro, side in sorted(pins, key=lambda item: item[0]["y"]):
             rows.append([name, span(x1, x2), um(x2 - x1), macro["short"], side, span(macro["y"], macro["y2"])])
+            # How far the pin edge stands back from its column's side, and the room before it
+            back = max(back, macro["edge"] - x2 if side == "east" else x1 - macro["edge"])
+            far, far_name = room(plan, macro)
+            low, high = sorted((macro["edge"], far))
+            rooms.append([name, macro["short"], side, span(low, high), um(high - low), far_name])
         if not pins:
             rows.append([name, span(x1, x2), um(x2 - x1), "none", "-", "-"])
         if west_side and east_side:
@@ -730,8 +799,13 @@ def channel_rows(plan):
                         both.append((low, high))
             overlaps.append([name, "; ".join(span(low, high) for low, high in sorted(both)) or "none",
                              um(sum(high - low for low, high in both))])
-    return (table(["channel", "x (um)", "width (um)", "pin edge facing it", "on its side", "y (um)"], rows),
-            table(["channel", "faced from both sides, y (um)", "length (um)"], overlaps))
+    tables = (table(["channel", "x (um)", "width (um)", "pin edge facing it", "on its side", "y (um)"], rows),
+              table(["channel", "faced from both sides, y (um)", "length (um)"], overlaps))
+    # Where pin edges stand back from their columns' sides, as in release 3.0, whose neighbouring
+    # columns hold their delay pairs at opposite ends, the channel is wider in front of them
+    if back > BACK_TO_BACK:
+        tables += (table(["channel", "pin edge", "on its side", "room x (um)", "width (um)", "up to"], rooms),)
+    return tables
 
 
 def edge_of(box, die):
@@ -984,17 +1058,33 @@ def write_note(layout, plan, groups, masters, netlist, out):
     lines += section("Macros", ["The pin edge is the side of the placed macro that its signal pins lie on."],
                      macro_rows(plan))
     lines += section("Thermal sensor", [], sensor_table)
-    lines += section("Memory columns", [
-        "A column holds the macros whose x ranges overlap, and a block the macros of a column "
-        "whose y ranges overlap. A street is the gap between the stacks of a block."],
-        column_rows(plan))
-    lines += section("Logic between blocks", ["Rows of logic between the blocks of a column, south to north."],
-                     gap_rows(plan))
-    lines += section("Channels", [
-        "A channel is the gap between neighbouring columns, or between a column and the core "
-        "edge. Its pin edges are those of the macros beside it whose signal pins turn towards "
-        "it. The second table gives the heights at which pin edges face a channel from both "
-        "sides."], *channel_rows(plan))
+    column_text = ("A column holds the macros whose x ranges overlap, and a block the macros of a column "
+                   "whose y ranges overlap. A street is the gap between the stacks of a block.")
+    if plan["back_to_back"]:
+        gaps = sorted({um(gap) for _, _, gap in plan["back_to_back"]}, key=float)
+        column_text += (f" Macros less than {BACK_TO_BACK:g} um apart in x stand back to back and count as "
+                        f"overlapping, in one column and one stack, so that their gap ({len(plan['back_to_back'])} "
+                        f"gaps of {' or '.join(gaps)} um) is no street: a street runs between pin edges "
+                        "that face each other.")
+    lines += section("Memory columns", [column_text], column_rows(plan))
+    gap_table, slivers = gap_rows(plan)
+    gap_text = "Rows of logic between the blocks of a column, south to north."
+    if slivers:
+        heights = sorted({um(gap) for gap in slivers}, key=float)
+        gap_text += (f" {len(slivers)} gaps lower than {SLIVER:g} um ({' or '.join(heights)} um), "
+                     "which hold no row of cells, are left out.")
+    lines += section("Logic between blocks", [gap_text], gap_table)
+    channel_tables = channel_rows(plan)
+    channel_text = ("A channel is the gap between neighbouring columns, or between a column and the core "
+                    "edge. Its pin edges are those of the macros beside it whose signal pins turn towards "
+                    "it. The second table gives the heights at which pin edges face a channel from both "
+                    "sides.")
+    if len(channel_tables) > 2:
+        channel_text += (f" Where pin edges stand back more than {BACK_TO_BACK:g} um from their column's "
+                         "side, the channel is wider in front of them than between the columns: the third "
+                         "table gives the narrowest room in front of each pin edge along its length, up to "
+                         "the nearest macro or the core edge.")
+    lines += section("Channels", [channel_text], *channel_tables)
     if groups:
         kind_table, region_table, used_table, content = spare_rows(groups, plan, masters, instances, drivers)
         cells = sum(len(group["cells"]) for group in groups)

@@ -1,12 +1,12 @@
 # Hand-off views of the memory self-test derivative
 
-.PHONY: mbist-dropin-check otr-dropin-check dropin-check view-table
+.PHONY: mbist-dropin-check otr-dropin-check compact-arcs dropin-check view-table
 
 # The views of BUILD, as a view table for the release notes
 view-table:
 	python3 handoff/view_table.py $(VIEWS)
 
-ifneq ($(filter $(SIGNOFF_NAME),$(MBIST_NAME) $(OTR_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME)),)
 
 # The copy that the build folder was laid out from, with its RTL, tracer and SRAM models
 # The SRAM models are those that the derivative's tests simulated. Beyond the models of
@@ -15,6 +15,9 @@ ifneq ($(filter $(SIGNOFF_NAME),$(MBIST_NAME) $(OTR_NAME)),)
 # must be compiled as SystemVerilog. With no fault and no fill set they read and write
 # as release 1.4's.
 MBIST_VIEW_SRC := $(BUILD)/src
+ifeq ($(SIGNOFF_NAME),$(COMPACT_NAME))
+MBIST_VIEW_SRC := $(COMPACT_SRC)
+endif
 VIEW_MODEL_SRC := $(MBIST_VIEW_SRC)
 
 # RTL files and their list
@@ -53,7 +56,18 @@ $(MBIST_FLOORPLAN): $(VIEWS)/views.stamp $(MBIST_VIEW_SRC)/design.json scripts/f
 # which must fail. Each table of both releases is read at every index point of the released
 # table, and the tolerance of 5 ps is half a percent of the clock period. Release 2.0 is
 # checked against release 1.4, and release 2.1 against release 2.0.
-ifeq ($(SIGNOFF_NAME),$(OTR_NAME))
+# Release 3.0 is no drop-in, so its LEF is its own, and the arcs that differ from release
+# 2.1 by more than the tolerance are listed for the SoC's timing.
+DROPIN_LEF_EQUAL := yes
+ifeq ($(SIGNOFF_NAME),$(COMPACT_NAME))
+DROPIN_NAME := release 3.0
+DROPIN_RELEASE := release 2.1
+DROPIN_RELEASE_VIEWS := $(OTR_BUILD)/views
+DROPIN_ARCS := doc/port_arcs_3.0.rst
+DROPIN_TITLE := Release 3.0 against release 2.1: port arcs that differ
+DROPIN_COLUMNS := 2.1 3.0
+DROPIN_LEF_EQUAL :=
+else ifeq ($(SIGNOFF_NAME),$(OTR_NAME))
 DROPIN_NAME := release 2.1
 DROPIN_RELEASE := release 2.0
 DROPIN_RELEASE_VIEWS := $(MBIST_BUILD)/views
@@ -85,7 +99,7 @@ define dropin_lef
 	fi
 endef
 
-mbist-dropin-check otr-dropin-check: dropin-check
+mbist-dropin-check otr-dropin-check compact-arcs: dropin-check
 
 dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 	@mkdir -p $(DROPIN_DIR)
@@ -94,7 +108,7 @@ dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 	done
 	@echo "dropin: $(VIEWS) against $(DROPIN_RELEASE_VIEWS)"
 	@status=0; \
-	{ $(call dropin_lef,$(DROPIN_RELEASE_VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN).lef); } || status=1; \
+	$(if $(DROPIN_LEF_EQUAL),{ $(call dropin_lef,$(DROPIN_RELEASE_VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN).lef); } || status=1;,echo "dropin: the block LEF of $(DROPIN_NAME) is its own";) \
 	$(DROPIN_COMPARE) --released-name "$(DROPIN_RELEASE)" --name "$(DROPIN_NAME)" \
 		--report $(DROPIN_DIR)/liberty.rpt $(DROPIN_PAIRS) || status=1; \
 	echo "dropin: report in $(DROPIN_DIR)/liberty.rpt"; \
@@ -106,10 +120,12 @@ dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 	@cmp -s $(DROPIN_ARCS) $(DROPIN_DIR)/dropin_arcs.rst \
 		|| { diff $(DROPIN_ARCS) $(DROPIN_DIR)/dropin_arcs.rst | head -n 10 || true; \
 			echo "dropin: FAIL, $(DROPIN_ARCS) differs from the arcs of these views; copy $(DROPIN_DIR)/dropin_arcs.rst once the layout is final"; exit 1; }
+ifneq ($(DROPIN_LEF_EQUAL),)
 	@echo "dropin: altered LEF, which must fail"
 	sed '0,/^  SIZE /s/^  SIZE \([0-9.]*\)/  SIZE 1\1/' $(VIEWS)/$(DESIGN).lef > $(DROPIN_DIR)/altered.lef
 	@! { $(call dropin_lef,$(DROPIN_RELEASE_VIEWS)/$(DESIGN).lef,$(DROPIN_DIR)/altered.lef); } \
 		|| { echo "dropin: FAIL, the LEF comparison passed an altered LEF"; exit 1; }
+endif
 
 	@echo "dropin: func at ss against a copy with a shifted delay table and a missing hold arc, which must fail"
 	python3 handoff/alter_liberty.py $(VIEWS)/$(DESIGN)_func_ss.lib $(DROPIN_DIR)/altered.lib \
@@ -149,7 +165,7 @@ dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 	grep -E '^FAIL|liberty compare' $(DROPIN_DIR)/garbled.log; \
 	test $$status -eq 1 && grep -q "expected ':' or '('" $(DROPIN_DIR)/garbled.log \
 		|| { echo "dropin: FAIL, the comparison read the broken line"; exit 1; }
-	@echo "dropin: PASS, block LEF equal and every arc of $(DROPIN_RELEASE) present, within $(DROPIN_TOLERANCE) ps or listed"
+	@echo "dropin: PASS, $(if $(DROPIN_LEF_EQUAL),block LEF equal and )every arc of $(DROPIN_RELEASE) present, within $(DROPIN_TOLERANCE) ps or listed"
 
 else ifeq ($(SIGNOFF_NAME),$(DESIGN))
 
@@ -160,9 +176,12 @@ mbist-dropin-check:
 otr-dropin-check:
 	$(MAKE) --no-print-directory dropin-check BUILD=$(OTR_BUILD) SIGNOFF_NAME=$(OTR_NAME)
 
+compact-arcs:
+	$(MAKE) --no-print-directory dropin-check BUILD=$(COMPACT_BUILD) SIGNOFF_NAME=$(COMPACT_NAME)
+
 else
 
-mbist-dropin-check otr-dropin-check dropin-check:
-	@echo "dropin: FAIL, the drop-in check runs on SIGNOFF_NAME=$(MBIST_NAME) or $(OTR_NAME) only"; exit 1
+mbist-dropin-check otr-dropin-check compact-arcs dropin-check:
+	@echo "dropin: FAIL, the drop-in check runs on SIGNOFF_NAME=$(MBIST_NAME), $(OTR_NAME) or $(COMPACT_NAME) only"; exit 1
 
 endif

@@ -72,14 +72,16 @@ otr-picture:
 	@grep '^eco picture' $(DOC_BUILD)/otr_picture.log
 	@test -s $(DOC_BUILD)/eco_overtemp_release.png || { echo "otr-picture: FAIL, eco_overtemp_release.png was not drawn"; exit 1; }
 
-# A self-test run started through the chains, on the ECO's netlist with its own tracer
+# A self-test run started through the chains, on the final netlist of OTR_SCAN_BUILD (the
+# ECO's, or release 3.0's, which has the same sources) with the 2.1 tracer
+OTR_SCAN_BUILD := $(OTR_BUILD)
 .PHONY: otr-selftest-scan
-otr-selftest-scan: $(OTR_BUILD)/final.v
+otr-selftest-scan: $(OTR_SCAN_BUILD)/final.v
 	$(MAKE) --no-print-directory otr-sources
 	$(MAKE) --no-print-directory -C $(OTR_SRC) -f tb/bench.mk selftest-scan \
-		SELFTEST_SCAN_NETLIST=$(CURDIR)/$(OTR_BUILD)/final.v BENCH_BUILD=$(CURDIR)/$(OTR_BUILD)/scan_bench
+		SELFTEST_SCAN_NETLIST=$(CURDIR)/$(OTR_SCAN_BUILD)/final.v BENCH_BUILD=$(CURDIR)/$(OTR_SCAN_BUILD)/scan_bench
 	$(MAKE) --no-print-directory -C $(OTR_SRC) -f tb/bench.mk selftest-scan-no-request \
-		SELFTEST_SCAN_NETLIST=$(CURDIR)/$(OTR_BUILD)/final.v BENCH_BUILD=$(CURDIR)/$(OTR_BUILD)/scan_bench
+		SELFTEST_SCAN_NETLIST=$(CURDIR)/$(OTR_SCAN_BUILD)/final.v BENCH_BUILD=$(CURDIR)/$(OTR_SCAN_BUILD)/scan_bench
 
 # Worst paths through the ECO's cells at each mode and corner, from the sign-off's timing
 .PHONY: otr-paths
