@@ -863,3 +863,37 @@ area, 39,449 um2, is the ceiling of the die. When the layout takes cell area
 out, the die follows 56% utilisation and the 1.4:1 aspect down, as the
 floorplan document derives it. From the freeze on, a change to the RTL needs a reason from a
 report, a review or a failing test, and its commit names that reason.
+
+Cost-down derivative (release 3.0)
+----------------------------------
+
+Release 3.0 (``sfc_compact``) has the function, ports and registers of release
+2.1, and ``BLOCK_INFO`` reads version 0x03 as there. It is laid out anew in the
+slot that the cost-down version of the SoC gives the block, which is about 9%
+smaller than the released die and has the same shape. It is a derivative, not a
+drop-in. Its LEF, pin positions, port timing, scan chains and views are its
+own, and you must take them from its release notes and not from release 2.1.
+
+===========================  ================================  ================================
+target                       releases 1.0 to 2.1               release 3.0
+===========================  ================================  ================================
+die area                     at most 39,449 um2                at most 34,700 um2
+aspect ratio (die)           1.4:1                             1.4:1
+utilisation (over the core)  56%, within 2 points              62%, within 2 points
+sign-off configuration       one per release                   ``signoff/sfc_compact.toml``
+===========================  ================================  ================================
+
+The utilisation target is the derivative's own. It is the figure that the slot
+and the measured cell area give: cells, taps and macros of about 20,560 um2
+over a core of about 32,960 um2. The smaller die can't hold 56%, so the target
+changes with the outline. Releases 1.0 to 2.1 keep 56%.
+
+Every other target of the 1.0 GHz block stands unchanged. That is setup and
+hold in ``func``, ``shift`` and ``capture`` at SS, TT and FF with the same
+uncertainty and OCV, the port budgets, slew, capacitance and fanout limits, at
+most 32% SLVT cells, a throughput of one pixel per cycle and a latency of at
+most 26 cycles. The sensor stays at 40% of the die width and half its height
+with its 3 um margin, IR drop stays within 3% on each rail and 1% at the
+sensor's supply pins, and every self-test step stays within the same limits.
+The pins keep their sides, and their order along each side follows the new
+placement.

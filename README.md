@@ -71,7 +71,7 @@ tool is installed and fails when one is missing. Each stage is redone only
 when the content of its inputs changes.
 
 | command | what it does | time here |
-|---|---|---|---|
+|---|---|---|
 | `make ci` | sign-off of the design, bench, mutants and coverage, on the frozen sources, on the ECO's patched copy and on the self-test derivative's, the self-test model's checks, the band macro pins proof, the locks of the capture, grade and release 1.4 configurations, the grade's cases check, synthesis, layout through placement with its checks, equivalence of the placed netlist with the RTL, early sign-off in the modes of 1.0 and in capture, floorplan check | about 12 minutes (746 s for `.ci/run` on a clean clone of `5aad238`, beside the release run) |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, ECO band_write_delay on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
@@ -109,7 +109,7 @@ release's sign-off configuration and the project's own checks.
 ## Documents
 
 | document | content |
-|---|---|---|
+|---|---|
 | `doc/specification.rst` | the block's behaviour, formats, arithmetic, timing, resets, test and memory self-test |
 | `doc/interface.rst` | ports, registers and the outcome of requests that meet |
 | `doc/microarchitecture.rst` | units, pipeline stages and the signals between them |
