@@ -13,6 +13,10 @@ endef
 # Its ports are timed from the registers' clock edge (layout run g3 in the run records).
 GRADE_SYNTH_SETTINGS := SYNTH_CLOCK_LATENCY=0
 
+# Synthesis settings of release 3.0
+# The hand-off model drops the full adder's CON to SN arc (views of layout run c3).
+COMPACT_SYNTH_SETTINGS := SYNTH_DONT_USE=FAx1_ASAP7_75t_*
+
 # Layout stage: $(1) is the stage script, $(2) its log
 define run_layout
 	$(STAGE_ENV) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1)
