@@ -14,7 +14,8 @@ endef
 GRADE_SYNTH_SETTINGS := SYNTH_CLOCK_LATENCY=0
 
 # Synthesis settings of release 3.0
-# The hand-off model drops the full adder's CON to SN arc (views of layout run c3).
+# A port path through the full adder's CON to SN arc came out optimistic in the hand-off
+# model (views of layout run c3).
 COMPACT_SYNTH_SETTINGS := SYNTH_DONT_USE=FAx1_ASAP7_75t_*
 
 # Layout stage: $(1) is the stage script, $(2) its log
