@@ -44,8 +44,8 @@ if {[file exists $sensor_lib]} {
 # DFFHQx4 and DFFLQx4 have no scan twin, scan flops come only from the scan
 # swap, and the thin cells crowd the pins.
 # A configuration may bar more cells. Release 3.0 bars the full adder FAx1, whose SN output
-# is timed from its own CON output. A port path through that arc came out 5.4 ps optimistic
-# in the model from write_timing_model, most likely because the writer leaves it out.
+# is timed from its own CON output. write_timing_model leaves that output-to-output arc out,
+# so a port path through it came out 5.4 ps optimistic in the hand-off model.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
     lappend dont_use {*}$::env(SYNTH_DONT_USE)
