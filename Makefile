@@ -201,8 +201,15 @@ ci:
 	$(MAKE) --no-print-directory early
 	@echo "ci: floorplan check"
 	@test -f scripts/check_floorplan.tcl || { echo "ci: scripts/check_floorplan.tcl is missing"; exit 1; }
-	$(call run_check,scripts/check_floorplan.tcl,STAGE=$(CI_STAGE) $(FLOORPLAN_TARGETS),$(BUILD)/check_floorplan.log)
+	$(MAKE) --no-print-directory check-floorplan-placed
+	@echo "ci: release 3.0 through placement, with the pin access of its floorplan, early sign-off and floorplan check"
+	$(MAKE) --no-print-directory compact-early
 	@echo "ci: PASS"
+
+# Floorplan check of the placed layout in BUILD
+.PHONY: check-floorplan-placed
+check-floorplan-placed: $(BUILD)/$(CI_STAGE).odb
+	$(call run_check,scripts/check_floorplan.tcl,STAGE=$(CI_STAGE) $(FLOORPLAN_TARGETS),$(BUILD)/check_floorplan.log)
 
 # Layout of release 1.2
 # Capture meets on the routed layout of release 1.1, so release 1.2 takes its files
@@ -233,7 +240,7 @@ signoff: $(RELEASE_LAYOUTS) $(COMPACT_BUILD)/final.v $(COMPACT_SRC)/design.json
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	$(MAKE) --no-print-directory release-check || note 1; \
 	$(MAKE) --no-print-directory chain7-lef-check check-sdf-readback-fault || note 1; \
-	$(MAKE) --no-print-directory compact-pin-access || note 1; \
+	$(MAKE) --no-print-directory compact-pin-access markers-per-edge markers-per-edge-check || note 1; \
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
 	$(MAKE) --no-print-directory project-checks BUILD=$(COMPACT_BUILD) SIGNOFF_NAME=$(COMPACT_NAME) FLOORPLAN_NOTE_CHECK=yes || note 1; \
 	$(MAKE) --no-print-directory otr-old-rtl-check || note 1; \
@@ -387,8 +394,9 @@ SCAN_TEST = chain-cycles-check chain7-scan-shift BUILD=$(BUILD)
 CAPTURE_TEST = chain7-capture-test BUILD=$(BUILD)
 endif
 
-# Release 2.1 adds spare flops to a chain, so its chains are compared with release 2.0's too
-ifeq ($(SIGNOFF_NAME),$(OTR_NAME))
+# Release 2.1 adds spare flops to a chain, so its chains are compared with release 2.0's too,
+# and release 3.0's with its own chain table
+ifneq ($(filter $(SIGNOFF_NAME),$(OTR_NAME) $(COMPACT_NAME)),)
 SCAN_TEST += chain-polarity-check
 endif
 project-checks: $(BUILD)/final.v
@@ -461,8 +469,10 @@ capture-modes:
 DOC_BUILD := build/doc
 FLOORPLAN_TABLES := doc/floorplan_tables.rst
 # Release 3.0 has its own tables, and those of release 2.1 stay as they are
+FLOORPLAN_TITLE := Harzburgite-SFC floorplan tables
 ifeq ($(BUILD),$(COMPACT_BUILD))
 FLOORPLAN_TABLES := doc/floorplan_tables_3.0.rst
+FLOORPLAN_TITLE := Harzburgite-SFC floorplan tables, release 3.0
 endif
 
 .PHONY: floorplan-note floorplan-note-check pictures
@@ -475,7 +485,7 @@ floorplan-note:
 	$(if $(NOTE_TRACER),$(MAKE) --no-print-directory $(SCAN_TEST_SOURCES))
 	@mkdir -p $(DOC_BUILD)
 	$(if $(NOTE_TRACER),SCAN_TRACER=$(NOTE_TRACER)) python3 scripts/floorplan_note.py --def $(BUILD)/final.def \
-		--netlist $(BUILD)/final.v --out $(DOC_BUILD)/floorplan_tables.rst
+		--netlist $(BUILD)/final.v --out $(DOC_BUILD)/floorplan_tables.rst --title "$(FLOORPLAN_TITLE)"
 
 floorplan-note-check: floorplan-note
 	@if cmp -s $(FLOORPLAN_TABLES) $(DOC_BUILD)/floorplan_tables.rst; then \

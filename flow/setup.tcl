@@ -72,8 +72,10 @@ foreach vt {L SL} {
 # hold 0.1 to 1.5 ps below the ECO's own figure (layout runs x4 and x6). Hold repair runs with
 # -hold_missed_only, since by default it also pads ends that meet hold narrowly, which put
 # 2,102 buffers on 82 failing ends in one routing stage.
+# Release 3.0 aims its ECO stage at 6 ps, since sign-off read one input port's hold 3.3 ps
+# below the stage's own figure (layout run c4: -0.16 ps at s_axis_tdata[50], FF).
 set hold_margin 0
-set eco_hold_margin 3
+set eco_hold_margin [setting ECO_HOLD_MARGIN 3]
 set sram_hold_uncertainty [expr {10 + 15}]
 
 # Set the routing layers

@@ -1036,7 +1036,7 @@ def enable_rows(instances):
     return table(["scan_en tree", "count"], rows)
 
 
-def write_note(layout, plan, groups, masters, netlist, out):
+def write_note(layout, plan, groups, masters, netlist, out, title=TITLE):
     die_table = die_rows(plan, groups)
     sensor_table = sensor_rows(plan, layout)
     span_table, pin_table, supply_table, signal_count, supply_count = pin_rows(layout, plan)
@@ -1047,8 +1047,8 @@ def write_note(layout, plan, groups, masters, netlist, out):
         ".. layout and its netlist. Do not edit: make floorplan-note-check fails when this",
         ".. file differs from the tables of the layout in the build.",
         "",
-        TITLE,
-        "=" * len(TITLE),
+        title,
+        "=" * len(title),
         "",
         "These tables are measured on the final DEF of the layout, with the kit's and the",
         "sensor's LEF views, and on the final netlist. Lengths are in um, and x runs",
@@ -1147,6 +1147,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, type=pathlib.Path)
     parser.add_argument("--netlist", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--title", default=TITLE)
     parser.add_argument("--lef-dir", type=pathlib.Path,
                         default=pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef")
     arguments = parser.parse_args()
@@ -1172,7 +1173,7 @@ def main():
         if not arguments.netlist.is_file():
             raise NoteError(f"{arguments.netlist} does not exist")
         say(f"tracing the scan chains of {arguments.netlist}")
-        write_note(layout, plan, groups, masters, arguments.netlist, arguments.out)
+        write_note(layout, plan, groups, masters, arguments.netlist, arguments.out, arguments.title)
     except NoteError as error:
         say(f"FAIL {error}")
         return 1

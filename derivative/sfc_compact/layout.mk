@@ -13,22 +13,22 @@ COMPACT_CONFIG := signoff/$(COMPACT_NAME).toml
 # The slot's die area (the locked limits' goal) and the utilisation that the slot and the
 # measured cell area give; releases 1.0 to 2.1 keep 56% and their outlines. The spare cells
 # follow the rule of release 2.0, a group every 20 um.
-COMPACT_UTILISATION := 0.62
+COMPACT_UTILISATION := 0.64
 COMPACT_DIE_AREA := 34700
 COMPACT_STAGE_ENV := ARRANGEMENT=compact TARGET_UTILISATION=$(COMPACT_UTILISATION) MAX_DIE_AREA=$(COMPACT_DIE_AREA) SPARE_PITCH=20 \
-	M7_STRAP_PITCH=5.4
+	M7_STRAP_PITCH=5.4 ECO_HOLD_MARGIN=6
 
 .PHONY: compact-synth compact-layout
 
 # Synthesis of the 2.1 sources in the derivative's folder
 $(COMPACT_BUILD)/synth.stamp: FORCE $(COMPACT_SRC)/design.json
-	$(call stamp,$(COMPACT_SRC)/design.json $(COMPACT_SRC)/rtl/*.v $(FUNC_SDC) tools/synth.tcl $(wildcard views/thermal_sensor_ss.lib views/thermal_sensor.v),CONTEXTS=$(CONTEXTS))
+	$(call stamp,$(COMPACT_SRC)/design.json $(COMPACT_SRC)/rtl/*.v $(FUNC_SDC) tools/synth.tcl $(wildcard views/thermal_sensor_ss.lib views/thermal_sensor.v),CONTEXTS=$(CONTEXTS) $(COMPACT_SYNTH_SETTINGS))
 
 $(COMPACT_BUILD)/synth.v: private RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_SRC)/design.json"))["files"]))')
 $(COMPACT_BUILD)/synth.v: $(COMPACT_BUILD)/synth.stamp
 	@echo "compact: synthesis of $(COMPACT_SRC) with CONTEXTS $(CONTEXTS)"
 	rm -rf $(COMPACT_BUILD)/synth
-	$(call run_synthesis,$@,$(COMPACT_BUILD)/synth,$(CONTEXTS))
+	$(call run_synthesis,$@,$(COMPACT_BUILD)/synth,$(CONTEXTS),$(COMPACT_SYNTH_SETTINGS))
 
 compact-synth: $(COMPACT_BUILD)/synth.v
 
@@ -114,3 +114,23 @@ markers-per-edge-check:
 	grep -qx 'markers per edge: PASS, 8 markers in the report, 6 near a pin edge, 2 near none' $(COMPACT_BUILD)/markers_pin_edges.log
 	@echo "check: markers per edge on a malformed report, which must fail"
 	! python3 scripts/markers_per_edge.py tests/cases/markers_malformed.rpt $(COMPACT_BUILD)/final.def
+
+# Early sign-off and floorplan check of the placed layout, for CI
+.PHONY: compact-early
+compact-early: $(COMPACT_BUILD)/placed.odb
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_BUILD)/placed.def --out build/signoff-early-compact
+	$(MAKE) --no-print-directory check-floorplan-placed BUILD=$(COMPACT_BUILD) SIGNOFF_NAME=$(COMPACT_NAME)
+
+# Chain table of release 3.0, from its final netlist
+# The project checks compare every chain of the final netlist with the committed table, for
+# its clock, length and polarity, as release 2.1 compares its chains with release 2.0's.
+COMPACT_CHAINS := handoff/chains_3.0.tsv
+
+.PHONY: compact-chains
+compact-chains: $(COMPACT_BUILD)/final.v
+	$(MAKE) --no-print-directory otr-sources
+	python3 scripts/check_chain_cycles.py --tb $(COMPACT_SRC)/tb --write $(COMPACT_CHAINS) $(COMPACT_BUILD)/final.v
+
+ifeq ($(BUILD),$(COMPACT_BUILD))
+CHAINS_RELEASED := $(COMPACT_CHAINS)
+endif

@@ -44,7 +44,7 @@ $(MBIST_FLOORPLAN): $(VIEWS)/views.stamp $(MBIST_VIEW_SRC)/design.json scripts/f
 	@test -f $(BUILD)/final.v || { echo "views: FAIL, $(BUILD)/final.v is missing"; exit 1; }
 	@echo "views: floorplan tables"
 	SCAN_TRACER=$(MBIST_VIEW_SRC)/tb python3 scripts/floorplan_note.py --def $(BUILD)/final.def \
-		--netlist $(BUILD)/final.v --out $@ > $(VIEWS)/work/floorplan_note.log 2>&1 \
+		--netlist $(BUILD)/final.v --out $@ --title "$(FLOORPLAN_TITLE)" > $(VIEWS)/work/floorplan_note.log 2>&1 \
 		|| { tail -n 5 $(VIEWS)/work/floorplan_note.log; exit 1; }
 	@tail -n 1 $(VIEWS)/work/floorplan_note.log
 
