@@ -15,6 +15,7 @@ KINDS = {
     "setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold",
     "rising_edge": "clock to output", "falling_edge": "clock to output", "minimum_period": "minimum period",
     "min_clock_tree_path": "clock tree, min", "max_clock_tree_path": "clock tree, max",
+    "min_pulse_width": "minimum pulse width",
 }
 
 
