@@ -346,6 +346,49 @@ The sign-off allows 12 bench runs, and release 2.0 has 12, so the run
 begins with the whole stimulus of ``thermal``. The ``thermal`` case is still
 generated and passes on the RTL of release 2.1 (``make otr-old-rtl-check``).
 
+Review of the cost-down derivative
+----------------------------------
+
+The plan for release 3.0, release 2.1's function in a slot about 9% smaller,
+was reviewed by reading the requirements, the plan, the locked limits, the
+floorplan tables and documents of release 2.1, the floorplan script and check,
+an early route record and the kit's SRAM abstracts. Nothing was run. The plan
+first asked for a slot 15% smaller (at most 32,500 um2), and findings 46 and
+47 moved it to 9% (at most 34,700 um2). Findings 46 to 49 of that review are
+rows 1 to 4.
+
+===  ===========================================  ========  =============================================  ==================================
+#    failing case                                 severity  fix                                            covered by
+===  ===========================================  ========  =============================================  ==================================
+1    Four band macros abutted bury two pin        high      Every width counted from pin edges (13.1 um    the floorplan script's width sums
+     edges, so a bank row needs a street and                street, 6.6 um beside a band edge, 8.3 um      at every height, which stop the
+     is 46.6 um wide. On the largest 1.4:1 die              beside a delay edge, 1.7 um for hold           floorplan when a gap is short
+     under 32,500 um2 the 110.7 um east of the              buffers), bank 2 split around the sensor, the  (floorplan document, section
+     sensor's blockage can't hold a delay pair              slot set at 34,700 um2; the width sums are in  Release 3.0); layout runs c1 to c4
+     beside a bank row with release 2.1's                   the floorplan document, and trial floorplans   through global and detailed route,
+     channel margins (114.9 um)                             went through global route                      with overflow per channel
+2    Cells, taps and macros of 20,563 um2 over    high      Utilisation is the derivative's own target,    floorplan check on 3.0's placed
+     the smaller core give 62 to 66%, but the               64% (specification, section Cost-down          and final layouts (64.3% in run
+     floorplan check wants 56% and the flow's               derivative); the check and the flow take       c4), and on 2.1 still 56.3%
+     sizing rebuilds the 38,226 um2 die                     each configuration's utilisation and die
+                                                            area ceiling; 1.0 to 2.1 keep 56%
+3    Global placement and global route can't      medium    The floorplan is checked against the flow's    ``make compact-pin-access``, run
+     see macro pin access. The block's first                pin-access rules for every band pin edge and   by the place stage's rule before
+     route left 1,548 markers at three band                 sensor pin before placement starts, and the    placement, with a moved macro that
+     pin edges, and release 3.0 moves every                 first detailed route's markers are counted     must fail; ``make markers-per-edge``
+     pin edge and the straps' offsets                       per macro pin edge                             on runs c2 to c4 (no marker)
+4    "The same pin order along each side" is      low       The rule is dropped, since release 3.0 is not  the floorplan check's pin edges;
+     measured by nothing, since release 3.0                 a drop-in. The pins keep their sides, and      the pin table of the floorplan
+     has no frozen table and the flow places                their order follows the placement and is       tables of release 3.0
+     pins by where their logic lands                        listed in the floorplan tables
+===  ===========================================  ========  =============================================  ==================================
+
+The review estimated the IR drop by current density at about 1.9% on a rail,
+2.55% for self-test step 4 and 0.53% at the sensor. The first layout of the
+derivative read 2.54% in the sign-off and 3.31% on VDD and 3.38% on VSS for
+step 4 (run c2), over the limit, so the M7 straps went from 10.8 to 5.4 um
+(runs/compact.rst).
+
 Found later
 -----------
 

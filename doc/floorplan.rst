@@ -638,6 +638,142 @@ The figures are the same in ``func`` and ``capture``, and setup is 9 ns
 larger in ``shift``. The block's worst paths are those of release 2.0, +42.2 ps
 setup at SS and +1.93 ps hold at FF, on no cell of the ECO.
 
+Release 3.0 in the smaller outline
+----------------------------------
+
+Release 3.0 (``sfc_compact``, ``make compact-layout``) lays out the sources of
+release 2.1, synthesized anew, in a slot of the same 1.4:1 shape with a die of
+at most 34,700 um2. Its tables are *Harzburgite-SFC floorplan tables, release
+3.0*, written from its final layout like those of release 2.1.
+
+Die and core
+~~~~~~~~~~~~
+
+The floorplan script sizes the core as above, with the derivative's own
+target of 64%, which gives a die over the slot. It then lowers the core by row
+pairs until the die fits, and ends at a core of 215.676 x 152.820 um in a die
+of 219.996 x 157.140 um (34,570 um2). The final layout fills the core to
+64.3%, with 7,823 um2 of cells and taps and 13,353 um2 of macros (layout run
+c4). Release 3.0 is synthesized without the full adder ``FAx1``, whose ``SN``
+output is timed from its own ``CON`` output. The timing model of run c3 was
+5.4 ps optimistic at ``s_axis_tdata[63]``, whose worst path runs through that
+arc, most likely because the model writer leaves it out. Without the cell the
+netlist has 42,141 cells and 6,412 um2, against 36,370 cells and 5,732 um2,
+and the target follows the measured area.
+
+The columns of release 2.1 stack a delay pair (84 um) on a bank of two stacks
+(67.2 um). That is 151.2 um, which leaves 1.6 um of a 152.82 um core for the
+rows between them, so the macros are arranged anew.
+
+Arrangement
+~~~~~~~~~~~
+
+Each of three memory columns holds a delay pair at one end and a bank row at
+the other. A bank row is four band macros side by side. The inner two face a
+street, and the outer two stand back to back with them and face the channels.
+Neighbouring columns hold their delay pairs at opposite ends, so that east of
+the sensor each channel is faced by one delay edge and one band edge at any
+height. The sensor's column holds no delay pair and no bank row. Bank 2 is
+split around it, two macros facing a street above the sensor's margin and two
+below it, and its read word crosses the sensor on M5 and above.
+
+==============  ===================================  ======================================
+column          south                                north
+==============  ===================================  ======================================
+1               disparity pair                       bank 0 (row)
+sensor          bank 2, macros 2 and 3               bank 2, macros 0 and 1
+2               bank 1 (row)                         flow macros 0 and 1
+3               flow macros 2 and 3                  bank 3 (row)
+==============  ===================================  ======================================
+
+The data flow is kept from release 2.1. The disparity pair stands next to the
+unpacker in the west strip, the four flow macros east of the sensor, and
+banks 0 and 2 take the even columns' write word and banks 1 and 3 the odd
+ones', so each word stays on one side of the block.
+
+Widths
+~~~~~~
+
+Every width is counted from pin edges, at 32 vertical tracks per um as in
+section Memory columns. A band macro has 210 signal pins on its 33.6 um edge
+and a delay macro 267 on its 84 um edge.
+
+===============================  ======================  =========
+room beside                      derivation              width um
+===============================  ======================  =========
+one band edge                    210 / 32                6.6
+one delay edge                   267 / 32                8.3
+a street (two band edges)        2 x 210 / 32            13.1
+hold buffers, in every channel   kept from release 2.1   1.7
+===============================  ======================  =========
+
+So a channel needs 8.3 um beside a band edge, 10.0 um beside a delay edge and
+16.6 um between a band and a delay edge, and a bank row is 4 x 8.36 um of
+macros and a street, 46.6 um. The two macros of a back-to-back pair can't
+abut, because their pin edges take tracks of different phase, and a gap under
+the 18 nm spacing of M1 to M3 breaks the rules between their obstructions. They
+stand at least 36 nm apart (layout run c1 left 18 markers in gaps of 4 nm).
+The script builds the east from the core's east edge and the west from the
+sensor's column, puts every band pin edge on the M5 tracks as in section
+Memory columns, and stops when a gap is short of its need. The width sums of
+the layout, west to east, are these (gap, then block, in um):
+
+======================  =====================================================================
+heights                 west to east
+======================  =====================================================================
+north, 121.3 - 155.0    15.05, bank 0 46.68, 8.34, bank 2 pair 30.28, 10.29, flow pair 0-1
+                        33.44, 16.60, bank 3 46.68, 8.32
+sensor, 66.6 - 90.6     21.67, disparity pair 33.44, 18.72, sensor 24.00, 12.82, flow pair
+                        0-1 33.44, 28.15, flow pair 2-3 33.44, 10.00
+south, 2.2 - 35.8       21.67, disparity pair 33.44, 14.96, bank 2 pair 30.28, 8.58, bank 1
+                        46.68, 16.62, flow pair 2-3 33.44, 10.00
+======================  =====================================================================
+
+Each sum is the core's width, 215.676 um. East of the sensor's column at the
+north heights the blocks need 10.0 + 33.44 + 16.6 + 46.6 + 8.3 = 114.9 um,
+and the core leaves 115.32 um. Beside the sensor, a channel is counted from the
+sensor's side, since its 3 um margin takes no cells but every routing layer,
+and 9.9 um outside the margin remain for cells beside flow pair 0-1. The
+heights between the blocks (35.8 to 66.6 um and 90.6 to 121.3 um) are rows of
+logic 34 um high in every column.
+
+Pin access and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global route can't see the band macros' pin access, so the floorplan is
+checked against the flow's pin-access rules before placement starts
+(``scripts/check_pin_access.tcl``, run by the place stage's rule). For every
+band pin edge the nearest M5 track outside it must lie 14 nm away and clear
+of the straps, no M5 track may cross the pins, and the M5 blockage strip must
+lie inside the edge. Every sensor pin must have a free M5 track over it. All
+16 band pin edges and 13 sensor pins pass. A copy of the floorplan with one
+band macro moved east by one track must fail, and does (``make
+compact-pin-access``).
+
+The trial floorplans went through global placement, global route and detailed
+route before the outline was accepted (``runs/compact.rst``). After the
+incremental global route of run c4, 9 gcells are over the reduced capacity by
+one track each, none over the real one: 5 at the pin edges of bank 1's macro 3
+and of flow macros 1 and 2, 3 over those macros' upper layers and 1 in the die
+margin (``scripts/overflow_per_channel.py``). The first detailed routes of runs
+c2, c3 and c4 end with no marker, so none lies at any macro pin edge
+(``make markers-per-edge``).
+
+Pins, grid, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the sides and regions of section Pins. Their order along each
+side follows the new placement and is listed in the tables of release 3.0,
+section Signal pins. The grid keeps its structure, with the M5 offset at
+0.3 um, where every sensor pin has a free track and every band pin edge is
+clear of the straps. The M7 straps stand at 5.4 um in place of 10.8 um. With
+10.8 um, self-test step 4 dropped 3.31% on VDD and 3.38% on VSS in run c2,
+because the four macros that the step runs at 5.6 mW each stand in the bank
+rows, where more band macros share each M7 strap than in release 2.1. The
+spare groups follow the rule of release 2.0 over the smaller standard-cell
+area, 37 groups of 11 cells. The seven ``clk`` chains hold 1,295 or 1,296
+flops, and chain 7 starts on its falling-edge flop, on ``sensor_clk``.
+
 Running the layout
 ------------------
 

@@ -29,6 +29,64 @@ and the block LEF are those of release 2.0, and every port arc lies within
 chain 1 gained three flops (section Scan). The floorplan tables describe the
 layout of release 2.1.
 
+Release 3.0 is release 2.1's function laid out anew in the smaller outline of
+the cost-down SoC, and section Release 3.0 in the smaller outline gives what
+changes for you.
+
+Release 3.0 in the smaller outline
+----------------------------------
+
+Release 3.0 has the function, ports and registers of release 2.1 in the
+smaller slot of the cost-down SoC. It is not a drop-in for release 2.1: you
+must take its outline, pins, port timing, scan chains and supply figures from
+its own views and tables. Its figures come from sign-off run 26 and the
+project checks on the same layout, layout run c3 (``runs/compact.rst``).
+
+=========================  =================================  =================================
+item                       release 2.1                        release 3.0
+=========================  =================================  =================================
+die                        231.336 x 165.240 um (38,226 um2)  219.996 x 157.140 um (34,570 um2)
+block LEF                  that of releases 1.1 to 2.0        its own, in the views of 3.0
+pins                       181, sides and order of 1.1        181, the same sides, the order of
+                                                              its placement
+port timing                that of release 2.0                its own (``doc/port_arcs_3.0.rst``)
+scan chains                ``handoff/chains_2.1.tsv``         ``handoff/chains_3.0.tsv``
+block's own IR drop        1.59% VDD, 1.46% VSS               1.77% VDD, 1.89% VSS
+drop at the sensor         0.43% VDD, 0.36% VSS               0.21% VDD, 0.19% VSS
+=========================  =================================  =================================
+
+The pins stay on their edges (the input stream on the west, the output stream
+on the east, clocks, resets and safety outputs on the south within 10 um west
+of the sensor's margin, scan and ``test_mode`` on the north over the sensor's
+column). Their places are listed in *Harzburgite-SFC floorplan tables, release
+3.0*, section Signal pins, and the supply straps in section Supply pins. The
+supply straps keep their widths and pitch (M8 and M9, 1.6 um, 21.6 um), so
+your grid meets them as before.
+
+``doc/port_arcs_3.0.rst`` lists every Liberty port arc of release 3.0 that
+differs by more than 5 ps from release 2.1's, with both figures, and you
+should time the SoC's paths to the block again from the views of release 3.0.
+
+The chains hold 1,295 or 1,296 flops on ``clk`` and 62 on ``sensor_clk``,
+with chain 7 starting on its falling-edge flop as in release 1.4:
+
+=====  ============  =====  =============
+chain  clock         flops  polarity
+=====  ============  =====  =============
+0      clk           1295   inverting
+1      clk           1295   inverting
+2      clk           1295   inverting
+3      clk           1296   not inverting
+4      clk           1295   inverting
+5      clk           1295   inverting
+6      clk           1296   not inverting
+7      sensor_clk    62     not inverting
+=====  ============  =====  =============
+
+The patterns of release 2.1 don't fit release 3.0. Generate them from its own
+netlist view. Every self-test step drops at most 2.31% on ``VDD`` and 2.58% on
+``VSS`` (step 4) and 0.22% at the sensor, within 3% and 1%.
+
 Speed grades
 ------------
 

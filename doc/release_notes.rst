@@ -31,6 +31,129 @@ release      commit       release run  layout                                  b
 1.0          ``4cdd5d1``  8            ``build/sfc``                           ``make finish``                         ``sfc.toml``
 ===========  ===========  ===========  ======================================  ======================================  ==================================
 
+Release 3.0
+-----------
+
+Release 3.0 of the ``sfc`` block is the cost-down derivative ``sfc_compact``:
+the function, ports and registers of release 2.1 in the smaller slot of the
+cost-down SoC, a die of 219.996 x 157.140 um (34,570 um2) against 38,226 um2.
+It was synthesized and laid out anew in ``build/sfc_compact`` (``make
+compact-layout``, layout run c5) and signed off by
+``signoff/sfc_compact.toml`` in sign-off run 28, which recorded its figures
+(``runs/compact.rst``). BLOCK_INFO reads version 0x03, as in release 2.1. The
+release run is stated in the table of releases above.
+
+Release 3.0 is not a drop-in for release 2.1. Its block LEF, pin positions,
+port timing and scan chains are its own. The pins keep their sides, and their
+order follows the new placement (*Harzburgite-SFC floorplan tables, release
+3.0*, section Signal pins). ``doc/port_arcs_3.0.rst`` lists every port arc of
+the nine Liberty views that differs from release 2.1's by more than 5 ps, and
+``handoff/chains_3.0.tsv`` lists the chains, so you must time the SoC and
+generate scan patterns from the views of release 3.0 (integration notes,
+section Release 3.0 in the smaller outline).
+
+=====================  ==============================================================
+item                   run 28, the layout of run c5
+=====================  ==============================================================
+verdict                SIGNOFF PASS under the block's bars, 30 checks, with the
+                       faults of releases 2.0 and 2.1 caught and 17 figures recorded
+setup                  +29.1 ps at SS, +208.5 at TT, +275.6 at FF; shift +835.2 ps at
+                       SS
+hold                   +7.0 ps at SS, +7.8 at TT, +4.0 at FF
+cells                  42,141 synthesized without the full adder, 48,157 in the final
+                       netlist, 407 of them spare in 37 groups
+floorplan check        64.3% utilisation against 64%, die 34,570 um2 against at most
+                       34,700, ``clk`` chains of 1,295 to 1,296 flops
+IR drop                1.95% on VDD, 1.97% on VSS
+self-test IR drop      worst rail step 4 at 2.32% on VDD and 2.61% on VSS, worst at
+                       the sensor step 7 at 0.22%
+power                  165.1 mW at the workload (TT)
+bench                  16 items passed and 24 at gate level, ``overtemp_release``
+                       and ``selftest`` among them
+mutants                29 of 30 and 20 of 20
+coverage               100% of lines and branches
+=====================  ==============================================================
+
+=====================  ==========================================================================================================================================
+figure                 release 3.0
+=====================  ==========================================================================================================================================
+final DEF, GDS         ``ac6c9c80bfd3e6ca0ad46a9bcc42a15b6c01fea2b9b08a2ccc61c97f7b949d43``, ``397fb8a05fcaaa8f49f2edf439fedd59c161f09f586279c3cd154ed194a25008``
+=====================  ==========================================================================================================================================
+
+``make signoff`` writes the views of release 3.0 to
+``build/sfc_compact/views/``. They are the 46 views of release 2.1, written
+from the new layout, with the floorplan tables of release 3.0. The manifest of
+run 28's views lists the following:
+
+=============================  ===========  ================================================================
+view                           bytes        sha256
+=============================  ===========  ================================================================
+``sfc.gds``                     74,147,608  397fb8a05fcaaa8f49f2edf439fedd59c161f09f586279c3cd154ed194a25008
+``sfc.v``                        5,996,072  e54d7758f4e81915e10954717111e607d14995df2ea9be5a92717288aa6ab22a
+``sfc_lvs.v``                   12,646,733  dbf93f8fd66aa3f40b1fbd89702aeee3cee797b225e6068ad7deb61f317dd720
+``sfc.lef``                         31,182  ef5000cf19ea887b3eeb94893d1ca2b9a4d0d5177e7988959908c4b73e427ccb
+``sfc.spef``                    64,444,226  2044e6a806322595e291e2d4c93dff578e751db176139d5cd49eec972e92f3c4
+``sfc_func.sdc``                    85,280  bf1bab8897906e790a03d6abe744f4b2060e69797410b3ddc43d5efe3e9af6ef
+``sfc_shift.sdc``                   85,318  07cedcd7dcd644b5b39b9f6ce144e6f51b2e9b3553551a44e6b66c71c6f98dcb
+``sfc_capture.sdc``                 85,146  e9bb7a7febd40ad9abe02ddc5c5184ae251f1af507dc5f3097eb83b33cea7ebe
+``sfc_func_ss.lib``                456,522  5a280ae46eb3821c1243ecd09b782081fb01444ff98fcab6684e23cc9288f11c
+``sfc_func_tt.lib``                464,551  0c08fe6b97180d79016b0fdd20dbab9539c66af6e57b210ac005250864329552
+``sfc_func_ff.lib``                454,401  dd41dcd6f256b2682a8ebb25e3b500a051c540a6f06f3ef533a1d289d188b732
+``sfc_shift_ss.lib``               454,743  e3fd89c4ea4fc136c620737c3ce6a5a4f053f884b1a2bbdd6606fbff54228737
+``sfc_shift_tt.lib``               462,793  26b34d27ee1412109b75f8e9c5b32ab9f319d30e23db99387ec4b6ff615bb2af
+``sfc_shift_ff.lib``               452,661  728eaeccf99a45906992071d99f25e3c82036cbd0c104f87105a3360d8e67964
+``sfc_capture_ss.lib``             454,753  af8b703164c0a591e30a9f4ebdb5108eab7dcc144e6ecb6d66d8addc81cfabf3
+``sfc_capture_tt.lib``             462,796  76643415c33b3802cf28eafbc44bbb7b1b7995707a71f81bb51582a979564f6b
+``sfc_capture_ff.lib``             452,663  209b18254786f17b4328dde66da72847c34daac15ac946fd70e472c28c90cdbd
+``thermal_sensor.lef``               6,818  f11b5c575ee0aa5ca8be50d2519a6d116c19e0ca604e9cf9c65da57614f00987
+``thermal_sensor_ss.lib``            4,037  d2773de253d79c8f022547dcd1be30b49424b393a07a0c5813f8fbdda07a029f
+``thermal_sensor_tt.lib``            4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
+``thermal_sensor_ff.lib``            4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
+``thermal_sensor.v``                   192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
+``sfc_ss.sdf``                 137,173,092  ee95623e765fa0521070376cbd93564b9dbf5834d6891c28397602fee363d548
+``sfc_tt.sdf``                 137,101,773  8665713ba080dc7ec303ab988dfcc1d43cfee10d9099d111f28fcb2a2e7814b8
+``sfc_ff.sdf``                 137,000,234  9a5553eabd68c8513e96bf8ddfff416f8ff4b697097cce634d0ad444bd8b8f7b
+``fakeregfile_128x64.v``             9,960  07056ba559418c55c0cbe1e963912385d96a445c53e5042f8c247f9ad7a1bac3
+``fakeram_256x128.v``                9,120  5f0044fd254c872ae308c6f789d3324e6dd7f08cf7fea22999d6c29b1f6c7799
+``sfc_capture_endpoints.tsv``      106,810  353c265bdff6dd847511cf697291552d823d09e152df62beddb53c23567010ef
+``sfc_rtl.f``                          274  df4cb6b4b83fb3d05cf09373da3a85f5b2d6df872e08b797b8610b9c3f0d9671
+``sfc_floorplan.rst``               33,169  680d4ca8ff8abae622e1872be709b99303c0b80d17ae84c5e9fa6d35ccb0852c
+``rtl/sfc_clock_gate.v``               291  37e8e929e2f0beb561a9b091dcb49feadac1baa4aa34e3ae013c33900326f4d9
+``rtl/sfc_sync.v``                     446  7279dd03f84ddb42a0007cdec914dbb71d3387e65de1c486c6d895db03fd3212
+``rtl/sfc_reset_sync.v``             1,209  b707a6ee354bdfa5bec296e2e8ab93c976763fc263cc0dff0521692fd33436a5
+``rtl/sfc_band_ram.v``                 631  33b6becaba9f44f5ee5f127ac592c33c4421f7cdc8cf6f1e3dde5d617be84d64
+``rtl/sfc_delay_ram.v``                471  11e2bcc2e7148cad939adf2e9cf251cdf1a280350411700985d485566f91efbb
+``rtl/sfc_unpack.v``                20,154  686eafb0bdaf3b5c6d338e2db21a0615347658baae09d6247ab14f375c78ad9d
+``rtl/sfc_band.v``                  17,522  3c586694b8fd1702b8258590e548a054934e322fa1e65bc5c6328e63b4f7738b
+``rtl/sfc_delay.v``                 18,640  db54b99e7b1e397c066e1c81540e5a0eb8f2f6990cef82bcf8becefd2a03eb73
+``rtl/sfc_gather.v``                 9,084  879c142e073576c58809cea159905e0276fb78f399859e561907f6b9fcf2bbd1
+``rtl/sfc_check.v``                  4,291  6468827163f26ff1e8a1bba3355f677ea80ae4624435c418e2471edd4224c4ba
+``rtl/sfc_recip.v``                  9,467  1f44f8b46e1173bbf91e084cf19ffa58637e7c162943b5c4fed3eff3ea3f7380
+``rtl/sfc_triangulate.v``           11,685  26d97a4731d59644edcfa37390460ce3cc863bdaba833314bd8909b2929b065e
+``rtl/sfc_pack.v``                   3,672  7267b2b6d4a69a6545b909f2dc36a0e7c06e898e0de142524d5fe755ca65e3de
+``rtl/sfc_thermal.v``               10,367  f104c6f14e809c97821f38096f0e39f815c1560fa506a3824f4ebde237a29ca9
+``rtl/sfc_mbist.v``                  8,733  82487062ac4e598193ae876045ec9b4eb80d90e318ab81e4a4e53830bd794007
+``rtl/sfc.v``                       20,122  98cec89ee55de1863f66c8ea4cebbe2df672d3f2e8d73a527704f5f35b2fa96b
+=============================  ===========  ================================================================
+
+The delay files read back whole: 46,989 of 46,989 cells of the netlist view
+are annotated at SS, TT and FF.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Known limitations of release 3.0 are those of release 2.1 below, and these:
+
+- Release 3.0 is synthesized without the full adder ``FAx1``, because the
+  timing model of the first layout with it was 5.4 ps optimistic at
+  ``s_axis_tdata[63]``, where the worst path ran from the adder's ``CON`` to
+  its ``SN`` output (``runs/compact.rst``). Its cells are therefore about 10%
+  larger than those of release 2.1.
+- The M7 supply straps stand at 5.4 um, twice as dense as in release 2.1, so
+  self-test step 4, which runs one band macro of each bank, stays within 3%.
+- 37 spare groups, with 407 spare cells, are left for later ECOs, against 49
+  in release 2.0, since the standard-cell area is smaller.
+
 Release 2.1
 -----------
 

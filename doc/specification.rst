@@ -879,14 +879,17 @@ target                       releases 1.0 to 2.1               release 3.0
 ===========================  ================================  ================================
 die area                     at most 39,449 um2                at most 34,700 um2
 aspect ratio (die)           1.4:1                             1.4:1
-utilisation (over the core)  56%, within 2 points              62%, within 2 points
+utilisation (over the core)  56%, within 2 points              64%, within 2 points
 sign-off configuration       one per release                   ``signoff/sfc_compact.toml``
 ===========================  ================================  ================================
 
 The utilisation target is the derivative's own. It is the figure that the slot
-and the measured cell area give: cells, taps and macros of about 20,560 um2
+and the measured cell area give: cells, taps and macros of about 21,180 um2
 over a core of about 32,960 um2. The smaller die can't hold 56%, so the target
-changes with the outline. Releases 1.0 to 2.1 keep 56%.
+changes with the outline. Releases 1.0 to 2.1 keep 56%. Release 3.0 is
+synthesized without the full adder cell, whose output-to-output arc made the
+hand-off timing model optimistic, and that makes its cells about 10% larger
+than those of release 2.1 (floorplan document, section Release 3.0).
 
 Every other target of the 1.0 GHz block stands unchanged. That is setup and
 hold in ``func``, ``shift`` and ``capture`` at SS, TT and FF with the same

@@ -105,6 +105,16 @@ so23    release run of 2.1          sign-off  -       -    -       -         -  
                                                                                             1.0 to 2.0 equal
 so24    release run of 2.1          sign-off  +42.2   0    +1.93   -         0      6,974   SIGNOFF PASS under the
                                                                                             release bars, 76 min
+c1      3.0, first floorplan, back  routed    +36.0   0    +3.2    -         18     -       macros 4 nm apart break
+        to back macros 4 nm apart                                                           M1 to M3 spacing
+c2      back-to-back gap of 36 nm   sign-off  +34.7   0    +1.25   5         0      6,920   so25 FAIL: no record;
+                                                                                            self-test step 4 3.38%
+c3      M7 straps at 5.4 um         sign-off  +31.1   0    +2.2    8         0      6,930   so26 PASS; Liberty check
+                                                                                            5.4 ps off at one port
+c4      full adder barred in        sign-off  -       -    -0.16   9         0      -       so27 FAIL: one port's
+        synthesis                                                                           hold, stopped
+c5      ECO stage aimed at 6 ps     sign-off  +29.1   0    +4.0    9         0      7,647   so28 SIGNOFF PASS,
+                                                                                            recorded
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -137,4 +147,7 @@ the layout of release 2.0 (d3) with its recorded sign-off run so20, and
 of ECO overtemp_release (o1, whose figures are the ECO stage's own, and o2) and
 the recorded sign-off run so22, ``so23.rst`` a release run of release 2.1
 that stopped before the sign-off, and ``so24.rst`` the release run of release
-2.1.
+2.1. ``compact.rst`` records the layouts of release 3.0 (c1 to c5) with their
+sign-off runs 25 to 28. The figures of c1 are the ECO stage's own, and those
+of c2 to c5 the sign-off's, with the overflow after the incremental global
+route.

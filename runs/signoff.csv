@@ -95,6 +95,23 @@ sfc_chain7_head,setup_slack_ns,0.027332
 sfc_chain7_head,synth_cells,35395
 sfc_chain7_head,timed_endpoints,61080
 sfc_chain7_head,wire_length_um,414781
+sfc_compact,bench_cycles,29046
+sfc_compact,bench_latency_cycles,23
+sfc_compact,bench_pixels_per_cycle,1
+sfc_compact,bench_selftest_run_cycles,56323
+sfc_compact,cell_area_um2,7646.96
+sfc_compact,core_area_um2,32959.6
+sfc_compact,die_area_um2,34570.2
+sfc_compact,excepted_endpoints,162
+sfc_compact,exceptions,22
+sfc_compact,hold_slack_ns,0.004033
+sfc_compact,max_delays_ns,1
+sfc_compact,period_ns,1
+sfc_compact,power_mw,165.099
+sfc_compact,setup_slack_ns,0.029099
+sfc_compact,synth_cells,42141
+sfc_compact,timed_endpoints,61854
+sfc_compact,wire_length_um,439581
 sfc_mbist,bench_cycles,29046
 sfc_mbist,bench_latency_cycles,23
 sfc_mbist,bench_pixels_per_cycle,1
