@@ -849,8 +849,11 @@ stitched.
 =======================  ===================================================
 item                     target
 =======================  ===================================================
-utilisation              56% within 2 points for the final layout, at
-                         most 56% + 2 and at least 56% - 6 before it
+utilisation              the configuration's target (56%, 64% for release
+                         3.0) within 2 points for the final layout, at
+                         most 2 points over and 6 below it before it
+die area                 within the configuration's ceiling (34,700 um2 for
+                         release 3.0, none for the others)
 aspect                   1.4:1 within 0.01
 sensor                   centre at 40% of the width and 50% of the height,
                          within 0.1 um
@@ -886,8 +889,9 @@ and M9, the wiring layers and the scan chains. ``make floorplan-note`` writes
 the tables to ``build/doc/floorplan_tables.rst``, and
 ``make floorplan-note-check`` compares them with the copy in ``doc/`` and
 fails on any difference, printing the first lines of it. The copy in ``doc/``
-describes the layout of the current release, which is release 2.1's
-(``build/sfc_mbist_overtemp_release``). The project checks of ``make
+describes the layout of release 2.1 (``build/sfc_mbist_overtemp_release``),
+and ``doc/floorplan_tables_3.0.rst``, titled *Harzburgite-SFC floorplan
+tables, release 3.0*, that of release 3.0 (``BUILD=build/sfc_compact``). The project checks of ``make
 signoff`` make that comparison on that layout, so a new layout fails them
 until its tables are copied into ``doc/`` and committed with it. The views of
 release 2.0 hold that release's tables, written from its own layout.

@@ -120,6 +120,11 @@ markers-per-edge-check:
 compact-early: $(COMPACT_BUILD)/placed.odb
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_BUILD)/placed.def --out build/signoff-early-compact
 	$(MAKE) --no-print-directory check-floorplan-placed BUILD=$(COMPACT_BUILD) SIGNOFF_NAME=$(COMPACT_NAME)
+	@echo "check: the placed layout against the 2.1 utilisation and a ceiling of 34,000 um2, which must fail"
+	! $(call run_check,scripts/check_floorplan.tcl,BUILD=$(COMPACT_BUILD) $(COMPACT_STAGE_ENV) STAGE=placed \
+		REQUIRED_UTILISATION=0.56 REQUIRED_DIE_AREA=34000,$(COMPACT_BUILD)/check_floorplan_targets.log) > /dev/null
+	grep -E '^FAIL  (die area|setting target_utilisation)' $(COMPACT_BUILD)/check_floorplan_targets.log
+	test $$(grep -cE '^FAIL  (die area|setting target_utilisation|utilisation)' $(COMPACT_BUILD)/check_floorplan_targets.log) -eq 3
 
 # Chain table of release 3.0, from its final netlist
 # The project checks compare every chain of the final netlist with the committed table, for
