@@ -395,6 +395,19 @@ Found later
 These weaknesses were found in the implementation, each with what became of
 it.
 
+- The first views of release 3.0 failed the Liberty check at
+  ``s_axis_tdata[63]``: the model's setup was 5.4 ps below the timing run's,
+  where the worst path ran from a full adder's ``CON`` to its own ``SN``
+  output. Releases 1.0 to 2.1 contain the same cell, and their views pass only
+  because no worst port path runs through that arc. Release 3.0 is
+  synthesized without it (``runs/compact.rst``, run c3).
+- The first layout of release 3.0 dropped 3.38% in self-test step 4, over the
+  limit, against the review's estimate of 2.55%. The M7 straps went from 10.8
+  to 5.4 um, and step 4 then read 2.61% (runs c2 and c5).
+- In run c4 the sign-off read one input port's hold 3.3 ps below the ECO
+  stage's figure, where the margin was 3 ps. Release 3.0's ECO stage aims at
+  6 ps. The cause of the larger gap was not found.
+
 - The plan puts the read data register of BLOCK_INFO's version bit in the west
   strip. In release 2.0's layout ``u_unpack.resp_data[8]`` stands at
   (109.3, 86.1) um, east of the sensor, so the ECO took its two gates from group

@@ -1142,6 +1142,15 @@ def write_note(layout, plan, groups, masters, netlist, out, title=TITLE):
     out.write_text("\n".join(lines) + "\n")
 
 
+def read_views(lef_dir):
+    """Masters and sites of the kit's LEF views in lef_dir and the project's own."""
+    masters = {}
+    sites = {}
+    for lef in [lef_dir / name for name in KIT_LEFS] + [PROJECT / name for name in OWN_LEFS]:
+        read_lef(lef, masters, sites)
+    return masters, sites
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the floorplan tables of a final layout")
     parser.add_argument("--def", dest="layout", required=True, type=pathlib.Path)
@@ -1153,10 +1162,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        masters = {}
-        sites = {}
-        for lef in [arguments.lef_dir / name for name in KIT_LEFS] + [PROJECT / name for name in OWN_LEFS]:
-            read_lef(lef, masters, sites)
+        masters, sites = read_views(arguments.lef_dir)
         say(f"{len(masters)} masters from {len(KIT_LEFS) + len(OWN_LEFS)} LEF files")
 
         say(f"reading {arguments.layout}")

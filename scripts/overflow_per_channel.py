@@ -75,10 +75,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        masters = {}
-        sites = {}
-        for lef in [arguments.lef_dir / name for name in note.KIT_LEFS] + [note.PROJECT / name for name in note.OWN_LEFS]:
-            note.read_lef(lef, masters, sites)
+        masters, sites = note.read_views(arguments.lef_dir)
         say(f"reading {arguments.layout}")
         layout = note.read_def(arguments.layout)
         layout["sites"] = sites
