@@ -141,6 +141,14 @@ stage of release 3.0 now aims at 6 ps (``ECO_HOLD_MARGIN``).
 Run c5 and sign-off run 28
 --------------------------
 
+The gcells over the global route's reduced capacity in run c5, at placement
+(red), after the routing stage's global route (orange) and after its
+incremental route (blue), are drawn over the macros in
+``runs/compact_congestion_c5.svg`` (``scripts/overflow_per_channel.py
+--svg``), and the final layout in ``doc/layout_compact.png``. Each over by
+one track, none over the real capacity, and they lie at macro pin edges and
+in the west strip beside the disparity pair.
+
 The ECO stage of run c5 added 375 cells and ended with setup +24.6 ps and
 hold +6.1 ps. The sign-off's slack and electrical groups (``--only``) then
 read setup +29.1 ps at SS and hold +4.0 ps at FF, and sign-off run 28
@@ -156,6 +164,10 @@ against the 2.0 RTL, the pin access of the floorplan and final layout, the 46
 views with all nine Liberty checks and the SDF read back whole (46,989 of
 46,989 cells), and the list of port arcs against release 2.1 (297 arcs, 4,722
 of 8,718 tables over 5 ps).
+
+The floorplan check, run on release 2.1's final layout with this flow, still
+reads 56.3% (7,210 um2 of cells and taps, 13,353 um2 of macros over
+36,531 um2) and passes against 56%.
 
 =====================  ===========================  ===========================
 figure                 run 26 (layout c3)           run 28 (layout c5)

@@ -66,10 +66,36 @@ def region_of(box, plan, regions):
     return "outside the core's regions"
 
 
+# Draw the die, the macros and the gcells over capacity of each report as an SVG
+def write_picture(path, plan, layout, reports):
+    x1, y1, x2, y2 = plan["die"]
+    scale = 4.0
+    height = (y2 - y1) * scale
+    colours = ["#d62728", "#ff7f0e", "#1f77b4"]
+
+    def box(left, bottom, right, top, fill, stroke="none"):
+        return (f'<rect x="{(left - x1) * scale:.1f}" y="{height - (top - y1) * scale:.1f}" '
+                f'width="{(right - left) * scale:.1f}" height="{(top - bottom) * scale:.1f}" '
+                f'fill="{fill}" stroke="{stroke}"/>')
+
+    shapes = [box(x1, y1, x2, y2, "white", "black")]
+    shapes += [box(macro["x"], macro["y"], macro["x2"], macro["y2"], "#cccccc", "#555555") for macro in plan["macros"]]
+    legend = []
+    for index, (report, entries) in enumerate(reports):
+        colour = colours[index % len(colours)]
+        shapes += [box(*entry_box, colour) for _, entry_box in entries]
+        legend.append(f'<text x="4" y="{14 * (index + 1)}" font-size="11" fill="{colour}">'
+                      f'{report.name}: {len(entries)} gcells</text>')
+    width = (x2 - x1) * scale
+    path.write_text(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width:.0f}" height="{height:.0f}">\n'
+                    + "\n".join(shapes + legend) + "\n</svg>\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count global-route overflow by channel")
     parser.add_argument("--def", dest="layout", required=True, type=pathlib.Path)
     parser.add_argument("reports", nargs="+", type=pathlib.Path)
+    parser.add_argument("--svg", type=pathlib.Path, help="picture of the gcells over capacity")
     parser.add_argument("--lef-dir", type=pathlib.Path,
                         default=pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef")
     arguments = parser.parse_args()
@@ -81,14 +107,19 @@ def main():
         layout["sites"] = sites
         plan = note.floorplan(layout, masters)
         regions = note.regions(plan)
+        drawn = []
         for report in arguments.reports:
             entries = read_report(report)
+            drawn.append((report, entries))
             counts = Counter((region_of(box, plan, regions), kind) for kind, box in entries)
             say(f"{report}: {len(entries)} gcells over capacity")
             for (region, kind), count in sorted(counts.items()):
                 print(f"  {count:4d}  {kind:22s}  {region}")
             if sum(counts.values()) != len(entries):
                 raise note.NoteError(f"{report}: {sum(counts.values())} counted of {len(entries)}")
+        if arguments.svg:
+            write_picture(arguments.svg, plan, layout, drawn)
+            say(f"wrote {arguments.svg}")
     except (note.NoteError, OSError) as error:
         say(f"FAIL {error}")
         return 1
