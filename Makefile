@@ -231,7 +231,7 @@ capture-layout: $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%)
 # rebuilt databases and views must equal its notes instead. The worst of the verdicts,
 # checks, views and comparisons is the make target's result.
 RELEASE_LAYOUTS = finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layout $(GRADE_BUILD)/final.v \
-	$(CHAIN7_BUILD)/final.v $(CHAIN7_GRADE_BUILD)/final.v $(MBIST_BUILD)/final.v $(OTR_BUILD)/final.v
+	$(CHAIN7_BUILD)/final.v $(CHAIN7_GRADE_BUILD)/final.v $(MBIST_BUILD)/final.v $(OTR_BUILD)/final.v $(OTR_BUILD)/synth.v
 
 # Pass FLOORPLAN_NOTE_CHECK=yes, so that a value given on the command line can't turn off
 # the note check of the layout that the tables describe.
@@ -306,6 +306,8 @@ signoff-all: $(RELEASE_LAYOUTS) $(OTR_SRC)/design.json $(OTR_BUILD)/synth.v
 	exit $$worst
 
 # Views of releases 1.0 to 2.1 against their release notes
+# The views of 2.1 hold its RTL, checked against the checksums that its synthesis stamp
+# records, so the 2.1 synthesis is one of the release layouts' targets.
 # Each release's views are built again from its rebuilt layout, without the manifest,
 # and compared with the view table of its release notes. Release 1.4 has a table for the
 # block and one for the grade, and each views folder is compared with the table that the
