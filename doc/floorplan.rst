@@ -653,8 +653,8 @@ The floorplan script sizes the core as above, with the derivative's own
 target of 64%, which gives a die over the slot. It then lowers the core by row
 pairs until the die fits, and ends at a core of 215.676 x 152.820 um in a die
 of 219.996 x 157.140 um (34,570 um2). The final layout fills the core to
-64.3%, with 7,823 um2 of cells and taps and 13,353 um2 of macros (layout run
-c4). Release 3.0 is synthesized without the full adder ``FAx1``, whose ``SN``
+64.3%, with 7,833 um2 of cells and taps and 13,353 um2 of macros (layout run
+c5). Release 3.0 is synthesized without the full adder ``FAx1``, whose ``SN``
 output is timed from its own ``CON`` output. The timing model of run c3 was
 5.4 ps optimistic at ``s_axis_tdata[63]``, whose worst path runs through that
 arc, most likely because the model writer leaves it out. Without the cell the
@@ -756,7 +756,7 @@ incremental global route of run c4, 9 gcells are over the reduced capacity by
 one track each, none over the real one: 5 at the pin edges of bank 1's macro 3
 and of flow macros 1 and 2, 3 over those macros' upper layers and 1 in the die
 margin (``scripts/overflow_per_channel.py``). The first detailed routes of runs
-c2, c3 and c4 end with no marker, so none lies at any macro pin edge
+c2 to c5 end with no marker, so none lies at any macro pin edge
 (``make markers-per-edge``).
 
 Pins, grid, spares and scan

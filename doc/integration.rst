@@ -39,8 +39,8 @@ Release 3.0 in the smaller outline
 Release 3.0 has the function, ports and registers of release 2.1 in the
 smaller slot of the cost-down SoC. It is not a drop-in for release 2.1: you
 must take its outline, pins, port timing, scan chains and supply figures from
-its own views and tables. Its figures come from sign-off run 26 and the
-project checks on the same layout, layout run c3 (``runs/compact.rst``).
+its own views and tables. Its figures come from release run 29 and the
+project checks on its layout, layout run c5 (``runs/so29.rst``).
 
 =========================  =================================  =================================
 item                       release 2.1                        release 3.0
@@ -51,7 +51,7 @@ pins                       181, sides and order of 1.1        181, the same side
                                                               its placement
 port timing                that of release 2.0                its own (``doc/port_arcs_3.0.rst``)
 scan chains                ``handoff/chains_2.1.tsv``         ``handoff/chains_3.0.tsv``
-block's own IR drop        1.59% VDD, 1.46% VSS               1.77% VDD, 1.89% VSS
+block's own IR drop        1.59% VDD, 1.46% VSS               1.95% VDD, 1.97% VSS
 drop at the sensor         0.43% VDD, 0.36% VSS               0.21% VDD, 0.19% VSS
 =========================  =================================  =================================
 
@@ -84,7 +84,7 @@ chain  clock         flops  polarity
 =====  ============  =====  =============
 
 The patterns of release 2.1 don't fit release 3.0. Generate them from its own
-netlist view. Every self-test step drops at most 2.31% on ``VDD`` and 2.58% on
+netlist view. Every self-test step drops at most 2.32% on ``VDD`` and 2.61% on
 ``VSS`` (step 4) and 0.22% at the sensor, within 3% and 1%.
 
 Speed grades

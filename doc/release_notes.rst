@@ -21,6 +21,7 @@ guide, section Sign-off.
 ===========  ===========  ===========  ======================================  ======================================  ==================================
 release      commit       release run  layout                                  built by                                configuration
 ===========  ===========  ===========  ======================================  ======================================  ==================================
+3.0          ``44ec390``  29           ``build/sfc_compact``                   ``make compact-layout``                 ``sfc_compact.toml``
 2.1          ``5aad238``  24           ``build/sfc_mbist_overtemp_release``    ``make otr-layout``                     ``sfc_mbist_overtemp_release.toml``
 2.0          ``5d0a3e2``  21           ``build/sfc_mbist``                     ``make mbist-layout``                   ``sfc_mbist.toml``
 1.4          ``16d1b2e``  17           ``build/sfc_chain7_head`` (block),      ``make chain7-layout                    ``sfc_chain7_head.toml``,
@@ -40,8 +41,19 @@ cost-down SoC, a die of 219.996 x 157.140 um (34,570 um2) against 38,226 um2.
 It was synthesized and laid out anew in ``build/sfc_compact`` (``make
 compact-layout``, layout run c5) and signed off by
 ``signoff/sfc_compact.toml`` in sign-off run 28, which recorded its figures
-(``runs/compact.rst``). BLOCK_INFO reads version 0x03, as in release 2.1. The
-release run is stated in the table of releases above.
+(``runs/compact.rst``). BLOCK_INFO reads version 0x03, as in release 2.1.
+
+Release 3.0 is commit ``44ec390``, and its release run is sign-off run 29:
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty HOME
+and an empty build folder (``runs/so29.rst``). It rebuilt the layout to the
+final DEF and GDS below, gave SIGNOFF PASS under the release bars (31 checks,
+19 of 19 recorded figures equal to run 28's), and every project check, the
+self-test checks, the equivalence with the 2.1 RTL, the views and the list of
+port arcs passed. Releases 1.0 to 2.0 rebuilt equal to their notes in the same
+run, but the comparison of release 2.1 stopped, since ``make signoff`` no
+longer made its synthesis. With that fixed (commit ``7af0e1b``), ``make
+release-check`` in another fresh clone rebuilt releases 1.0 to 2.1 equal to
+their notes.
 
 Release 3.0 is not a drop-in for release 2.1. Its block LEF, pin positions,
 port timing and scan chains are its own. The pins keep their sides, and their
@@ -53,10 +65,11 @@ generate scan patterns from the views of release 3.0 (integration notes,
 section Release 3.0 in the smaller outline).
 
 =====================  ==============================================================
-item                   run 28, the layout of run c5
+item                   runs 28 and 29, the layout of run c5
 =====================  ==============================================================
-verdict                SIGNOFF PASS under the block's bars, 30 checks, with the
-                       faults of releases 2.0 and 2.1 caught and 17 figures recorded
+verdict                SIGNOFF PASS under the release bars, 31 checks, with the
+                       faults of releases 2.0 and 2.1 caught and the record's 19
+                       figures equal
 setup                  +29.1 ps at SS, +208.5 at TT, +275.6 at FF; shift +835.2 ps at
                        SS
 hold                   +7.0 ps at SS, +7.8 at TT, +4.0 at FF
@@ -83,7 +96,7 @@ final DEF, GDS         ``ac6c9c80bfd3e6ca0ad46a9bcc42a15b6c01fea2b9b08a2ccc61c97
 ``make signoff`` writes the views of release 3.0 to
 ``build/sfc_compact/views/``. They are the 46 views of release 2.1, written
 from the new layout, with the floorplan tables of release 3.0. The manifest of
-run 28's views lists the following:
+run 28's views lists the following, and run 29 rebuilt the same layout:
 
 =============================  ===========  ================================================================
 view                           bytes        sha256

@@ -115,6 +115,9 @@ c4      full adder barred in        sign-off  -       -    -0.16   9         0  
         synthesis                                                                           hold, stopped
 c5      ECO stage aimed at 6 ps     sign-off  +29.1   0    +4.0    9         0      7,647   so28 SIGNOFF PASS,
                                                                                             recorded
+so29    release run of 3.0          sign-off  +29.1   0    +4.0    -         0      7,647   SIGNOFF PASS under the
+                                                                                            release bars; 2.1
+                                                                                            compared in a 2nd clone
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -150,4 +153,4 @@ that stopped before the sign-off, and ``so24.rst`` the release run of release
 2.1. ``compact.rst`` records the layouts of release 3.0 (c1 to c5) with their
 sign-off runs 25 to 28. The figures of c1 are the ECO stage's own, and those
 of c2 to c5 the sign-off's, with the overflow after the incremental global
-route.
+route. ``so29.rst`` records the release run of release 3.0.

@@ -27,11 +27,12 @@ Test command: make ci
 ## Targets and results
 
 Each column gives a sign-off run with the project's checks and the testbench:
-run 28 for release 3.0 (`runs/compact.rst`), run 24 for release 2.1
+run 29 for release 3.0 (`runs/so29.rst`; its figures equal those of run 28,
+`runs/compact.rst`), run 24 for release 2.1
 (`runs/so24.rst`) and run 17 for 1.4 (`runs/so17.rst`). Release 2.0 and older
 columns are in the release notes.
 
-| target | requirement | release 3.0, run 28 at `03a8f35` | release 2.1, run 24 at `5aad238` | 1.4 block, run 17 at `16d1b2e` | 1.4 grade, run 17 at `16d1b2e` | check |
+| target | requirement | release 3.0, run 29 at `44ec390` | release 2.1, run 24 at `5aad238` | 1.4 block, run 17 at `16d1b2e` | 1.4 grade, run 17 at `16d1b2e` | check |
 |---|---|---|---|---|---|---|
 | clock | 1.0 GHz (grade 1.2 GHz) at SS, 0.63 V, 100 C, met at every corner | setup +29.1 ps SS, +208.5 TT, +275.6 FF; hold +7.0 ps SS, +7.8 TT, +4.0 FF | setup +42.2 ps SS, +208.1 TT, +280.4 FF; hold +10.5 ps SS, +6.7 TT, +1.93 FF; ECO endpoints +179.0 ps setup SS, +5.3 ps hold FF | setup +27.3 ps SS, +175.3 TT, +256.7 FF; hold +12.7 ps SS, +6.2 TT, +1.30 FF | setup +15.6 ps SS, +123.0 TT, +164.6 FF; hold +10.0 ps SS, +6.5 TT, +2.2 FF | sign-off |
 | shift | 10 ns, every corner | setup +835.2 ps SS | setup +848.2 ps SS | setup +847.0 ps SS | setup +666.2 ps SS | sign-off |
@@ -50,7 +51,7 @@ columns are in the release notes.
 | sensor interface | met in every mode | met in every mode at SS and FF | met in every mode at SS and FF | met | met | sensor check |
 | drop-in | ports, pins, pin order, outline and LEF of the release replaced | not a drop-in: LEF, pins, port timing and chains its own; 297 port arcs (4,722 of 8,718 tables) differ from 2.1 by over 5 ps, listed | base layers, clock tree, cells and LEF of 2.0 kept; 0 of 8,718 port tables moved over 5 ps | those of 1.1 kept | those of 1.1 kept | sign-off frozen, `make mbist-dropin-check` |
 | delay files | every cell annotated when OpenSTA reads them back | 46,989 of 46,989 at SS, TT and FF | 41,260 of 41,260 at SS, TT and FF | 39,673 of 39,673 | 42,109 of 42,109 | `make views` |
-| released views | earlier releases rebuilt to their notes' checksums | not yet rebuilt by a release run with release 3.0 | 1.0 to 2.0 equal, with the 1.3, 1.4 and 2.0 final DEF and GDS | 1.0 to 1.3 equal | - | `make release-check` |
+| released views | earlier releases rebuilt to their notes' checksums | 1.0 to 2.1 equal, with the 1.3 to 2.1 final DEF and GDS (2.1 in a second clean clone) | 1.0 to 2.0 equal, with the 1.3, 1.4 and 2.0 final DEF and GDS | 1.0 to 1.3 equal | - | `make release-check` |
 | throughput | 1 pixel per cycle | 1.000 | 1.000 | 1.000 | 1.000 | bench `workload` |
 | latency | at most 26 cycles | 23 cycles | 23 cycles | 23 cycles | 23 cycles | bench |
 | size | about 50,000 cells (estimate) | 42,141 synthesized (full adder barred), 48,157 in the final netlist, 407 spare | 36,370 synthesized, 42,476 in the final netlist, 21 of 539 spares in use | 35,395 synthesized, 40,693 placed | 37,066 synthesized, 43,129 placed | sign-off |
@@ -73,7 +74,7 @@ when the content of its inputs changes.
 
 | command | what it does | time here |
 |---|---|---|
-| `make ci` | sign-off of the design, bench, mutants and coverage on the frozen sources and on the copies of 1.1, 2.0 and 2.1, the self-test model's checks, the band macro pins proof, the locks of the capture, grade and 1.4 configurations, the grade's cases check, synthesis and placement of 1.0 and of 3.0 with the pin access of 3.0's floorplan, their early sign-off and floorplan checks, equivalence of the placed netlist with the RTL | about 14 minutes (not yet measured with release 3.0 on a clean clone) |
+| `make ci` | sign-off of the design, bench, mutants and coverage on the frozen sources and on the copies of 1.1, 2.0 and 2.1, the self-test model's checks, the band macro pins proof, the locks of the capture, grade and 1.4 configurations, the grade's cases check, synthesis and placement of 1.0 and of 3.0 with the pin access of 3.0's floorplan, their early sign-off and floorplan checks, equivalence of the placed netlist with the RTL | about 15 minutes (907 s for `.ci/run` on a clean clone of `44ec390`, beside the release run) |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, ECO band_write_delay on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
 | `make grade-layout` | synthesis and layout of the 1.2 GHz grade in `build/sfc_1200` | about 3 minutes |
@@ -81,7 +82,7 @@ when the content of its inputs changes.
 | `make mbist-layout` | the self-test derivative's sources, synthesis and layout in `build/sfc_mbist` | about 2 minutes |
 | `make otr-layout` | ECO overtemp_release on a copy of the 2.0 database, in `build/sfc_mbist_overtemp_release` | about 3 minutes |
 | `make compact-layout` | the 2.1 sources' synthesis and the layout of release 3.0 in `build/sfc_compact` | about 2 minutes |
-| `make signoff` | the release run: releases 1.0 to 2.1 rebuilt and compared with their notes, then the whole sign-off of release 3.0, its project checks, equivalence, pin access, views and list of port arcs against 2.1 (`make signoff-2.1` repeats 2.1's) | not yet run with release 3.0 |
+| `make signoff` | the release run: releases 1.0 to 2.1 rebuilt and compared with their notes, then the whole sign-off of release 3.0, its project checks, equivalence, pin access, views and list of port arcs against 2.1 (`make signoff-2.1` repeats 2.1's) | 74 min 24 s (run 29, from a clean clone of `44ec390`) |
 | `make signoff-all` | every configuration signed off as in its release run, for a change to the flow that touches the released builds | not run |
 | `make views` | the hand-off views of a final layout, their Liberty check and manifest | about a minute |
 | `make pictures`, `make eco-pictures` | the layout pictures, and those of the ECO's cells | under a minute |
@@ -92,8 +93,10 @@ release's sign-off configuration and the project's own checks.
 
 ## What is closed and open
 
-- Release 3.0 is signed off (run 28) with every project check, its views and
-  its list of port arcs against 2.1. It is synthesized without the
+- Release 3.0 is signed off by release run 29 with every project check, its
+  views and its list of port arcs against 2.1. The run's comparison of
+  release 2.1 stopped on a missing synthesis, and passed in a second clean
+  clone once fixed (`runs/so29.rst`). It is synthesized without the
   full adder, whose arc made a hand-off model 5.4 ps optimistic, and its M7
   straps are twice as dense, which keeps self-test step 4 within 3%
   (`runs/compact.rst`).
