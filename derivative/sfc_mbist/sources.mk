@@ -60,7 +60,13 @@ SELFTEST_IR_OUT ?= $(SELFTEST_IR_BUILD)
 SELFTEST_SIGNOFF_RUN ?= build/signoff/$(notdir $(SELFTEST_IR_BUILD))
 SELFTEST_SCHEDULE := $(MBIST_DIR)/schedule.json
 SELFTEST_POWER_MAP ?= $(SELFTEST_IR_OUT)/selftest_schedule.tsv
-SELFTEST_IR_ENV = $(STAGE_ENV) BUILD=$(SELFTEST_IR_BUILD) STAGE=final SIGNOFF_RUN=$(SELFTEST_SIGNOFF_RUN)
+SELFTEST_IR_ENV = $(STAGE_ENV) BUILD=$(SELFTEST_IR_BUILD) STAGE=final SIGNOFF_RUN=$(SELFTEST_SIGNOFF_RUN) \
+	$(if $(SELFTEST_LIMITS),LIMITS=$(SELFTEST_LIMITS))
+
+# A layout at another clock takes the schedule's power scaled to its clock, and the macro
+# power of its own limits
+SELFTEST_CLOCK_GHZ ?=
+SELFTEST_LIMITS ?=
 
 .PHONY: selftest-ir
 selftest-ir:
@@ -69,7 +75,8 @@ selftest-ir:
 		test -f $$file || { echo "selftest ir: FAIL, $$file does not exist"; exit 1; }; \
 	done
 	mkdir -p $(SELFTEST_IR_OUT)
-	python3 scripts/selftest_power_map.py $(SELFTEST_SCHEDULE) --out $(SELFTEST_POWER_MAP)
+	python3 scripts/selftest_power_map.py $(SELFTEST_SCHEDULE) --out $(SELFTEST_POWER_MAP) \
+		$(if $(SELFTEST_CLOCK_GHZ),--clock-ghz $(SELFTEST_CLOCK_GHZ))
 	$(SELFTEST_IR_ENV) SCHEDULE_TSV=$(SELFTEST_POWER_MAP) IR_OUT=$(SELFTEST_IR_OUT)/selftest_ir \
 		openroad -no_splash -exit -log $(SELFTEST_IR_OUT)/selftest_ir.log scripts/selftest_ir.tcl | grep '^selftest ir'
 	@echo "selftest ir: a power map over the limits, which must fail"
