@@ -15,6 +15,29 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_strap_pitch -offset 2.0
+
+# Add M7 straps over the macros that a configuration names
+# A macro far from the last M8 and M9 straps can need more M7 than the grid's pitch gives
+# when the self-test runs it. The added pairs lie midway between the regular ones and
+# within the macro's width, and run the core's height as every strap of the grid does.
+foreach name $m7_extra_instances {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name for the added M7 straps"
+  }
+  set box [$inst getBBox]
+  set left [expr {[microns [$box xMin]] - $core_left}]
+  set right [expr {[microns [$box xMax]] - $core_left}]
+  set first [expr {2.0 + $m7_strap_pitch / 2}]
+  set offset [expr {$first + ceil(($left - $first) / $m7_strap_pitch) * $m7_strap_pitch}]
+  set count [expr {int(floor(($right - 2 * 0.544 - 0.128 - $offset) / $m7_strap_pitch)) + 1}]
+  if {$count < 1} {
+    error "$name is too narrow for an added M7 pair"
+  }
+  puts [format "M7 straps: %d pairs added over %s from %.3f um" $count $name [expr {$core_left + $offset}]]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_strap_pitch -offset $offset \
+    -number_of_straps $count
+}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
 

@@ -86,6 +86,7 @@ set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_pitch [setting M6_STRAP_PITCH 5.4]
 set m7_strap_pitch [setting M7_STRAP_PITCH 10.8]
+set m7_extra_instances [setting M7_EXTRA_INSTANCES {}]
 
 set signal_layers M2-M7
 set clock_layers M4-M7
