@@ -102,18 +102,19 @@ compact-pin-access: $(COMPACT_BUILD)/pin_access.pass
 # The table of the first detailed route goes to the run records. A hand-written report with
 # eight markers must count six at pin edges and two elsewhere, and a report with a broken
 # bbox line must fail.
-MARKERS_REPORT := $(COMPACT_BUILD)/reports/routed_drc.rpt
+MARKERS_BUILD := $(COMPACT_BUILD)
+MARKERS_REPORT = $(MARKERS_BUILD)/reports/routed_drc.rpt
 
 markers-per-edge:
 	@echo "check: router markers per macro pin edge in $(MARKERS_REPORT)"
-	python3 scripts/markers_per_edge.py $(MARKERS_REPORT) $(COMPACT_BUILD)/final.def --rst $(COMPACT_BUILD)/reports/markers_per_edge.rst
+	python3 scripts/markers_per_edge.py $(MARKERS_REPORT) $(MARKERS_BUILD)/final.def --rst $(MARKERS_BUILD)/reports/markers_per_edge.rst
 
 markers-per-edge-check:
 	@echo "check: markers per edge on a hand-written report"
-	python3 scripts/markers_per_edge.py tests/cases/markers_pin_edges.rpt $(COMPACT_BUILD)/final.def | tee $(COMPACT_BUILD)/markers_pin_edges.log
-	grep -qx 'markers per edge: PASS, 8 markers in the report, 6 near a pin edge, 2 near none' $(COMPACT_BUILD)/markers_pin_edges.log
+	python3 scripts/markers_per_edge.py tests/cases/markers_pin_edges.rpt $(MARKERS_BUILD)/final.def | tee $(MARKERS_BUILD)/markers_pin_edges.log
+	grep -qx 'markers per edge: PASS, 8 markers in the report, 6 near a pin edge, 2 near none' $(MARKERS_BUILD)/markers_pin_edges.log
 	@echo "check: markers per edge on a malformed report, which must fail"
-	! python3 scripts/markers_per_edge.py tests/cases/markers_malformed.rpt $(COMPACT_BUILD)/final.def
+	! python3 scripts/markers_per_edge.py tests/cases/markers_malformed.rpt $(MARKERS_BUILD)/final.def
 
 # Early sign-off and floorplan check of the placed layout, for CI
 .PHONY: compact-early
