@@ -18,6 +18,9 @@ GRADE_SYNTH_SETTINGS := SYNTH_CLOCK_LATENCY=0
 # model (views of layout run c3).
 COMPACT_SYNTH_SETTINGS := SYNTH_DONT_USE=FAx1_ASAP7_75t_*
 
+# Synthesis settings of release 3.1, both of the above
+COMPACT_GRADE_SYNTH_SETTINGS := $(COMPACT_SYNTH_SETTINGS) $(GRADE_SYNTH_SETTINGS)
+
 # Layout stage: $(1) is the stage script, $(2) its log
 define run_layout
 	$(STAGE_ENV) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1)
