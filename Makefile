@@ -208,6 +208,10 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-placed
 	@echo "ci: release 3.0 through placement, with the pin access of its floorplan, early sign-off and floorplan check"
 	$(MAKE) --no-print-directory compact-early
+	@echo "ci: release 3.1 through placement, after the layout of 3.0 whose pins it copies, with its cases check, early sign-off and floorplan check"
+	signoff run $(COMPACT_GRADE_CONFIG) --only lock --out build/signoff-ci-compact-grade
+	$(MAKE) --no-print-directory compact-grade-cases-check
+	$(MAKE) --no-print-directory compact-grade-early
 	@echo "ci: PASS"
 
 # Floorplan check of the placed layout in BUILD

@@ -6,10 +6,6 @@
 
 COMPACT_GRADE_CONFIG := signoff/$(COMPACT_GRADE_NAME).toml
 
-# Synthesis settings: release 3.0's bar on the full adder, and the ports timed from the
-# registers' clock edge as in release 1.3
-COMPACT_GRADE_SYNTH_SETTINGS := $(COMPACT_SYNTH_SETTINGS) $(GRADE_SYNTH_SETTINGS)
-
 .PHONY: compact-grade-synth compact-grade-layout
 
 # Synthesis of the 2.1 sources at the grade's period
@@ -37,7 +33,7 @@ COMPACT_GRADE_PIN_DEF := $(COMPACT_BUILD)/final.def
 
 # Added M7 straps
 # At 1.2 GHz self-test step 4 drops 3.11% on VSS at macro 3 of bank 3, east of the last M9
-# VSS strap and north of the last M8 one (trial layout, layout run g1 of release 3.1). Two
+# VSS strap and north of the last M8 one (trial layout k1). Two
 # more M7 pairs over that macro take it to 2.70%, where the block's worst node is then
 # macro 3 of bank 0 at 2.81%.
 COMPACT_GRADE_M7_EXTRA := u_band.g_bank[3].g_macro[3].u_ram.u_macro
