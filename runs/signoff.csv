@@ -112,6 +112,23 @@ sfc_compact,setup_slack_ns,0.029099
 sfc_compact,synth_cells,42141
 sfc_compact,timed_endpoints,61854
 sfc_compact,wire_length_um,439581
+sfc_compact_1200,bench_cycles,29077
+sfc_compact_1200,bench_latency_cycles,23
+sfc_compact_1200,bench_pixels_per_cycle,1
+sfc_compact_1200,bench_selftest_run_cycles,56323
+sfc_compact_1200,cell_area_um2,7758.59
+sfc_compact_1200,core_area_um2,32959.6
+sfc_compact_1200,die_area_um2,34570.2
+sfc_compact_1200,excepted_endpoints,162
+sfc_compact_1200,exceptions,22
+sfc_compact_1200,hold_slack_ns,0.005004
+sfc_compact_1200,max_delays_ns,0.833
+sfc_compact_1200,period_ns,0.833
+sfc_compact_1200,power_mw,197.2
+sfc_compact_1200,setup_slack_ns,0.018583
+sfc_compact_1200,synth_cells,43584
+sfc_compact_1200,timed_endpoints,61854
+sfc_compact_1200,wire_length_um,439034
 sfc_mbist,bench_cycles,29046
 sfc_mbist,bench_latency_cycles,23
 sfc_mbist,bench_pixels_per_cycle,1
