@@ -94,6 +94,10 @@ proc endpoint_kind {pin} {
   } elseif {[get_property [get_cells -of_objects $pin] is_sequential] &&
             ![get_property [get_cells -of_objects $pin] is_clock_gate]} {
     return unscanned
+  } elseif {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+    # A clock gate's enable decides whether its registers take the second pulse, so a
+    # two-pulse pattern observes it through them.
+    return gate
   }
   error "endpoint [get_full_name $pin] of $ref_name has no class rule"
 }
