@@ -260,6 +260,7 @@ signoff: $(RELEASE_LAYOUTS) $(COMPACT_GRADE_BUILD)/final.v $(COMPACT_GRADE_SRC)/
 	$(MAKE) --no-print-directory otr-selftest-scan OTR_SCAN_BUILD=$(COMPACT_GRADE_BUILD) || note 1; \
 	$(MAKE) --no-print-directory compact-grade-equiv || note 1; \
 	$(MAKE) --no-print-directory views BUILD=$(COMPACT_GRADE_BUILD) SIGNOFF_NAME=$(COMPACT_GRADE_NAME) || note 1; \
+	$(MAKE) --no-print-directory compact-grade-waiver-check || note 1; \
 	$(MAKE) --no-print-directory compact-grade-dropin-check || note 1; \
 	exit $$worst
 
@@ -647,7 +648,7 @@ $(VIEWS)/work/check_$(1)_$(2).log: $(VIEWS)/$(DESIGN)_$(1)_$(2).lib $(VIEWS)/$(D
 	$$(call run_handoff,handoff/port_timing.tcl,MODE=$(1) CORNER=$(2),$(VIEWS)/work/ports_$(1)_$(2).log)
 	@echo "views: Liberty check, $(1) at $(2)"
 	python3 handoff/check_liberty.py $(VIEWS)/$(DESIGN)_$(1)_$(2).lib $(VIEWS)/work/ports_$(1)_$(2).tsv \
-		$(VIEWS)/$(DESIGN)_$(1).sdc | tee $$@.new
+		$(VIEWS)/$(DESIGN)_$(1).sdc $(if $(LIBERTY_WAIVERS),--waivers $(LIBERTY_WAIVERS)) | tee $$@.new
 	mv $$@.new $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(mode),$(corner)))))

@@ -2,6 +2,7 @@
 # Block Liberty check
 
 import argparse
+import os
 import re
 import sys
 
@@ -240,6 +241,31 @@ def read_figures(path):
     return figures
 
 
+# Read the waivers of one model
+# Each line gives the model's file name, the port, kind, clock and edge of the figure, the
+# model's and the run's figure in ps, and the reason. A waiver holds only for those figures.
+def read_waivers(path, model_name):
+    waivers = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 8:
+                raise CheckError(f"{path}:{number}: a waiver needs 8 fields, this line has {len(fields)}")
+            name, port, kind, clock, edge, model, run_value, reason = fields
+            try:
+                figures = (float(model), float(run_value))
+            except ValueError:
+                raise CheckError(f"{path}:{number}: cannot read the figures '{model}' and '{run_value}'")
+            if not reason.strip():
+                raise CheckError(f"{path}:{number}: a waiver needs its reason")
+            if name == model_name:
+                waivers[(port, kind, clock, edge)] = (*figures, reason)
+    print(f"waivers: {len(waivers)} for {model_name} in {path}")
+    return waivers
+
+
 # Read the loads, budgets and global derates of the view constraints
 def read_constraints(path):
     loads = {}
@@ -306,6 +332,7 @@ def main():
     parser.add_argument("liberty")
     parser.add_argument("figures", help="port timing figures written by handoff/port_timing.tcl")
     parser.add_argument("sdc", help="the view constraints of the same mode")
+    parser.add_argument("--waivers", help="mismatches of the model writer that are known, each with its reason")
     args = parser.parse_args()
 
     try:
@@ -316,6 +343,7 @@ def main():
         print(f"timing run: {args.figures}, {len(figures)} figures")
         loads, budgeted, derates, falls, periods = read_constraints(args.sdc)
         factors = delay_derates(derates, args.sdc)
+        waivers = read_waivers(args.waivers, os.path.basename(args.liberty)) if args.waivers else {}
     except (CheckError, OSError) as error:
         print(f"FAIL {error}")
         print("liberty check: FAIL")
@@ -371,8 +399,16 @@ def main():
         allowed = max(ABSOLUTE_TOLERANCE, RELATIVE_TOLERANCE * abs(abs(run_value) - offset))
         compared.append((port, kind, clock, edge, model, run_value, difference))
         if abs(difference) > allowed:
-            failures.append(f"MISMATCH {port} {kind} {edge} to {clock}: Liberty {model:.2f} ps (line {line}), "
-                            f"run {run_value:.2f} ps, off by {difference:+.2f} ps, {allowed:.2f} allowed")
+            mismatch = (f"{port} {kind} {edge} to {clock}: Liberty {model:.2f} ps (line {line}), "
+                        f"run {run_value:.2f} ps, off by {difference:+.2f} ps, {allowed:.2f} allowed")
+            waiver = waivers.pop(key, None)
+            if waiver and abs(waiver[0] - model) < 0.005 and abs(waiver[1] - run_value) < 0.005:
+                print(f"WAIVED {mismatch}: {waiver[2]}")
+            else:
+                failures.append(f"MISMATCH {mismatch}")
+                if waiver:
+                    failures.append(f"STALE waiver {port} {kind} {edge} to {clock}: it gives Liberty "
+                                    f"{waiver[0]:.2f} ps and run {waiver[1]:.2f} ps")
 
     for key, (table, line, _, _) in sorted(arcs.items(), key=lambda item: item[0]):
         port, kind, clock, edge = key
@@ -395,6 +431,9 @@ def main():
             port, _, _, edge, model, run_value, difference = max(rows, key=lambda row: abs(row[6]))
             print(f"{name:<14} {kind:<6} {len(rows):>7}  {port:<22} {edge:<5} {model:>9.2f} {run_value:>9.2f} "
                   f"{difference:>+6.2f}")
+
+    for (port, kind, clock, edge), waiver in sorted(waivers.items()):
+        failures.append(f"STALE waiver {port} {kind} {edge} to {clock}: no such mismatch in this model")
 
     for failure in failures:
         print(failure)

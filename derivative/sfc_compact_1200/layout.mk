@@ -60,6 +60,7 @@ NOTE_TRACER := $(COMPACT_GRADE_SRC)/tb
 GRADE_ENV := $(COMPACT_GRADE_STAGE_ENV)
 FLOORPLAN_TARGETS := REQUIRED_UTILISATION=$(COMPACT_GRADE_UTILISATION) REQUIRED_DIE_AREA=$(COMPACT_DIE_AREA)
 CHAINS_RELEASED := $(COMPACT_GRADE_CHAINS)
+LIBERTY_WAIVERS := handoff/liberty_waivers_3.1.tsv
 endif
 
 # Equivalence of the final netlist with the 2.1 RTL, and its control against the 2.0 RTL
@@ -112,3 +113,13 @@ COMPACT_GRADE_SELFTEST := SELFTEST_CLOCK_GHZ=1.2 SELFTEST_LIMITS=signoff/$(COMPA
 .PHONY: compact-grade-selftest-ir
 compact-grade-selftest-ir:
 	$(MAKE) --no-print-directory selftest-ir SELFTEST_IR_BUILD=$(COMPACT_GRADE_BUILD) $(COMPACT_GRADE_SELFTEST)
+
+# The Liberty check's waiver of release 3.1, on a copy with its figure changed, which must fail
+.PHONY: compact-grade-waiver-check
+compact-grade-waiver-check:
+	@echo "check: the shift model of release 3.1 against a waiver with another figure, which must fail"
+	sed 's/\t144.00\t/\t143.00\t/' handoff/liberty_waivers_3.1.tsv > $(COMPACT_GRADE_BUILD)/views/work/waivers_altered.tsv
+	! python3 handoff/check_liberty.py $(COMPACT_GRADE_BUILD)/views/$(DESIGN)_shift_ss.lib \
+		$(COMPACT_GRADE_BUILD)/views/work/ports_shift_ss.tsv $(COMPACT_GRADE_BUILD)/views/$(DESIGN)_shift.sdc \
+		--waivers $(COMPACT_GRADE_BUILD)/views/work/waivers_altered.tsv > $(COMPACT_GRADE_BUILD)/views/work/waivers_altered.log
+	grep '^STALE waiver s_axis_tuser\[2\] hold rise' $(COMPACT_GRADE_BUILD)/views/work/waivers_altered.log
