@@ -643,7 +643,7 @@ $(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS)/views.stamp $(VIEWS)/$(DESIGN).spef
 	$$(call run_handoff,handoff/liberty.tcl,MODE=$(1) CORNER=$(2) MODE_SDC=$$(MODE_SDC_$(1)),$(VIEWS)/work/liberty_$(1)_$(2).log)
 
 $(VIEWS)/work/check_$(1)_$(2).log: $(VIEWS)/$(DESIGN)_$(1)_$(2).lib $(VIEWS)/$(DESIGN)_$(1).sdc $(VIEW_LAYOUT) \
-		handoff/check_liberty.py
+		handoff/check_liberty.py $(LIBERTY_WAIVERS)
 	@echo "views: port timing of the netlist, $(1) at $(2)"
 	$$(call run_handoff,handoff/port_timing.tcl,MODE=$(1) CORNER=$(2),$(VIEWS)/work/ports_$(1)_$(2).log)
 	@echo "views: Liberty check, $(1) at $(2)"
