@@ -389,6 +389,46 @@ derivative read 2.54% in the sign-off and 3.31% on VDD and 3.38% on VSS for
 step 4 (run c2), over the limit, so the M7 straps went from 10.8 to 5.4 um
 (runs/compact.rst).
 
+Review of the cost-down speed grade
+-----------------------------------
+
+The plan for release 3.1, release 3.0 at 1.2 GHz in the same outline, was
+reviewed by reading the plan, the locked limits, release 3.0's release run,
+its self-test IR figures and drop map, the test patch of release 1.3 and the
+2.1 case generator. Nothing was run. Findings 50 to 52 of that review are
+rows 1 to 3.
+
+===  ===========================================  ========  =============================================  ==================================
+#    failing case                                 severity  fix                                            covered by
+===  ===========================================  ========  =============================================  ==================================
+1    Self-test step 4 scaled by 1.2 reads about   high      The grid is decided on a trial layout of the   the self-test IR check on every
+     2.8% on VDD and 3.1% on VSS. Its worst                 grade at its power before timing closure, and  step of the trial (run k1: step 4
+     node, macro 3 of bank 3, stands east of                reinforced only where its drop map shows.      at 3.11% on VSS) and of the release
+     the last VSS strap on M9 and north of the              M8 and M9 straps may be added, never moved,    layout (k2: 2.81%), with the drop
+     last on M8, and the plan froze M5, M8 and              if M6 and M7 can't reach the limit. The 3%     map and the overflow per channel
+     M9 beside an east channel of 8.32 um                   is the block's own drop from its supply pins,  before and after
+     against its 8.3 um need                                and the integration notes give the workload's  (``runs/compact_grade.rst``)
+                                                            and the worst step's drop for the SoC
+2    The rebased test patch can't pass a          medium    At 1.0 ns the rebased generator must equal     ``make compact-grade-cases-check``:
+     comparison with the committed cases,                   the unrebased 2.1 generator for every run,     13 runs and 65 files equal at
+     which hold version 0x01, and the defaults              with an altered copy that must fail. Every     1.0 ns, an altered window caught,
+     of ``Overtemp.code`` bind the alarm's                  figure is read from the period when it is      201 windows at 0.833 ns equal to
+     window before the period is set, so at                 used, and at 0.833 ns a check compares every   those derived from the period, a
+     0.833 ns its windows stay at 1.0 ns                    written window with the figure derived from    window left at 1.0 ns caught
+     values                                                 the period
+3    The timing plan copies release 1.3's bar     medium    Each step is judged on the ECO stage's         runs k1 and k2, each with slack at
+     of +45 ps at placement, which no later                 extracted figures and confirmed by a sign-off  placement, after the tree, after
+     flow needed, and names only the full-adder             timing run. Synthesis takes both settings      routing, at the ECO stage and in
+     bar for synthesis, where release 1.3 met                                                              sign-off; the first synthesis's
+     its period only with the ports timed from                                                             figures (43,584 cells)
+     the registers' edge
+===  ===========================================  ========  =============================================  ==================================
+
+The grid change is two M7 pairs over macro 3 of bank 3, so the supply pins
+stay those of release 3.0. The first layout met the period with both
+synthesis settings and the flow's own repair, so the SLVT and useful-skew
+steps of release 1.3's plan were not needed.
+
 Found later
 -----------
 
@@ -407,6 +447,16 @@ it.
 - In run c4 the sign-off read one input port's hold 3.3 ps below the ECO
   stage's figure, where the margin was 3 ps. Release 3.0's ECO stage aims at
   6 ps. The cause of the larger gap was not found.
+- The window check of release 3.1 compares the code windows, the spans with
+  no code and the sweep offsets with the figures derived from the period. Of
+  the idle waits it checks only that the outputs are read after the sensor
+  reset's bound. Three waits stay counted in ``clk`` cycles as in release 1.3:
+  ``idle(1000)`` in ``selftest``, which places the sensor reset inside the
+  self-test run, ``idle(600)`` in ``thermal`` and the second ``idle(200)`` in
+  ``test_mode``. Every run passes at 0.833 ns with them.
+- In release 3.1 the ECO stage read hold at FF 1.1 ps above the sign-off
+  (+6.06 against +5.0 ps), within the 1.5 ps that would call for a search of
+  the cause (run k2).
 
 - The plan puts the read data register of BLOCK_INFO's version bit in the west
   strip. In release 2.0's layout ``u_unpack.resp_data[8]`` stands at

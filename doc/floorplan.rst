@@ -774,6 +774,85 @@ spare groups follow the rule of release 2.0 over the smaller standard-cell
 area, 37 groups of 11 cells. The seven ``clk`` chains hold 1,295 or 1,296
 flops, and chain 7 starts on its falling-edge flop, on ``sensor_clk``.
 
+Release 3.1 at 1.2 GHz
+----------------------
+
+Release 3.1 (``sfc_compact_1200``, ``make compact-grade-layout``) is release
+3.0 synthesized and laid out again with ``clk`` at 833 ps. Its tables are
+*Harzburgite-SFC floorplan tables, release 3.1*. The floorplan script takes
+release 3.0's core height (``CORE_HEIGHT``), so the die, the core and every
+macro and sensor place are 3.0's, and the signal pins are copied from 3.0's
+final DEF (``PIN_DEF``). The pin-access check passes on the floorplan and the
+final layout as for release 3.0.
+
+Utilisation
+~~~~~~~~~~~
+
+The first synthesis at 833 ps has 6,508 um2 of cells, against 6,412 um2 at
+1.0 ns. By the sizing rule of section Die and core, the finished block holds
+1.24 x 6,508 + 13,353 = 21,423 um2 in the 32,960 um2 core, so the target is
+65%. The final layout fills the core to 64.6% (layout run k2). The grade
+needed no more repair than release 3.0 had, so the 6% growth of release 1.3
+did not appear.
+
+Power grid
+~~~~~~~~~~
+
+At 1.2 GHz every macro draws 1.2 times its current, and self-test step 4
+drops 3.11% on VSS on the first layout (run k1), over the limit. Its worst
+node is macro 3 of bank 3 in the north-east corner. It stands 6.6 um east of
+the last VSS strap on M9 and north of the last VSS strap on M8, so its
+current climbs to M8 through the M7 straps above it.
+
+Two M7 pairs are added over that macro, midway between the regular straps
+(``M7_EXTRA_INSTANCES``, at x = 201.26 and 206.66 um). They run the core's
+height, as every grid strap does, over the macro, the standard-cell rows
+between bank 3 and the flow macros, and flow macro 3. The M5 straps and their
+offsets, which set the band pin access, and the M8 and M9 straps are those of
+release 3.0, so the supply pins are unchanged. Candidates that would have
+moved the whole grid or the supply pins are in ``runs/compact_grade.rst``.
+
+=========  ===============  ===============
+step       k1, VDD / VSS    k2, VDD / VSS
+=========  ===============  ===============
+workload   2.12 / 2.35%     2.12 / 2.15%
+1          2.64 / 2.60%     2.62 / 2.60%
+2          2.48 / 2.49%     2.44 / 2.49%
+3          2.51 / 2.49%     2.44 / 2.49%
+4          2.76 / 3.11%     2.76 / 2.81%
+5 to 10    1.67 / 1.95%     1.67 / 1.73%
+=========  ===============  ===============
+
+With the pairs, macro 3 of bank 3 drops 2.70% in step 4, and the block's
+worst node is macro 3 of bank 0 at 2.81%, which the added straps don't reach.
+At the sensor every step stays at 0.24% or below.
+
+The added straps don't touch the routing channels. The east channel beside
+bank 3 is 8.32 um against its need of 8.3 um, and it has no gcell over the
+global route's capacity before or after. The gcells over the reduced capacity
+all lie at the pin edges of bank 1 and the delay macros, over bank 1's macro
+3 and flow macro 1, and in the die margin: 22 after the global route of k1
+(routed again at 4 threads) and 15 of k2, 8 and 9 after the incremental
+route.
+
+Timing
+~~~~~~
+
+Synthesis at the grade's period, with the full adder barred and the ports
+timed from the registers' clock edge, and the flow's own placement, tree and
+routed repair met the period. SLVT on the critical cones and useful skew were
+not applied. The run of each step:
+
+==============  =========  ======  ======  ==============  ===============
+run             placement  tree    route   ECO stage       sign-off
+==============  =========  ======  ======  ==============  ===============
+k1 (trial)      +34.9      +21.2   +9.1    +11.5 / +6.06   +18.8 / +5.5
+k2 (release)    +34.9      +21.8   +9.9    +11.98 / +6.06  +18.6 / +5.0
+==============  =========  ======  ======  ==============  ===============
+
+Figures are setup at SS, and hold at FF after the slash, in ps. The worst
+paths run from one multiplier stage to the next in the triangulation.
+
 Running the layout
 ------------------
 

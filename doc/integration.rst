@@ -31,7 +31,8 @@ layout of release 2.1.
 
 Release 3.0 is release 2.1's function laid out anew in the smaller outline of
 the cost-down SoC, and section Release 3.0 in the smaller outline gives what
-changes for you.
+changes for you. Release 3.1 is its 1.2 GHz grade, which drops into the same
+place (section Release 3.1 at 1.2 GHz).
 
 Release 3.0 in the smaller outline
 ----------------------------------
@@ -86,6 +87,67 @@ chain  clock         flops  polarity
 The patterns of release 2.1 don't fit release 3.0. Generate them from its own
 netlist view. Every self-test step drops at most 2.32% on ``VDD`` and 2.61% on
 ``VSS`` (step 4) and 0.22% at the sensor, within 3% and 1%.
+
+Release 3.1 at 1.2 GHz
+----------------------
+
+Release 3.1 is release 3.0 synthesized and laid out again with ``clk`` at
+0.833 ns, for the 1.2 GHz bin of the cost-down SoC. You choose it or release
+3.0 by the clock of your stereo pipeline, and either drops into the same
+place of your floorplan. Its figures come from sign-off run 30 and the
+project checks on its layout, layout run k2 (``runs/compact_grade.rst``).
+
+The block LEF of release 3.1 is release 3.0's, byte for byte, so the outline,
+every signal pin with its layer, shape and order, the M8 and M9 supply pins
+and the sensor's place are the same. Every result leaves in the same cycle,
+and the resets, the sensor interface and the test procedure are unchanged,
+with the capture pulses 0.833 ns apart.
+
+What differs is what the grade's own layout gives, so you must take these
+from the views of release 3.1:
+
+- the timing views: Liberty and SDC of each mode at 0.833 ns, the SDF and the
+  SPEF, and the capture endpoint list. ``doc/port_arcs_3.1.rst`` lists the
+  port arcs that differ from release 3.0's by more than 5 ps;
+- the netlists and the GDS, and with them the scan chains, so patterns made
+  for one block do not serve the other;
+- the current, and with it the drop.
+
+The chains hold 1,295 or 1,296 flops on ``clk`` and 62 on ``sensor_clk``
+(``handoff/chains_3.1.tsv``), the same lengths and polarities as release 3.0's
+with other flops in them:
+
+=====  ============  =====  =============
+chain  clock         flops  polarity
+=====  ============  =====  =============
+0      clk           1295   inverting
+1      clk           1295   inverting
+2      clk           1295   inverting
+3      clk           1296   not inverting
+4      clk           1295   inverting
+5      clk           1295   inverting
+6      clk           1296   not inverting
+7      sensor_clk    62     not inverting
+=====  ============  =====  =============
+
+The grade takes 197.2 mW at the workload (TT), 1.19 times release 3.0's
+165.1 mW, with the macros at 1.8 and 3.0 mW as the limits give them. Its
+own static drop and the drop of every self-test step at 1.2 GHz are:
+
+============================  ===========  ===========  ====================
+case                          VDD          VSS          at the sensor
+============================  ===========  ===========  ====================
+workload (sign-off)           2.11%        2.15%        0.22% and 0.20%
+self-test step 1              2.62%        2.60%        0.22% and 0.20%
+self-test steps 2 and 3       2.44%        2.49%        0.22% and 0.20%
+self-test step 4 (worst)      2.76%        2.81%        0.22% and 0.20%
+self-test steps 5 to 10       1.67%        1.73%        0.24% and 0.21% (7)
+============================  ===========  ===========  ====================
+
+Each is the block's own drop from its M9 supply pins. Your grid's drop at
+those pins comes on top, at the grade's current, so a grid sized for release
+3.0 must be checked again for release 3.1. Release 3.1 has two more M7 straps
+inside the block over macro 3 of bank 3, which you don't connect.
 
 Speed grades
 ------------

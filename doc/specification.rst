@@ -263,7 +263,7 @@ and pins, and the same result in every cycle. They differ in the period of
 ========================  ====================  ====================
 figure                    1.0 GHz block         1.2 GHz grade
 ========================  ====================  ====================
-releases                  1.0, 1.1, 1.2         1.3
+releases                  1.0 to 2.1, 3.0       1.3, 1.4 grade, 3.1
 ``clk``                   1.0 ns                0.833 ns
 ``sensor_clk``            40 ns                 40 ns
 scan shift                10 ns                 10 ns
@@ -272,6 +272,10 @@ clk cycles per sensor     40                    48
 period (nearest)
 sensor reset to the       128 clk cycles        153 clk cycles
 safety outputs, at most
+alarm code slot           10,240 clk cycles     12,293 clk cycles
+(256 sensor periods)
+alarm code slack          2,800 clk cycles      3,362 clk cycles
+(70 sensor periods)
 ========================  ====================  ====================
 
 The port budgets (450 ps for the input stream and ``s_axis_tready``, 400 ps
@@ -900,3 +904,34 @@ with its 3 um margin, IR drop stays within 3% on each rail and 1% at the
 sensor's supply pins, and every self-test step stays within the same limits.
 The pins keep their sides, and their order along each side follows the new
 placement.
+
+Speed grade of the cost-down derivative (release 3.1)
+-----------------------------------------------------
+
+Release 3.1 (``sfc_compact_1200``) is release 3.0 at 1.2 GHz. It has the
+function, ports and registers of release 2.1, with ``BLOCK_INFO`` version
+0x03, and is synthesized and laid out anew with ``clk`` at 0.833 ns at SS,
+0.63 V, 100 C. It keeps release 3.0's outline, signal pins, pin order and M8
+and M9 supply pins, so the cost-down SoC floorplan takes either block. Its
+netlist, scan chains, timing views and current are its own.
+
+===========================  ================================  ================================
+target                       release 3.0                       release 3.1
+===========================  ================================  ================================
+``clk`` in func and capture  1.0 ns                            0.833 ns
+maximum delays, every mode   1.0 ns                            0.833 ns
+macro power for IR drop      1.5 mW band, 2.5 mW delay         1.8 mW band, 3.0 mW delay
+die                          219.996 x 157.140 um              the same outline and pins
+utilisation (over the core)  64%, within 2 points              65%, within 2 points
+sign-off configuration       ``signoff/sfc_compact.toml``      ``signoff/sfc_compact_1200.toml``
+===========================  ================================  ================================
+
+The sensor keeps its 0.4 mW on its own clock. The port budgets stay the same
+in picoseconds, as in the 1.2 GHz grade of the block. The utilisation target
+follows the floorplan document's sizing rule from the grade's first
+synthesis. Every other target of release 3.0 stands, self-test steps
+included, which the grade must meet at 1.2 GHz with each macro's energy per
+access unchanged. The 3% limit on each rail is the block's own drop from its
+supply pins. The SoC must allow for it beside its own grid's drop, at the
+grade's current (integration notes, section Supply).
+
