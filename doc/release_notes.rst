@@ -32,6 +32,135 @@ release      commit       release run  layout                                  b
 1.0          ``4cdd5d1``  8            ``build/sfc``                           ``make finish``                         ``sfc.toml``
 ===========  ===========  ===========  ======================================  ======================================  ==================================
 
+Release 3.1
+-----------
+
+Release 3.1 of the ``sfc`` block is the 1.2 GHz grade of the cost-down
+derivative, ``sfc_compact_1200``: release 3.0's function, ports and registers
+with ``clk`` at 0.833 ns at SS, 0.63 V, 100 C, in release 3.0's outline with
+its signal and supply pins. It was synthesized and laid out again in
+``build/sfc_compact_1200`` (``make compact-grade-layout``, layout run k2) and
+signed off by ``signoff/sfc_compact_1200.toml`` in sign-off run 30, which
+recorded its figures (``runs/compact_grade.rst``). BLOCK_INFO reads version
+0x03, as in releases 2.1 and 3.0.
+
+Release 3.1 is a drop-in for release 3.0. Its block LEF equals 3.0's byte for
+byte, so the outline, the signal pins and their order and the M8 and M9
+supply pins are the same. Its netlist, scan chains (``handoff/chains_3.1.tsv``),
+timing views and current are its own. ``doc/port_arcs_3.1.rst`` lists the port
+arcs of the nine Liberty views that differ from 3.0's by more than 5 ps: 290
+arcs with 4,278 of 8,718 tables, most of them since every figure that counts
+from the clock period moved (integration notes, section Release 3.1 at
+1.2 GHz).
+
+=====================  ==============================================================
+item                   run 30, the layout of run k2
+=====================  ==============================================================
+verdict                SIGNOFF PASS, 30 checks, with the faults of releases 2.0 and
+                       2.1 caught and 17 figures recorded
+setup                  +18.6 ps at SS, +117.2 at TT, +151.6 at FF; shift +673.2 ps at
+                       SS
+hold                   +8.6 ps at SS, +7.7 at TT, +5.0 at FF
+cells                  43,584 synthesized without the full adder, 49,643 in the final
+                       netlist, 407 of them spare in 37 groups
+floorplan check        64.6% utilisation against 65%, die 34,570 um2 against at most
+                       34,700, ``clk`` chains of 1,295 to 1,296 flops
+IR drop                2.11% on VDD, 2.15% on VSS
+self-test IR drop      at 1.2 GHz, worst rail step 4 at 2.76% on VDD and 2.81% on VSS,
+                       worst at the sensor step 7 at 0.24%
+power                  197.2 mW at the workload (TT)
+bench                  16 items passed at 0.833 ns and 24 at gate level,
+                       ``overtemp_release`` and ``selftest`` among them
+mutants                29 of 30 and 20 of 20
+coverage               100% of lines and branches
+=====================  ==============================================================
+
+=====================  ==========================================================================================================================================
+figure                 release 3.1
+=====================  ==========================================================================================================================================
+final DEF, GDS         ``f4f23cbfc82a4d426dfac1b673d19b159a01a3124202ff993683152988d42dd1``, ``bda00f480a3fc776371a1b1f2235b9b734b91ee2c4d52dd7e5e852d4edf18eb3``
+=====================  ==========================================================================================================================================
+
+``make signoff`` writes the views of release 3.1 to
+``build/sfc_compact_1200/views/``. They are the 46 views of release 3.0,
+written from the grade's layout. The manifest of the views of run 30's layout
+lists the following:
+
+=============================  ===========  ================================================================
+view                           bytes        sha256
+=============================  ===========  ================================================================
+``sfc.gds``                     75,203,534  bda00f480a3fc776371a1b1f2235b9b734b91ee2c4d52dd7e5e852d4edf18eb3
+``sfc.v``                        6,125,680  dcb6cba56dea6b8b033aa2e199e090c6d92f90a33df18ab50be15a792b997aa3
+``sfc_lvs.v``                   12,805,206  e08683ddee5718a480fb283ed9450edda44434921e5c10fe4bac24ab971bbce9
+``sfc.lef``                         31,182  ef5000cf19ea887b3eeb94893d1ca2b9a4d0d5177e7988959908c4b73e427ccb
+``sfc.spef``                    63,567,134  9596bda82cefd95f8e6daeb903c89898dde859052951f034f0cf8de580484abf
+``sfc_func.sdc``                    90,466  cebb2448f5993aac9bdde08727757acc114ad4e36ee8d1ad68fad4240f25da9e
+``sfc_shift.sdc``                   90,506  35a3b957bcc1fc6a8fc4bd96cd6055d71912fdc899f44ab3a68d29ecfc8d6380
+``sfc_capture.sdc``                 90,333  0dc2b62b26ea3b186cf9b9588c0e65f9a903f3f2158abb22aedfffd8f5a09bd8
+``sfc_func_ss.lib``                459,298  2bbd4b2b9582b0f8f1a99a831e06f6fdc7027ea308d81299e7f7060c88eb07cd
+``sfc_func_tt.lib``                469,921  d3129767f3c8d81b14570103364410ef662b519ed3e2cc512713cec5e1fb8597
+``sfc_func_ff.lib``                457,611  293d8d44b6431eb9a106b66885bc7832e2d94439447a9cd882723b77d58ddcce
+``sfc_shift_ss.lib``               457,524  056bc861f43246eba74730bdc92e1e222f210be69aea4dd764423ecb044ea596
+``sfc_shift_tt.lib``               468,228  db63e3f77a040ff3ee631471a0a577f6a2afffa23079b033c4aaba10693ad720
+``sfc_shift_ff.lib``               455,949  cfae8bedaa98e0cea714d0d9cabff7f239cc35069b150309355f7cff044453f5
+``sfc_capture_ss.lib``             457,532  d1f88c50fe7b52054957b6b552f9f2fc6af65b0dc899633157a900477cb73a94
+``sfc_capture_tt.lib``             468,225  85b56a6631ba515e9d185bf90773222ecc3c4ec28e70b1f5365d00c8dfa45e5f
+``sfc_capture_ff.lib``             455,932  e841db9ff550455a0d6e32b40872a625258339f2728eaef4d92c490d45490235
+``thermal_sensor.lef``               6,818  f11b5c575ee0aa5ca8be50d2519a6d116c19e0ca604e9cf9c65da57614f00987
+``thermal_sensor_ss.lib``            4,037  d2773de253d79c8f022547dcd1be30b49424b393a07a0c5813f8fbdda07a029f
+``thermal_sensor_tt.lib``            4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
+``thermal_sensor_ff.lib``            4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
+``thermal_sensor.v``                   192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
+``sfc_ss.sdf``                 126,517,258  d7e6574129fef6bc288a22dc6c1e773b401b738b619106e61d50bb2279f9f073
+``sfc_tt.sdf``                 126,446,535  fdf164e3fbc70af2cdb174a9dcc655928f45a588819bf13354a26f4cfa96c933
+``sfc_ff.sdf``                 126,340,470  a411336eda1300cb75e6a4a20cf9ef9d37b4745a3aa916bf613f047d53240a05
+``fakeregfile_128x64.v``             9,960  07056ba559418c55c0cbe1e963912385d96a445c53e5042f8c247f9ad7a1bac3
+``fakeram_256x128.v``                9,120  5f0044fd254c872ae308c6f789d3324e6dd7f08cf7fea22999d6c29b1f6c7799
+``sfc_capture_endpoints.tsv``      133,718  9c70c47a1a853ca68f337c982e82b2f7fd9d73f76bd1f695cb204cbf18e1a478
+``sfc_rtl.f``                          274  df4cb6b4b83fb3d05cf09373da3a85f5b2d6df872e08b797b8610b9c3f0d9671
+``sfc_floorplan.rst``               33,169  547a0f22afddb3727c8b79d721ecc044a77ec1d69d0c8589147c01bb67f8990a
+``rtl/sfc_clock_gate.v``               291  37e8e929e2f0beb561a9b091dcb49feadac1baa4aa34e3ae013c33900326f4d9
+``rtl/sfc_sync.v``                     446  7279dd03f84ddb42a0007cdec914dbb71d3387e65de1c486c6d895db03fd3212
+``rtl/sfc_reset_sync.v``             1,209  b707a6ee354bdfa5bec296e2e8ab93c976763fc263cc0dff0521692fd33436a5
+``rtl/sfc_band_ram.v``                 631  33b6becaba9f44f5ee5f127ac592c33c4421f7cdc8cf6f1e3dde5d617be84d64
+``rtl/sfc_delay_ram.v``                471  11e2bcc2e7148cad939adf2e9cf251cdf1a280350411700985d485566f91efbb
+``rtl/sfc_unpack.v``                20,154  686eafb0bdaf3b5c6d338e2db21a0615347658baae09d6247ab14f375c78ad9d
+``rtl/sfc_band.v``                  17,522  3c586694b8fd1702b8258590e548a054934e322fa1e65bc5c6328e63b4f7738b
+``rtl/sfc_delay.v``                 18,640  db54b99e7b1e397c066e1c81540e5a0eb8f2f6990cef82bcf8becefd2a03eb73
+``rtl/sfc_gather.v``                 9,084  879c142e073576c58809cea159905e0276fb78f399859e561907f6b9fcf2bbd1
+``rtl/sfc_check.v``                  4,291  6468827163f26ff1e8a1bba3355f677ea80ae4624435c418e2471edd4224c4ba
+``rtl/sfc_recip.v``                  9,467  1f44f8b46e1173bbf91e084cf19ffa58637e7c162943b5c4fed3eff3ea3f7380
+``rtl/sfc_triangulate.v``           11,685  26d97a4731d59644edcfa37390460ce3cc863bdaba833314bd8909b2929b065e
+``rtl/sfc_pack.v``                   3,672  7267b2b6d4a69a6545b909f2dc36a0e7c06e898e0de142524d5fe755ca65e3de
+``rtl/sfc_thermal.v``               10,367  f104c6f14e809c97821f38096f0e39f815c1560fa506a3824f4ebde237a29ca9
+``rtl/sfc_mbist.v``                  8,733  82487062ac4e598193ae876045ec9b4eb80d90e318ab81e4a4e53830bd794007
+``rtl/sfc.v``                       20,122  98cec89ee55de1863f66c8ea4cebbe2df672d3f2e8d73a527704f5f35b2fa96b
+=============================  ===========  ================================================================
+
+The delay files read back whole: 48,475 of 48,475 cells of the netlist view
+are annotated at SS, TT and FF. The capture endpoint list holds 1,434
+endpoints within 20% of the period at SS: 1,416 for two-pulse patterns, 6
+for memory-sequential patterns only and 12 for no scan pattern.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Known limitations of release 3.1 are those of release 3.0 below, and these:
+
+- The shift models overstate the hold of ``s_axis_tuser[2]`` on the rise of
+  its input: 144.00 ps at SS against 135.54 ps in the timing of the netlist
+  view, 114.15 against 107.94 ps at TT and 97.44 against 92.43 ps at FF. The
+  model writer gives these figures only with ``scan_en`` held at 1, though no
+  path of the timing run changes with it, and the cause inside the writer
+  was not found. The models are pessimistic there, and in scan shift the
+  flops take ``SI``, not ``D``. The Liberty check waives exactly these three
+  figures (``handoff/liberty_waivers_3.1.tsv``) and fails on any other.
+- The grid has two more M7 pairs over macro 3 of bank 3, inside the block, so
+  that self-test step 4 stays within 3% at 1.2 GHz. The supply pins are
+  release 3.0's.
+- The capture test runs without delays, with its pulses 0.833 ns apart. The
+  at-speed timing of capture is the sign-off's.
+
 Release 3.0
 -----------
 
