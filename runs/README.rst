@@ -118,6 +118,10 @@ c5      ECO stage aimed at 6 ps     sign-off  +29.1   0    +4.0    9         0  
 so29    release run of 3.0          sign-off  +29.1   0    +4.0    -         0      7,647   SIGNOFF PASS under the
                                                                                             release bars; 2.1
                                                                                             compared in a 2nd clone
+k1      3.1 trial at 833 ps, grid   sign-off  +18.8   0    +5.5    8         0      -       timing met; self-test
+        of 3.0                                                                              step 4 3.11% on VSS
+k2      two M7 pairs over macro 3   sign-off  +18.6   0    +5.0    9         0      7,759   so30 SIGNOFF PASS,
+        of bank 3                                                                           recorded; step 4 2.81%
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -154,3 +158,7 @@ that stopped before the sign-off, and ``so24.rst`` the release run of release
 sign-off runs 25 to 28. The figures of c1 are the ECO stage's own, and those
 of c2 to c5 the sign-off's, with the overflow after the incremental global
 route. ``so29.rst`` records the release run of release 3.0.
+``compact_grade.rst`` records the layouts of release 3.1 (k1, k2), with the
+sign-off timing run of k1 (``--only slack,electrical``) and the whole,
+recorded sign-off run 30 of k2, and the self-test IR drop before and after the
+grid change.

@@ -80,7 +80,7 @@ Each stage is redone only when the content of its inputs changes.
 | `make otr-layout` | ECO overtemp_release on a copy of the 2.0 database, in `build/sfc_mbist_overtemp_release` | about 3 minutes |
 | `make compact-layout` | the 2.1 sources' synthesis and the layout of release 3.0 in `build/sfc_compact` | about 2 minutes |
 | `make compact-grade-layout` | synthesis at 833 ps and the layout of release 3.1 in `build/sfc_compact_1200` | about 3 minutes |
-| `make signoff` | the release run: releases 1.0 to 3.0 rebuilt and compared with their notes, then the whole sign-off of release 3.1, its project checks, cases check, self-test IR at 1.2 GHz, equivalence, pin access, views and drop-in check against 3.0 (`make signoff-2.1` and `make signoff-3.0` repeat those releases') | RELEASE_TIME |
+| `make signoff` | the release run: releases 1.0 to 3.0 rebuilt and compared with their notes, then the whole sign-off of release 3.1, its project checks, cases check, self-test IR at 1.2 GHz, equivalence, pin access, views and drop-in check against 3.0 (`make signoff-2.1` and `make signoff-3.0` repeat those releases') | run 31 records it (`runs/so31.rst`) |
 | `make signoff-all` | every configuration signed off as in its release run, for a change to the flow that touches the released builds | not run |
 | `make views` | the hand-off views of a final layout, their Liberty check and manifest | about a minute |
 | `make pictures`, `make eco-pictures` | the layout pictures, and those of the ECO's cells | under a minute |
