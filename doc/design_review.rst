@@ -457,6 +457,21 @@ it.
 - In release 3.1 the ECO stage read hold at FF 1.1 ps above the sign-off
   (+6.06 against +5.0 ps), within the 1.5 ps that would call for a search of
   the cause (run k2).
+- The Liberty check failed the shift models of release 3.1 at
+  ``s_axis_tuser[2]``: the model's hold on the input's rise is 8.46 ps above
+  the timing of the netlist view at SS, 6.21 ps at TT and 5.01 ps at FF. The
+  model writer gives the run's figure with ``scan_en`` held at 0 and a figure
+  between the two with the resets left free, though the timing run's paths
+  and constants in the port's cone are the same in every mode, and the same
+  writer gives the run's figure in ``func`` and ``capture``. Its cause inside
+  the writer was not found. The three figures are waived by value with that
+  reason (``handoff/liberty_waivers_3.1.tsv``), and a waiver with another
+  figure fails.
+- At 833 ps the capture endpoint list of release 3.1 stopped on a clock gate's
+  enable inside the 20% window, for which it had no rule. A gate's enable
+  decides whether its registers take the second pulse, so such an endpoint is
+  now one of two-pulse patterns (3 in release 3.1). Earlier releases have none
+  inside their window, and their lists are unchanged.
 
 - The plan puts the read data register of BLOCK_INFO's version bit in the west
   strip. In release 2.0's layout ``u_unpack.resp_data[8]`` stands at

@@ -149,8 +149,10 @@ east channel beside bank 3             0         0         0         0
 
 Every such gcell is horizontal congestion. The east channel beside bank 3, 8.32 um against its need
 of 8.3 um, has none before or after, since the added straps stand over the
-macro. The congestion picture of k2 is ``compact_grade_congestion_k2.svg``
-and its step 4 drop map ``compact_grade_k2_step4_vss.svg``.
+macro. The congestion pictures after the incremental route are
+``compact_grade_congestion_k1.svg`` (k1 routed again) and
+``compact_grade_congestion_k2.svg``, and the step 4 drop maps
+``compact_grade_k1_step4_vss.svg`` and ``compact_grade_k2_step4_vss.svg``.
 
 Steps 2 to 4 of the timing plan
 -------------------------------
