@@ -463,8 +463,13 @@ it.
   model writer gives the run's figure with ``scan_en`` held at 0 and a figure
   between the two with the resets left free, though the timing run's paths
   and constants in the port's cone are the same in every mode, and the same
-  writer gives the run's figure in ``func`` and ``capture``. Its cause inside
-  the writer was not found. The three figures are waived by value with that
+  writer gives the run's figure in ``func`` and ``capture``. With the last
+  gate before ``u_unpack.row_max`` disabled, the writer gives 133.08 ps, the
+  run's figure at the next endpoint, so the difference lies in that flop's
+  hold check, where the run takes 6.22 ps from the cell's unconditional arc
+  (clock slew 26.2 ps, data slew 10.4 ps) and the writer about 14.7 ps, which
+  no hold table of the cell gives at those slews. Its cause inside the writer
+  was not found. The three figures are waived by value with that
   reason (``handoff/liberty_waivers_3.1.tsv``), and a waiver with another
   figure fails.
 - At 833 ps the capture endpoint list of release 3.1 stopped on a clock gate's
