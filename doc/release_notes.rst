@@ -21,6 +21,7 @@ guide, section Sign-off.
 ===========  ===========  ===========  ======================================  ======================================  ==================================
 release      commit       release run  layout                                  built by                                configuration
 ===========  ===========  ===========  ======================================  ======================================  ==================================
+3.1          ``8232602``  31           ``build/sfc_compact_1200``              ``make compact-grade-layout``           ``sfc_compact_1200.toml``
 3.0          ``44ec390``  29           ``build/sfc_compact``                   ``make compact-layout``                 ``sfc_compact.toml``
 2.1          ``5aad238``  24           ``build/sfc_mbist_overtemp_release``    ``make otr-layout``                     ``sfc_mbist_overtemp_release.toml``
 2.0          ``5d0a3e2``  21           ``build/sfc_mbist``                     ``make mbist-layout``                   ``sfc_mbist.toml``
@@ -44,6 +45,16 @@ signed off by ``signoff/sfc_compact_1200.toml`` in sign-off run 30, which
 recorded its figures (``runs/compact_grade.rst``). BLOCK_INFO reads version
 0x03, as in releases 2.1 and 3.0.
 
+Release 3.1 is commit ``8232602``, and its release run is sign-off run 31:
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty HOME
+and an empty build folder (``runs/so31.rst``). It took 75 min 41 s and ended
+with status 0. It rebuilt the layout to the final DEF and GDS below, gave
+SIGNOFF PASS under the release bars (31 checks, 19 of 19 recorded figures
+equal to run 30's), and every project check, the cases check, the self-test
+checks at 1.2 GHz, the equivalence with the 2.1 RTL, the views and the drop-in
+check passed. Releases 1.0 to 3.0 rebuilt equal to their notes in the same
+run.
+
 Release 3.1 is a drop-in for release 3.0. Its block LEF equals 3.0's byte for
 byte, so the outline, the signal pins and their order and the M8 and M9
 supply pins are the same. Its netlist, scan chains (``handoff/chains_3.1.tsv``),
@@ -54,10 +65,11 @@ from the clock period moved (integration notes, section Release 3.1 at
 1.2 GHz).
 
 =====================  ==============================================================
-item                   run 30, the layout of run k2
+item                   runs 30 and 31, the layout of run k2
 =====================  ==============================================================
-verdict                SIGNOFF PASS, 30 checks, with the faults of releases 2.0 and
-                       2.1 caught and 17 figures recorded
+verdict                SIGNOFF PASS under the release bars, 31 checks, with the
+                       faults of releases 2.0 and 2.1 caught and the record's 19
+                       figures equal
 setup                  +18.6 ps at SS, +117.2 at TT, +151.6 at FF; shift +673.2 ps at
                        SS
 hold                   +8.6 ps at SS, +7.7 at TT, +5.0 at FF
@@ -84,7 +96,7 @@ final DEF, GDS         ``f4f23cbfc82a4d426dfac1b673d19b159a01a3124202ff993683152
 ``make signoff`` writes the views of release 3.1 to
 ``build/sfc_compact_1200/views/``. They are the 46 views of release 3.0,
 written from the grade's layout. The manifest of the views of run 30's layout
-lists the following:
+lists the following, and run 31 rebuilt the same views:
 
 =============================  ===========  ================================================================
 view                           bytes        sha256

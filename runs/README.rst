@@ -122,6 +122,9 @@ k1      3.1 trial at 833 ps, grid   sign-off  +18.8   0    +5.5    8         0  
         of 3.0                                                                              step 4 3.11% on VSS
 k2      two M7 pairs over macro 3   sign-off  +18.6   0    +5.0    9         0      7,759   so30 SIGNOFF PASS,
         of bank 3                                                                           recorded; step 4 2.81%
+so31    release run of 3.1          sign-off  +18.6   0    +5.0    -         0      7,759   SIGNOFF PASS under the
+                                                                                            release bars, 1.0 to
+                                                                                            3.0 equal, 76 min
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -161,4 +164,4 @@ route. ``so29.rst`` records the release run of release 3.0.
 ``compact_grade.rst`` records the layouts of release 3.1 (k1, k2), with the
 sign-off timing run of k1 (``--only slack,electrical``) and the whole,
 recorded sign-off run 30 of k2, and the self-test IR drop before and after the
-grid change.
+grid change. ``so31.rst`` records the release run of release 3.1.

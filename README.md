@@ -25,13 +25,14 @@ Test command: make ci
 ## Targets and results
 
 Each column gives a sign-off run with the project's checks and the testbench:
-run 30 for release 3.1 (`runs/compact_grade.rst`), run 29 for release 3.0
+run 31 for release 3.1 (`runs/so31.rst`; its figures equal those of run 30,
+`runs/compact_grade.rst`), run 29 for release 3.0
 (`runs/so29.rst`; its figures equal those of run 28, `runs/compact.rst`), run
 24 for release 2.1 (`runs/so24.rst`) and run 17 for the 1.4 grade
 (`runs/so17.rst`). The 1.4 block, release 2.0 and older columns are in the
 release notes.
 
-| target | requirement | release 3.1, run 30 | release 3.0, run 29 at `44ec390` | release 2.1, run 24 at `5aad238` | 1.4 grade, run 17 at `16d1b2e` | check |
+| target | requirement | release 3.1, run 31 at `8232602` | release 3.0, run 29 at `44ec390` | release 2.1, run 24 at `5aad238` | 1.4 grade, run 17 at `16d1b2e` | check |
 |---|---|---|---|---|---|---|
 | clock | 1.0 GHz (grade 1.2 GHz) at SS, 0.63 V, 100 C, met at every corner | setup +18.6 ps SS, +117.2 TT, +151.6 FF; hold +8.6 ps SS, +7.7 TT, +5.0 FF | setup +29.1 ps SS, +208.5 TT, +275.6 FF; hold +7.0 ps SS, +7.8 TT, +4.0 FF | setup +42.2 ps SS, +208.1 TT, +280.4 FF; hold +10.5 ps SS, +6.7 TT, +1.93 FF; ECO endpoints +179.0 ps setup SS, +5.3 ps hold FF | setup +15.6 ps SS, +123.0 TT, +164.6 FF; hold +10.0 ps SS, +6.5 TT, +2.2 FF | sign-off |
 | shift | 10 ns, every corner | setup +673.2 ps SS | setup +835.2 ps SS | setup +848.2 ps SS | setup +666.2 ps SS | sign-off |
@@ -71,7 +72,7 @@ Each stage is redone only when the content of its inputs changes.
 
 | command | what it does | time here |
 |---|---|---|
-| `make ci` | sign-off of the design, bench, mutants and coverage on the frozen sources and on the copies of 1.1, 2.0 and 2.1, the self-test model's checks, the band macro pins proof, the locks of the capture, grade and 1.4 configurations, the grade's cases check, synthesis and placement of 1.0 and of 3.0 with the pin access of 3.0's floorplan, the layout of 3.0 and placement of 3.1 with its cases check, their early sign-off and floorplan checks, equivalence of the placed netlist with the RTL | about 17 minutes (1,033 s for `.ci/run` on a clean clone of `fc3881f`, beside a sign-off run) |
+| `make ci` | sign-off of the design, bench, mutants and coverage on the frozen sources and on the copies of 1.1, 2.0 and 2.1, the self-test model's checks, the band macro pins proof, the locks of the capture, grade and 1.4 configurations, the grade's cases check, synthesis and placement of 1.0 and of 3.0 with the pin access of 3.0's floorplan, the layout of 3.0 and placement of 3.1 with its cases check, their early sign-off and floorplan checks, equivalence of the placed netlist with the RTL | about 18 minutes (1,115 s for `.ci/run` on a clean clone of `b6b4a4f`, beside the release run) |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, ECO band_write_delay on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
 | `make grade-layout` | synthesis and layout of the 1.2 GHz grade in `build/sfc_1200` | about 3 minutes |
@@ -80,7 +81,7 @@ Each stage is redone only when the content of its inputs changes.
 | `make otr-layout` | ECO overtemp_release on a copy of the 2.0 database, in `build/sfc_mbist_overtemp_release` | about 3 minutes |
 | `make compact-layout` | the 2.1 sources' synthesis and the layout of release 3.0 in `build/sfc_compact` | about 2 minutes |
 | `make compact-grade-layout` | synthesis at 833 ps and the layout of release 3.1 in `build/sfc_compact_1200` | about 3 minutes |
-| `make signoff` | the release run: releases 1.0 to 3.0 rebuilt and compared with their notes, then the whole sign-off of release 3.1, its project checks, cases check, self-test IR at 1.2 GHz, equivalence, pin access, views and drop-in check against 3.0 (`make signoff-2.1` and `make signoff-3.0` repeat those releases') | run 31 records it (`runs/so31.rst`) |
+| `make signoff` | the release run: releases 1.0 to 3.0 rebuilt and compared with their notes, then the whole sign-off of release 3.1, its project checks, cases check, self-test IR at 1.2 GHz, equivalence, pin access, views and drop-in check against 3.0 (`make signoff-2.1` and `make signoff-3.0` repeat those releases') | 75 min 41 s (run 31, from a clean clone of `8232602`) |
 | `make signoff-all` | every configuration signed off as in its release run, for a change to the flow that touches the released builds | not run |
 | `make views` | the hand-off views of a final layout, their Liberty check and manifest | about a minute |
 | `make pictures`, `make eco-pictures` | the layout pictures, and those of the ECO's cells | under a minute |
@@ -91,8 +92,9 @@ release's sign-off configuration and the project's own checks.
 
 ## What is closed and open
 
-- Release 3.1 is signed off by sign-off run 30 with every project check, its
-  views and its drop-in check against 3.0 (`runs/compact_grade.rst`). It met
+- Release 3.1 is signed off by release run 31 with every project check, its
+  views and its drop-in check against 3.0, and releases 1.0 to 3.0 rebuilt
+  to their notes in the same run, with status 0 (`runs/so31.rst`). It met
   833 ps with synthesis at the period and the flow's own repair, by 18.6 ps at
   SS. Two more M7 pairs over macro 3 of bank 3 keep self-test step 4 within 3%
   at 1.2 GHz (2.81%, from 3.11%). Its shift models overstate the hold of
