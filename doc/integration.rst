@@ -238,9 +238,8 @@ clocks. In scan shift both clocks run at 10 ns.
 Resets
 ------
 
-Both resets are active low and asynchronous. Each is asserted at once and
-released through a synchroniser on its own clock, so its clock must run for
-the release.
+Both resets are active low and asynchronous. Each acts on its own clock, which
+must run while it is asserted and for the release.
 
 ================  =========================  ========================================================
 reset             minimum length             after release
@@ -525,18 +524,19 @@ reads 0. ``sensor_rst_n`` does not touch a run.
 Length and the stalled stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A run takes L = 56,323 cycles of ``clk``, 56.3 us at 1.0 GHz. The controller
-issues one operation a cycle: four band steps of 6,400 cycles and six delay
-steps of 5,120, 56,320 operations, and three more cycles until the last read
-is compared.
+A run takes L = 56,323 cycles of ``clk``, 56.3 us at 1.0 GHz and 46.9 us at
+1.2 GHz. The controller issues one operation a cycle: four band steps of 6,400
+cycles and six delay steps of 5,120, 56,320 operations, and three more cycles
+until the last read is compared.
 
 From the cycle in which the write is accepted to the end of the run,
 ``s_axis_tready`` is low, so no beat is accepted, and ``m_axis_tvalid`` is
 low, so no result or response is sent. A run is therefore meant for start-up
 or for a test window in which your stereo pipeline sends no pixels, and your
-side of the input stream must hold its beats for about 56.3 us. The thermal
-sensor, the over-temperature alarm and the safety outputs work as without a
-run. ``clk`` must run at 1.0 ns or slower, and ``scan_en`` must stay 0.
+side of the input stream must hold its beats for the length of the run. The
+thermal sensor, the over-temperature alarm and the safety outputs work as
+without a run. ``clk`` must run at the period of the block's grade or slower
+(0.833 ns in the 1.2 GHz grade), and ``scan_en`` must stay 0.
 
 Power and supply drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -610,9 +610,10 @@ with the request flop set. The status flops and the copies of RUNNING in
 ``selftest_running``) must be loaded at 0, and the flops that a reset leaves
 unknown can take any value. The loaded state stands for the cycle in which the
 write would have been accepted. You then bring ``scan_en`` to 0 and give at
-least L + 1 = 56,324 pulses of ``clk`` at 1.0 ns or slower, with both resets
-deasserted, ``sensor_clk`` stopped and ``s_axis_tvalid`` held at 0.
-``test_mode`` can stay 1. With ``s_axis_tvalid`` at 1, a pulse after the end
+least L + 1 = 56,324 pulses of ``clk`` at the period of the block's grade or
+slower (0.833 ns in the 1.2 GHz grade), with both resets deasserted,
+``sensor_clk`` stopped and ``s_axis_tvalid`` held at 0. ``test_mode`` can stay
+1. With ``s_axis_tvalid`` at 1, a pulse after the end
 of the run would accept the held beat.
 
 You read the result in one of two ways. Either you send a read of

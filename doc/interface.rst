@@ -90,9 +90,11 @@ read as 0, and writes to them have no effect. The specification, section Memory
 self-test, gives when a request is taken, what a run does and how the status
 bits change.
 
-A write to SENSOR_CONTROL is sent to the sensor domain as one word. Writes
-that arrive while an earlier one is still in flight are merged, and the last
-value written is the one that the scheduler ends with.
+A write to SENSOR_CONTROL is sent to the sensor domain as one word. It is in
+flight until the scheduler applies it, at most 87 ``sensor_clk`` cycles after
+it is accepted while neither reset is asserted (specification, section Thermal
+sensor). Writes that arrive while an earlier one is still in flight are merged,
+and the last value written is the one that the scheduler ends with.
 
 Over-temperature alarm
 ----------------------
@@ -135,8 +137,10 @@ on that context is in flight                   the next tile whose first beat is
 write and read of one register, in that order  the read returns the written value
 read and write of one register, in that order  the read returns the old value
 two reads                                      responses leave in the order of the requests
-read responses against pixel results           pixel results keep their cycle; a response leaves
-                                               in the first output cycle without a result
+read responses against pixel results           pixel results keep their cycle; the response to a
+                                               read accepted at edge X leaves in the first
+                                               output cycle from X + 3 on without a result or
+                                               an earlier response
 17th outstanding read                          not accepted until a response has left; while
                                                16 reads are outstanding every other beat
                                                loses its first offered cycle, so pixels run at
@@ -146,7 +150,9 @@ first beat of a fifth tile in flight           not accepted until the oldest til
                                                its first offered cycle
 tile narrower than the one before              ``s_axis_tready`` is low for the cycles that the
                                                older rows still need
-tile wider than the one before                 no wait at the input; the output has idle cycles
+tile wider than the one before                 no wait at the input while no rows of an earlier
+                                               narrower tile lag (see the specification,
+                                               section Throughput); the output has idle cycles
                                                until the new tile's eighth row has arrived
 band read and write of one word, at W = 1      never on one edge: the write of row r + 8 lands
 or a narrow tile after a wide one              one edge after the last read of row r - 1 (see
@@ -156,8 +162,9 @@ or a narrow tile after a wide one              one edge after the last read of r
                                                pixel beats are discarded until a first-of-tile
                                                beat
 ``rst_n`` during a configuration beat          the beat is accepted whole or not at all
-``sensor_rst_n`` during a conversion           the conversion is dropped, the code is invalid,
-                                               and the control is sent again after the reset
+``sensor_rst_n`` during a conversion           the conversion is dropped, the safety outputs go
+                                               to 0 (specification, section Resets), and the
+                                               control is sent again after the reset
 ``rst_n`` during a code transfer               the code is received again after the reset, or at
                                                the next conversion
 sensor code arrives with a new threshold       the alarm uses the threshold in force in the

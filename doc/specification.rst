@@ -154,14 +154,16 @@ four-entry descriptor FIFO, together with the tile's width and last row once
 they are known. Every pixel of the tile uses that copy, so a configuration
 write reaches every tile whose first beat is accepted after the write, and no
 tile that has already started. A first-of-tile beat is not accepted while all
-four descriptors are in use. A descriptor is freed when the tile's last pixel
-leaves the output.
+four descriptors are in use. A descriptor is freed when the result of the
+tile's last pixel leaves the output. A first-of-tile beat that waits for it
+can be accepted from edge L + 2, where L is the cycle of that result.
 
 Configuration reads return the current register value, not a descriptor.
 Responses wait in a 16-entry response FIFO and leave in output cycles that
-carry no pixel result. A read beat is not accepted while the response FIFO is
-full, so at most 16 reads are outstanding. Responses leave in the order of
-their requests.
+carry no pixel result. A response to a read accepted at edge X leaves in the
+first cycle from X + 3 on that carries neither a result nor an earlier
+response. A read beat is not accepted while the response FIFO is full, so at
+most 16 reads are outstanding. Responses leave in the order of their requests.
 
 Pixel computation
 -----------------
@@ -297,9 +299,18 @@ per cycle. A beat has to wait in the cases below.
 - The core reset is asserted or has not yet been released (see Resets).
   ``s_axis_tready`` is then low.
 - A configuration read waits while all 16 response entries are in use.
-- A first-of-tile beat waits while all four descriptors are in use.
-- A pixel beat that would start band row g waits while the reads of band row
-  g - 9 have not all been issued (only after a change to a narrower tile).
+- A first-of-tile beat waits while all four descriptors are in use, as they
+  are from the acceptance of the first beat of a fourth tile in flight, while
+  that tile is still open. The beats of an open tile don't wait for a
+  descriptor.
+- A pixel beat that would start band row g waits while the delay reads of
+  band row g - 9 have not all been issued. The row scheduler issues a pixel's
+  read from the row delay at edge D - 2, two edges before the pixel's delay
+  read D (section Latency), so a beat accepted at edge X needs the last such
+  read of row g - 9 issued at edge X - 1 or earlier. The band reads, at edge
+  D + 3, do not count here. This wait occurs after a change to a narrower
+  tile, and in the rows of a wider tile that follows a narrower one while the
+  older rows still lag.
 - A pixel beat waits while the row delay is full (only after a change to a
   narrower tile).
 
@@ -314,9 +325,14 @@ while another kind is held back, and a beat that has to wait is never
 accepted.
 
 A configuration beat is accepted in one cycle, like a pixel beat. With
-contiguous tiles of one width and a beat offered every cycle, every pixel beat
-is accepted, and the output carries one result in every cycle once the first
-eight rows have arrived.
+contiguous tiles of one width, each of at least 13 pixels, and a beat offered
+every cycle, every pixel beat is accepted, and the output carries one result in
+every cycle once the first eight rows have arrived. In such a stream a tile of
+up to eight rows holds its descriptor for 2 x W x H + 26 cycles, from the edge
+that accepts its first beat to the first edge that can accept a first-of-tile
+beat waiting for that descriptor. Four descriptors therefore keep up from
+W x H = 13 on (2 x 13 + 26 = 4 x 13). Smaller tiles lose cycles, down to seven
+cycles a pixel for tiles of 1 x 1.
 
 Band hand-off
 ~~~~~~~~~~~~~
@@ -399,13 +415,21 @@ code then crosses into the ``clk`` domain as held data
 behind a four-phase request and acknowledge. The sensor control (enable and
 interval) crosses the other way as held data behind a second four-phase
 handshake and is applied whole, at the next idle point of the scheduler.
+While neither reset is asserted, the scheduler applies a SENSOR_CONTROL write
+at most 87 cycles of ``sensor_clk`` after the write is accepted. The handshake
+takes up to 12 of them, as it may first wait for the transfer of an earlier
+write to end. A conversion that starts as the control arrives then keeps the
+scheduler busy for up to 74 more, 66 to the edge that takes its ``done`` and 8
+for the transfer of its code, and the write is applied at the edge after.
 
 On ``clk`` the latest code drives ``safety_temp_code``, ``safety_temp_valid``
 is high while that code is valid, and ``safety_overtemp`` is high when the code
 is valid and at or above OVERTEMP_THRESHOLD. The three outputs change together,
-two cycles after the ``clk`` side captures the code. The code is valid from
-its capture until a reset of either domain. After a reset, all three outputs
-are 0 until a code is captured.
+two cycles after the ``clk`` side captures the code. A code taken with ``done``
+at an edge of ``sensor_clk`` reaches them at the fifth or sixth edge of ``clk``
+after that edge. The code is valid from its capture until a reset of either
+domain clears it (see Resets). After a reset, all three outputs are 0 until a
+code is captured.
 
 In releases 1.0 to 2.0 the alarm follows every compare of the code with the
 threshold. Release 2.1 holds it, as the next section describes.
@@ -471,7 +495,8 @@ cycle    event                        code    threshold  count  ``safety_overtem
 122880   code                         0x27D   0x27E      0      0
 =======  ===========================  ======  =========  =====  ===================
 
-The written thresholds take effect a few cycles after the write is accepted.
+A threshold written by a beat accepted at edge A is compared from cycle A + 1,
+and ``safety_overtemp`` shows the result in cycle A + 3.
 At cycle 30720 the code repeats and is counted. The threshold written after
 cycle 51200 is above the held code, and the alarm stays high. The threshold
 written after cycle 71680 equals the held code and restarts the count. The
@@ -493,17 +518,21 @@ synchroniser with asynchronous assertion and then two more ``clk`` flops
 without asynchronous clear, so that both edges of the internal reset are
 synchronous. ``s_axis_tready`` falls two cycles after ``rst_n`` falls, no beat
 is accepted while the internal reset is high, and ``m_axis_tvalid`` is low
-while it is high. The first beat can be accepted in the fifth cycle after
+while it is high. When ``rst_n`` falls in cycle n, the safety outputs are 0
+from cycle n + 3. The first beat can be accepted in the fifth cycle after
 ``rst_n`` rises. The minimum length of ``rst_n`` is 4 cycles of ``clk``.
 
 ``sensor_rst_n`` clears the scheduler, the sensor-side code register and the
 sensor side of both handshakes. The sensor itself has no reset, so a
 conversion that the reset cuts off can still end with ``done``. After the
 reset the scheduler starts no conversion for 64 cycles, the longest
-conversion, and a ``done`` in that time is ignored. It is synchronised into ``clk`` as well. While
-the sensor domain is in reset, the code is invalid, and when it leaves reset,
-the ``clk`` side sends the current enable and interval again. The minimum
-length of ``sensor_rst_n`` is 4 cycles of ``sensor_clk``.
+conversion, and a ``done`` in that time is ignored. It is synchronised into
+``clk`` as well. After ``sensor_rst_n`` falls, a code already on its way can
+still reach the outputs, and the safety outputs are 0 from at most 128 ``clk``
+cycles (153 in the grade) after the fall until a code is captured after the
+release. When the sensor domain leaves reset, the ``clk`` side sends the
+current enable and interval again. The minimum length of ``sensor_rst_n`` is 4
+cycles of ``sensor_clk``.
 
 When both resets are asserted together, as at power-up, ``rst_n`` must stay
 asserted until ``sensor_rst_n`` has been asserted for 4 cycles of
@@ -665,7 +694,8 @@ port                                   from cycle A to cycle T + L - 1
 ``safety_temp_code``,                  as without a run: conversions, both handshakes and
 ``safety_temp_valid``,                 the over-temperature compare go on
 ``safety_overtemp``
-``clk``                                runs the self-test, at 1.0 ns or slower
+``clk``                                runs the self-test, at the period of the block's
+                                       grade or slower (0.833 ns in the 1.2 GHz grade)
 ``rst_n``                              ends the run (see Resets in a run below)
 ``sensor_clk``, ``sensor_rst_n``       as without a run
 ``scan_en``                            must stay 0
@@ -824,7 +854,8 @@ in ``u_unpack``, ``u_band``, ``u_delay`` and ``u_gather`` (each
 ``selftest_running``) must be loaded at 0 with the status. The loaded state
 stands for cycle A, so the first pulse is edge T. You then raise ``scan_en``,
 unload the chains and decode the status from the unloaded bits. The run is a
-functional one, so ``clk`` runs at 1.0 ns or slower.
+functional one, so ``clk`` runs at the period of the block's grade or slower
+(0.833 ns in the 1.2 GHz grade).
 
 For some faults the first mismatch depends on what the macros hold when the
 run starts. A cell that cannot fall fails in element 1 when it starts at 1 and

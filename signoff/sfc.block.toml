@@ -30,12 +30,12 @@ modes = ["func", "capture"]
 input_pct = [0, 30]
 output_pct = [0, 30]
 
-# Resets, asserted at once and released on their own clocks
+# Resets, asserted and released on their own clocks
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "sensor_rst_n"]
 modes = ["func"]
-reason = "each reset port reaches only its synchroniser, which asserts at once and releases through flops on its own clock"
+reason = "each reset port reaches only its synchroniser, which asserts and releases the internal reset through flops on its own clock"
 
 # Handshake levels, the sensor tick and the sensor reset
 [[crossing]]
