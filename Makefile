@@ -141,6 +141,9 @@ include derivative/sfc_compact/layout.mk
 include derivative/sfc_compact_1200/sources.mk
 include derivative/sfc_compact_1200/layout.mk
 
+# Release 3.2, the output stage's reset and the band checks mended in the 1.2 GHz grade
+include eco/output_reset/release.mk
+
 # Placement checks in both modes
 $(BUILD)/check_placed.stamp: FORCE $(BUILD)/placed.odb
 	$(call stamp,$(BUILD)/placed.odb scripts/check_placed.tcl flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC))
@@ -208,10 +211,13 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-placed
 	@echo "ci: release 3.0 through placement, with the pin access of its floorplan, early sign-off and floorplan check"
 	$(MAKE) --no-print-directory compact-early
-	@echo "ci: release 3.1 through placement, after the layout of 3.0 whose pins it copies, with its cases check, early sign-off and floorplan check"
+	@echo "ci: the limits of release 3.1 and its cases check"
 	signoff run $(COMPACT_GRADE_CONFIG) --only lock --out build/signoff-ci-compact-grade
 	$(MAKE) --no-print-directory compact-grade-cases-check
-	$(MAKE) --no-print-directory compact-grade-early
+	@echo "ci: release 3.2, its design, bench, mutants and coverage, and its layout through placement with early sign-off and floorplan check"
+	$(MAKE) --no-print-directory output-reset-sources
+	signoff run $(OUTPUT_RESET_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci-output-reset
+	$(MAKE) --no-print-directory output-reset-early
 	@echo "ci: PASS"
 
 # Floorplan check of the placed layout in BUILD
@@ -229,27 +235,48 @@ $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%) &: $(CAPTURE_FILES:%=$(ECO_BUILD)/%)
 
 capture-layout: $(CAPTURE_FILES:%=$(CAPTURE_BUILD)/%)
 
-# Release sign-off of release 3.1, the 1.2 GHz grade of the cost-down derivative
-# The grade's sign-off is followed by the project's own checks of what the sign-off does not
-# measure, the alarm check against the RTL of release 2.0, the self-test checks at the
-# grade's clock, the equivalence of the final netlist with the 2.1 RTL, the pin access of
-# the floorplan and final layout, the hand-off views and the drop-in check against release
-# 3.0. Releases 1.0 to 3.0 are rebuilt from a clean build and compared with their release
-# notes. Each was signed off by its own release run, so its configurations are not signed
-# off again, and its rebuilt databases and views must equal its notes instead. The worst of
-# the verdicts, checks, views and comparisons is the make target's result.
+# Release sign-off of release 3.2, the output stage's reset and the band checks mended in the
+# 1.2 GHz grade
+# The release's sign-off is followed by the project's own checks of what the sign-off does
+# not measure, the alarm check against the RTL of release 2.0, the self-test checks at the
+# grade's clock, the equivalence of the final netlist with the release's RTL, the pin
+# access of the floorplan and final layout, the hand-off views and the drop-in check
+# against release 3.1. Releases 1.0 to 3.1 are rebuilt from a clean build and compared with
+# their release notes. Each was signed off by its own release run, so its configurations
+# are not signed off again, and its rebuilt databases and views must equal its notes
+# instead. The worst of the verdicts, checks, views and comparisons is the make target's
+# result.
 RELEASE_LAYOUTS = finish $(BUILD)/final.v sensor-views $(ECO_BUILD)/final.v capture-layout $(GRADE_BUILD)/final.v \
 	$(CHAIN7_BUILD)/final.v $(CHAIN7_GRADE_BUILD)/final.v $(MBIST_BUILD)/final.v $(OTR_BUILD)/final.v $(OTR_BUILD)/synth.v \
-	$(COMPACT_BUILD)/final.v $(COMPACT_BUILD)/synth.v
+	$(COMPACT_BUILD)/final.v $(COMPACT_BUILD)/synth.v $(COMPACT_GRADE_BUILD)/final.v $(COMPACT_GRADE_BUILD)/synth.v
 
 # Pass FLOORPLAN_NOTE_CHECK=yes, so that a value given on the command line can't turn off
 # the note check of the layout that the tables describe.
-signoff: $(RELEASE_LAYOUTS) $(COMPACT_GRADE_BUILD)/final.v $(COMPACT_GRADE_SRC)/design.json
+signoff: $(RELEASE_LAYOUTS) $(OUTPUT_RESET_BUILD)/final.v $(OUTPUT_RESET_SRC)/design.json
 	worst=0; \
 	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
 	$(MAKE) --no-print-directory release-check || note 1; \
 	$(MAKE) --no-print-directory chain7-lef-check check-sdf-readback-fault || note 1; \
-	$(MAKE) --no-print-directory compact-pin-access compact-grade-pin-access || note 1; \
+	$(MAKE) --no-print-directory compact-pin-access output-reset-pin-access || note 1; \
+	$(MAKE) --no-print-directory markers-per-edge markers-per-edge-check MARKERS_BUILD=$(OUTPUT_RESET_BUILD) || note 1; \
+	signoff run $(OUTPUT_RESET_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
+	$(MAKE) --no-print-directory project-checks BUILD=$(OUTPUT_RESET_BUILD) SIGNOFF_NAME=$(OUTPUT_RESET_NAME) FLOORPLAN_NOTE_CHECK=yes || note 1; \
+	$(MAKE) --no-print-directory compact-grade-cases-check || note 1; \
+	$(MAKE) --no-print-directory otr-old-rtl-check || note 1; \
+	$(MAKE) --no-print-directory output-reset-selftest-ir || note 1; \
+	$(MAKE) --no-print-directory macro-pins-proof || note 1; \
+	$(MAKE) --no-print-directory otr-selftest-scan OTR_SCAN_BUILD=$(OUTPUT_RESET_BUILD) || note 1; \
+	$(MAKE) --no-print-directory output-reset-equiv || note 1; \
+	$(MAKE) --no-print-directory views BUILD=$(OUTPUT_RESET_BUILD) SIGNOFF_NAME=$(OUTPUT_RESET_NAME) || note 1; \
+	$(MAKE) --no-print-directory output-reset-dropin-check || note 1; \
+	exit $$worst
+
+# Release sign-off of release 3.1, the 1.2 GHz grade of the cost-down derivative, as its
+# release run made it
+signoff-3.1: $(RELEASE_LAYOUTS) $(COMPACT_GRADE_SRC)/design.json
+	worst=0; \
+	note() { if [ $$1 -gt $$worst ]; then worst=$$1; fi; }; \
+	$(MAKE) --no-print-directory compact-grade-pin-access || note 1; \
 	$(MAKE) --no-print-directory markers-per-edge markers-per-edge-check MARKERS_BUILD=$(COMPACT_GRADE_BUILD) || note 1; \
 	signoff run $(COMPACT_GRADE_CONFIG) $(SIGNOFF_ARGS) && note 0 || note $$?; \
 	$(MAKE) --no-print-directory project-checks BUILD=$(COMPACT_GRADE_BUILD) SIGNOFF_NAME=$(COMPACT_GRADE_NAME) FLOORPLAN_NOTE_CHECK=yes || note 1; \
@@ -298,8 +325,8 @@ signoff-2.1: $(RELEASE_LAYOUTS) $(OTR_SRC)/design.json $(OTR_BUILD)/synth.v
 	exit $$worst
 
 # Full sign-off of every configuration, for a change to the flow that touches the
-# released builds: releases 1.0 to 3.0 as they were signed off, then release 3.1
-# The floorplan tables describe the layouts of releases 2.1, 3.0 and 3.1, so the older
+# released builds: releases 1.0 to 3.1 as they were signed off, then release 3.2
+# The floorplan tables describe the layouts of releases 2.1 to 3.2, so the older
 # layouts skip the floorplan note check.
 signoff-all: $(RELEASE_LAYOUTS) $(OTR_SRC)/design.json
 	worst=0; \
@@ -332,27 +359,29 @@ signoff-all: $(RELEASE_LAYOUTS) $(OTR_SRC)/design.json
 	$(MAKE) --no-print-directory mbist-dropin-check || note 1; \
 	$(MAKE) --no-print-directory signoff-2.1 || note 1; \
 	$(MAKE) --no-print-directory signoff-3.0 || note 1; \
+	$(MAKE) --no-print-directory signoff-3.1 || note 1; \
 	$(MAKE) --no-print-directory signoff || note 1; \
 	exit $$worst
 
-# Views of releases 1.0 to 3.0 against their release notes
-# The views of 2.1 and 3.0 hold their RTL, checked against the checksums that each
+# Views of releases 1.0 to 3.1 against their release notes
+# The views of 2.1 to 3.1 hold their RTL, checked against the checksums that each
 # synthesis stamp records, so their syntheses are among the release layouts' targets.
 # Each release's views are built again from its rebuilt layout, without the manifest,
 # and compared with the view table of its release notes. Release 1.4 has a table for the
 # block and one for the grade, and each views folder is compared with the table that the
 # notes give to it. The final DEF and GDS must have the checksums of the notes where
-# these give them (1.3 to 3.0), and the 1.2 layout those of release 1.1. Note that the
+# these give them (1.3 to 3.1), and the 1.2 layout those of release 1.1. Note that the
 # notes give only the first 8 digits of a final DEF's checksum, so only these are compared.
 # The comparison is then shown to fail on the views of release 1.1 against the notes of
 # release 1.0, on the 1.4 grade against the block's table and checksums, and on a table
 # row that it can't read.
 RELEASED := 1.0:$(MAIN_BUILD):$(DESIGN) 1.1:$(ECO_BUILD):$(ECO_NAME) 1.2:$(CAPTURE_BUILD):$(CAPTURE_NAME) \
 	1.3:$(GRADE_BUILD):$(GRADE_NAME) 1.4:$(CHAIN7_BUILD):$(CHAIN7_NAME) 1.4:$(CHAIN7_GRADE_BUILD):$(CHAIN7_GRADE_NAME) \
-	2.0:$(MBIST_BUILD):$(MBIST_NAME) 2.1:$(OTR_BUILD):$(OTR_NAME) 3.0:$(COMPACT_BUILD):$(COMPACT_NAME)
+	2.0:$(MBIST_BUILD):$(MBIST_NAME) 2.1:$(OTR_BUILD):$(OTR_NAME) 3.0:$(COMPACT_BUILD):$(COMPACT_NAME) \
+	3.1:$(COMPACT_GRADE_BUILD):$(COMPACT_GRADE_NAME)
 RELEASE_FAULT_NOTES := tests/cases/release_notes_unreadable.rst
 
-.PHONY: release-check view-files signoff-all signoff-2.1 signoff-3.0
+.PHONY: release-check view-files signoff-all signoff-2.1 signoff-3.0 signoff-3.1
 
 release-check: $(RELEASE_LAYOUTS)
 	@failed=0; \
@@ -408,7 +437,7 @@ chain7-lef-check:
 # The sensor check runs in OpenROAD, which reads the sign-off's report with
 # tcllib's json package.
 SENSOR_CHECKS := func-slow func-fast shift-slow shift-fast
-ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME) $(OUTPUT_RESET_NAME)),)
 SENSOR_CHECKS += capture-slow capture-fast
 CAPTURE_CHECKS := yes
 endif
@@ -421,14 +450,14 @@ endif
 # the tracer and benches.
 SCAN_TEST = scan-shift SCAN_NETLIST=$(BUILD)/final.v
 CAPTURE_TEST = capture-test CAPTURE_NETLIST=$(BUILD)/final.v
-ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME) $(OUTPUT_RESET_NAME)),)
 SCAN_TEST = chain-cycles-check chain7-scan-shift BUILD=$(BUILD)
 CAPTURE_TEST = chain7-capture-test BUILD=$(BUILD)
 endif
 
 # Release 2.1 adds spare flops to a chain, so its chains are compared with release 2.0's too,
 # and release 3.0's with its own chain table
-ifneq ($(filter $(SIGNOFF_NAME),$(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME) $(OUTPUT_RESET_NAME)),)
 SCAN_TEST += chain-polarity-check
 endif
 project-checks: $(BUILD)/final.v
@@ -500,7 +529,7 @@ capture-modes:
 # behind by a new layout fails the check.
 DOC_BUILD := build/doc
 FLOORPLAN_TABLES := doc/floorplan_tables.rst
-# Releases 3.0 and 3.1 have their own tables, and those of release 2.1 stay as they are
+# Releases 3.0 to 3.2 have their own tables, and those of release 2.1 stay as they are
 FLOORPLAN_TITLE := Harzburgite-SFC floorplan tables
 ifeq ($(BUILD),$(COMPACT_BUILD))
 FLOORPLAN_TABLES := doc/floorplan_tables_3.0.rst
@@ -509,6 +538,10 @@ endif
 ifeq ($(BUILD),$(COMPACT_GRADE_BUILD))
 FLOORPLAN_TABLES := doc/floorplan_tables_3.1.rst
 FLOORPLAN_TITLE := Harzburgite-SFC floorplan tables, release 3.1
+endif
+ifeq ($(BUILD),$(OUTPUT_RESET_BUILD))
+FLOORPLAN_TABLES := doc/floorplan_tables_3.2.rst
+FLOORPLAN_TITLE := Harzburgite-SFC floorplan tables, release 3.2
 endif
 
 .PHONY: floorplan-note floorplan-note-check pictures
@@ -581,7 +614,7 @@ VIEW_MODEL_SRC := $(ECO_SRC)
 ifneq ($(filter $(SIGNOFF_NAME),$(GRADE_NAME) $(CHAIN7_GRADE_NAME)),)
 VIEW_MODEL_SRC := $(GRADE_SRC)
 endif
-ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CAPTURE_NAME) $(GRADE_NAME) $(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME) $(OUTPUT_RESET_NAME)),)
 VIEW_MODES := func shift capture
 VIEW_TEST_FILES = $(VIEW_SDF) $(VIEW_MODELS) $(VIEW_ENDPOINTS)
 VIEW_TEST_SOURCES = $(SRAM_MODELS:%=$(VIEW_MODEL_SRC)/tb/models/%.v)
@@ -589,7 +622,7 @@ VIEW_TEST_CHECKS = $(VIEWS)/work/check_sdf.log
 endif
 
 # Release 1.4 reads each delay file back with OpenSTA, which must annotate every cell
-ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(CHAIN7_NAMES) $(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME) $(OUTPUT_RESET_NAME)),)
 VIEW_TEST_CHECKS += $(VIEW_CORNERS:%=$(VIEWS)/work/sdf_readback_%.log)
 endif
 

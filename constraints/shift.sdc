@@ -18,9 +18,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Hold scan_en high so that every flop loads from its chain and every clock
-# gate stays open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# From release 3.2 (mode variable SCAN_EN_TIMED) scan_en is a timed input, below.
+if {![info exists ::env(SCAN_EN_TIMED)]} {
+    # Hold scan_en high so that every flop loads from its chain and every clock
+    # gate stays open through its test enable.
+    set_case_analysis 1 [get_ports scan_en]
+}
 # Hold test_mode high so that the reset ports drive the internal resets
 # directly, as the tester needs while it shifts.
 set_case_analysis 1 [get_ports test_mode]
@@ -64,6 +67,21 @@ set_input_delay {*}$sensor_clock -max 3000 [get_ports {scan_in[7]}]
 set_input_delay {*}$sensor_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$sensor_clock -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$sensor_clock -min 0 [get_ports {scan_out[7]}]
+
+# scan_en, from release 3.2
+# The tester sets scan_en with the shift clocks' timing, so it takes the budgets of the
+# other scan inputs on both clocks, and its paths to every scan enable and clock gate test
+# enable are timed against one shift period.
+if {[info exists ::env(SCAN_EN_TIMED)]} {
+    set_input_delay {*}$core_clock -max 3000 [get_ports scan_en]
+    set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+    set_input_delay {*}$sensor_clock -max 3000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$sensor_clock -min 0 -add_delay [get_ports scan_en]
+    # Time scan_en on each clock only into that clock's flops. Its arrival on the other
+    # clock is not a crossing, and the crossing bounds below would take it for one.
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks sensor_clk]
+    set_false_path -from [get_clocks sensor_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # Resets
 # Hold both resets inactive, as the tester does while it shifts. With

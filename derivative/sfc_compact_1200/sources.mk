@@ -15,27 +15,29 @@ COMPACT_GRADE_CASES := $(COMPACT_GRADE_SRC)/tests/cases
 .PHONY: compact-grade-sources compact-grade-cases-check
 
 # Patched copy of the 2.1 RTL, bench, case generator and design description
-# The copy takes the 2.1 patches and then the grade's test patch, which counts the sensor
-# clock's figures at the grade's clk period. The patched generator writes the cases at that
-# period into the copy, and the design description is pointed at the copy. The stamp is
-# named apart from those of the layout stages, which share the build folder.
-$(COMPACT_GRADE_BUILD)/tb_sources.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(ECO_TB_FILES) $(wildcard tb/*.mk model/*.py) design.json tools/sim.mk $(COMPACT_GRADE_PATCHES),COMPACT_GRADE=$(COMPACT_GRADE_NAME) PERIOD_NS=$(COMPACT_GRADE_PERIOD_NS))
+# The copy in build folder $(1) takes patch list $(2), which ends with the grade's test patch
+# (it counts the sensor clock's figures at the grade's clk period) and, for a later release,
+# that release's patches. The patched generator writes the cases at that period into the
+# copy, and the design description is pointed at the copy. The stamp is named apart from
+# those of the layout stages, which share the build folder.
+define grade_copy
+$(1)/tb_sources.stamp: FORCE
+	$$(call stamp,$$(RTL_FILES) $$(ECO_TB_FILES) $$(wildcard tb/*.mk model/*.py) design.json tools/sim.mk $(2),COMPACT_GRADE=$(notdir $(1)) PERIOD_NS=$$(COMPACT_GRADE_PERIOD_NS))
 
-$(COMPACT_GRADE_SRC)/design.json: $(COMPACT_GRADE_BUILD)/tb_sources.stamp
-	@echo "compact grade: sources of $(COMPACT_GRADE_NAME) in $(COMPACT_GRADE_SRC)"
-	rm -rf $(COMPACT_GRADE_SRC)
-	mkdir -p $(COMPACT_GRADE_SRC)/tools
-	cp -r rtl tb model design.json $(COMPACT_GRADE_SRC)/
-	cp tools/sim.mk $(COMPACT_GRADE_SRC)/tools/
-	@for patch in $(COMPACT_GRADE_PATCHES); do \
-		echo "compact grade: applying $$patch"; \
-		patch -p1 -s --no-backup-if-mismatch -d $(COMPACT_GRADE_SRC) < $$patch || exit 1; \
+$(1)/src/design.json: $(1)/tb_sources.stamp
+	@echo "compact grade: sources of $(notdir $(1)) in $(1)/src"
+	rm -rf $(1)/src
+	mkdir -p $(1)/src/tools
+	cp -r rtl tb model design.json $(1)/src/
+	cp tools/sim.mk $(1)/src/tools/
+	@for patch in $(2); do \
+		echo "compact grade: applying $$$$patch"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(1)/src < $$$$patch || exit 1; \
 	done
-	@echo "compact grade: cases at $(COMPACT_GRADE_PERIOD_NS) ns in $(COMPACT_GRADE_CASES)"
-	python3 $(COMPACT_GRADE_SRC)/model/gen_cases.py --period-ns $(COMPACT_GRADE_PERIOD_NS) --out $(COMPACT_GRADE_CASES) \
-		> $(COMPACT_GRADE_BUILD)/cases.log
-	@head -n 1 $(COMPACT_GRADE_BUILD)/cases.log
+	@echo "compact grade: cases at $$(COMPACT_GRADE_PERIOD_NS) ns in $(1)/src/tests/cases"
+	python3 $(1)/src/model/gen_cases.py --period-ns $$(COMPACT_GRADE_PERIOD_NS) --out $(1)/src/tests/cases \
+		> $(1)/cases.log
+	@head -n 1 $(1)/cases.log
 	python3 -c 'import json, re, sys; source, period = sys.argv[1], float(sys.argv[2]); \
 		d = json.load(open(source + "/design.json")); \
 		d["clocks"][0]["period_ns"] == period or sys.exit("compact grade: FAIL, the patched design.json gives clk %s ns" % d["clocks"][0]["period_ns"]); \
@@ -43,7 +45,10 @@ $(COMPACT_GRADE_SRC)/design.json: $(COMPACT_GRADE_BUILD)/tb_sources.stamp
 		d["bench"]["files"] = [source + "/" + f for f in d["bench"]["files"]]; \
 		d["bench"]["data"] = [source + "/tests/cases"]; \
 		d["bench"]["plusargs"] = [re.sub(r"\s*\+cases=\S+", "", p) + " +cases=" + source + "/tests/cases" for p in d["bench"]["plusargs"]]; \
-		json.dump(d, open(source + "/design.json", "w"), indent=2)' $(COMPACT_GRADE_SRC) $(COMPACT_GRADE_PERIOD_NS)
+		json.dump(d, open(source + "/design.json", "w"), indent=2)' $(1)/src $$(COMPACT_GRADE_PERIOD_NS)
+endef
+
+$(eval $(call grade_copy,$(COMPACT_GRADE_BUILD),$(COMPACT_GRADE_PATCHES)))
 
 compact-grade-sources: $(COMPACT_GRADE_SRC)/design.json
 

@@ -1,12 +1,13 @@
 # Hand-off views of the memory self-test derivative
 
-.PHONY: mbist-dropin-check otr-dropin-check compact-arcs compact-grade-dropin-check dropin-check view-table
+.PHONY: mbist-dropin-check otr-dropin-check compact-arcs compact-grade-dropin-check output-reset-dropin-check dropin-check \
+	view-table
 
 # The views of BUILD, as a view table for the release notes
 view-table:
 	python3 handoff/view_table.py $(VIEWS)
 
-ifneq ($(filter $(SIGNOFF_NAME),$(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME)),)
+ifneq ($(filter $(SIGNOFF_NAME),$(MBIST_NAME) $(OTR_NAME) $(COMPACT_NAME) $(COMPACT_GRADE_NAME) $(OUTPUT_RESET_NAME)),)
 
 # The copy that the build folder was laid out from, with its RTL, tracer and SRAM models
 # The SRAM models are those that the derivative's tests simulated. Beyond the models of
@@ -58,9 +59,17 @@ $(MBIST_FLOORPLAN): $(VIEWS)/views.stamp $(MBIST_VIEW_SRC)/design.json scripts/f
 # checked against release 1.4, and release 2.1 against release 2.0.
 # Release 3.0 is no drop-in, so its LEF is its own, and the arcs that differ from release
 # 2.1 by more than the tolerance are listed for the SoC's timing. Release 3.1 is a drop-in
-# for release 3.0, whose LEF it keeps, with its arcs that differ listed in the same way.
+# for release 3.0, whose LEF it keeps, with its arcs that differ listed in the same way, and
+# release 3.2 likewise for release 3.1.
 DROPIN_LEF_EQUAL := yes
-ifeq ($(SIGNOFF_NAME),$(COMPACT_GRADE_NAME))
+ifeq ($(SIGNOFF_NAME),$(OUTPUT_RESET_NAME))
+DROPIN_NAME := release 3.2
+DROPIN_RELEASE := release 3.1
+DROPIN_RELEASE_VIEWS := $(COMPACT_GRADE_BUILD)/views
+DROPIN_ARCS := doc/port_arcs_3.2.rst
+DROPIN_TITLE := Release 3.2 against release 3.1: port arcs that differ
+DROPIN_COLUMNS := 3.1 3.2
+else ifeq ($(SIGNOFF_NAME),$(COMPACT_GRADE_NAME))
 DROPIN_NAME := release 3.1
 DROPIN_RELEASE := release 3.0
 DROPIN_RELEASE_VIEWS := $(COMPACT_BUILD)/views
@@ -107,7 +116,7 @@ define dropin_lef
 	fi
 endef
 
-mbist-dropin-check otr-dropin-check compact-arcs compact-grade-dropin-check: dropin-check
+mbist-dropin-check otr-dropin-check compact-arcs compact-grade-dropin-check output-reset-dropin-check: dropin-check
 
 dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 	@mkdir -p $(DROPIN_DIR)
@@ -190,9 +199,12 @@ compact-arcs:
 compact-grade-dropin-check:
 	$(MAKE) --no-print-directory dropin-check BUILD=$(COMPACT_GRADE_BUILD) SIGNOFF_NAME=$(COMPACT_GRADE_NAME)
 
+output-reset-dropin-check:
+	$(MAKE) --no-print-directory dropin-check BUILD=$(OUTPUT_RESET_BUILD) SIGNOFF_NAME=$(OUTPUT_RESET_NAME)
+
 else
 
-mbist-dropin-check otr-dropin-check compact-arcs compact-grade-dropin-check dropin-check:
-	@echo "dropin: FAIL, the drop-in check runs on SIGNOFF_NAME=$(MBIST_NAME), $(OTR_NAME), $(COMPACT_NAME) or $(COMPACT_GRADE_NAME) only"; exit 1
+mbist-dropin-check otr-dropin-check compact-arcs compact-grade-dropin-check output-reset-dropin-check dropin-check:
+	@echo "dropin: FAIL, the drop-in check runs on SIGNOFF_NAME=$(MBIST_NAME), $(OTR_NAME), $(COMPACT_NAME), $(COMPACT_GRADE_NAME) or $(OUTPUT_RESET_NAME) only"; exit 1
 
 endif
