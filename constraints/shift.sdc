@@ -18,7 +18,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# From release 3.2 (mode variable SCAN_EN_TIMED) scan_en is a timed input, below.
+# From release 3.2 (mode variable SCAN_EN_TIMED) scan_en is free and bounded, below.
 if {![info exists ::env(SCAN_EN_TIMED)]} {
     # Hold scan_en high so that every flop loads from its chain and every clock
     # gate stays open through its test enable.
@@ -69,18 +69,13 @@ set_output_delay {*}$sensor_clock -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$sensor_clock -min 0 [get_ports {scan_out[7]}]
 
 # scan_en, from release 3.2
-# The tester sets scan_en with the shift clocks' timing, so it takes the budgets of the
-# other scan inputs on both clocks, and its paths to every scan enable and clock gate test
-# enable are timed against one shift period.
 if {[info exists ::env(SCAN_EN_TIMED)]} {
-    set_input_delay {*}$core_clock -max 3000 [get_ports scan_en]
-    set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-    set_input_delay {*}$sensor_clock -max 3000 -add_delay [get_ports scan_en]
-    set_input_delay {*}$sensor_clock -min 0 -add_delay [get_ports scan_en]
-    # Time scan_en on each clock only into that clock's flops. Its arrival on the other
-    # clock is not a crossing, and the crossing bounds below would take it for one.
-    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks sensor_clk]
-    set_false_path -from [get_clocks sensor_clk] -through [get_ports scan_en] -to [get_clocks clk]
+    # The tester changes scan_en only while the clocks are stopped, between the shifts and
+    # the capture pulses, so scan_en has no clock. It is bounded by one core period, the
+    # longest bound that the limits allow and well inside the shift period that it must
+    # settle in, to every scan enable and clock gate test enable, and hold is not checked.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # Resets

@@ -123,12 +123,17 @@ proc read_layout_views {} {
 # Leave scan_en free in the flow
 # Both modes hold scan_en by case analysis, which hides its tree from repair, so the slew and
 # fanout limits on the tree go unrepaired. With the case analysis taken off, and no input
-# delay on the port, the tree is repaired for slew, capacitance and fanout and is never timed.
+# delay on the port, the tree is repaired for slew, capacitance and fanout. A layout whose
+# shift mode bounds scan_en (SCAN_EN_TIMED) gets the same bound here, so that repair keeps
+# the tree within it.
 proc read_constraints {} {
   foreach sdc [setting SDC constraints/func.sdc] {
     read_sdc [project_path $sdc]
   }
   unset_case_analysis [get_ports scan_en]
+  if {[info exists ::env(SCAN_EN_TIMED)]} {
+    set_max_delay [setting CORE_PERIOD 1000] -ignore_clock_latency -from [get_ports scan_en]
+  }
 }
 
 # Repair hold with the delay cells
