@@ -96,7 +96,7 @@ def point_text(point):
     return ", ".join(f"{variable} {value:g}" for variable, value in point.items()) or "scalar"
 
 
-def compare_pair(label, released_path, new_path, tolerance, names, say):
+def compare_pair(label, released_path, new_path, tolerance, names, new_ports, say):
     released_name, new_name = names
     try:
         old_cell, old_units, old_groups, old_arcs = read_arcs(released_path)
@@ -111,6 +111,7 @@ def compare_pair(label, released_path, new_path, tolerance, names, say):
     failures = 0
     moved = 0
     compared = 0
+    added = 0
     extremes = {"increase": (0.0, None), "decrease": (0.0, None)}
     for key in sorted(old_arcs.keys() | new_arcs.keys()):
         if key not in new_arcs:
@@ -118,8 +119,12 @@ def compare_pair(label, released_path, new_path, tolerance, names, say):
             failures += 1
             continue
         if key not in old_arcs:
-            say(f"MISSING {label} {arc_name(key)}: in {new_name}, not in {released_name}")
-            failures += 1
+            if key[0] in new_ports:
+                say(f"NEW {label} {arc_name(key)}: in {new_name}, not in {released_name}")
+                added += 1
+            else:
+                say(f"MISSING {label} {arc_name(key)}: in {new_name}, not in {released_name}")
+                failures += 1
             continue
         try:
             figures = compare(old_arcs[key], new_arcs[key])
@@ -139,11 +144,11 @@ def compare_pair(label, released_path, new_path, tolerance, names, say):
                 f"{new_name} {figures['new_mid']:.2f} mid, {figures['new_max']:.2f} max; "
                 f"{figures['change']:+.2f} ps at {point_text(figures['point'])}")
     say(f"{label}: {old_groups} timing groups in {released_name}, {new_groups} in {new_name}, "
-        f"{compared} tables compared, {moved} moved by more than {tolerance:g} ps, {failures} faults")
+        f"{compared} tables compared, {moved} moved by more than {tolerance:g} ps, {added} new, {failures} faults")
     for direction, (change, key) in extremes.items():
         if key is not None:
             say(f"{label}: largest {direction} {change:+.2f} ps, {arc_name(key)}")
-    return compared, moved, failures
+    return compared, moved, failures, added
 
 
 def main():
@@ -153,6 +158,8 @@ def main():
     parser.add_argument("--report", type=pathlib.Path, required=True)
     parser.add_argument("--released-name", default="released")
     parser.add_argument("--name", default="new")
+    parser.add_argument("--new-port", action="append", default=[], metavar="PORT",
+                        help="a port whose arcs may be new in the new release; they are listed, not failed")
     args = parser.parse_args()
 
     lines = []
@@ -166,23 +173,24 @@ def main():
         f"tolerance {args.tolerance:g} ps on every table point")
     say(f"figures in ps, both tables read at the index points of {args.released_name}: the middle point, "
         f"the largest value and the largest change")
-    totals = [0, 0, 0]
+    totals = [0, 0, 0, 0]
     unread = 0
     for label, released_path, new_path in args.pair:
-        result = compare_pair(label, released_path, new_path, args.tolerance, names, say)
+        result = compare_pair(label, released_path, new_path, args.tolerance, names, set(args.new_port), say)
         if result is None:
             unread += 1
             continue
         totals = [total + part for total, part in zip(totals, result)]
 
-    compared, moved, failures = totals
+    compared, moved, failures, added = totals
     if unread or failures:
         say(f"liberty compare: FAIL, {count(unread, 'file')} unread, {count(failures, 'arc')} missing or not "
             f"comparable, {moved} of {compared} tables moved by more than {args.tolerance:g} ps")
         status = 1
     else:
-        say(f"liberty compare: PASS, every arc in both releases, {moved} of {compared} tables moved by more "
-            f"than {args.tolerance:g} ps and listed")
+        new_text = f" but {count(added, 'new table')} at {', '.join(args.new_port)}" if added else ""
+        say(f"liberty compare: PASS, every arc in both releases{new_text}, {moved} of {compared} tables moved "
+            f"by more than {args.tolerance:g} ps and listed")
         status = 0
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(lines) + "\n")

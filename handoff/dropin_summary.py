@@ -9,7 +9,9 @@ import sys
 MOVED = re.compile(r"^MOVED (\S+) (\S+) (\S+) (\S+)(?: (early|late))? (\S+): "
                    r"release \S+ (-?[0-9.]+) mid, (-?[0-9.]+) max; release \S+ (-?[0-9.]+) mid, (-?[0-9.]+) max; "
                    r"([+-][0-9.]+) ps at (.+)$")
-SUMMARY = re.compile(r"^liberty compare: PASS, every arc in both releases, (\d+) of (\d+) tables moved")
+NEW = re.compile(r"^NEW (\S+) (\S+) (\S+) (\S+)(?: (early|late))? (\S+): in .+, not in .+$")
+SUMMARY = re.compile(r"^liberty compare: PASS, every arc in both releases(?: but (\d+) new tables? at \S+)?, "
+                     r"(\d+) of (\d+) tables moved")
 
 KINDS = {
     "setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold",
@@ -32,6 +34,8 @@ def main():
     arcs = {}
     tables = 0
     counted = None
+    added = {}
+    counted_new = 0
     for number, line in enumerate(arguments.report.read_text().splitlines(), 1):
         if line.startswith("MOVED "):
             match = MOVED.match(line)
@@ -49,12 +53,25 @@ def main():
             tables += 1
             if abs(float(change)) > abs(entry["change"]):
                 entry.update(change=float(change), pair=pair, table=table, old=old_mid, new=new_mid)
+        elif line.startswith("NEW "):
+            match = NEW.match(line)
+            if not match or match.group(4) not in KINDS:
+                sys.exit(f"dropin summary: FAIL, {arguments.report}:{number}: can't read '{line}'")
+            pair, pin, related, timing_type, side, table = match.groups()
+            entry = added.setdefault((pin, related, KINDS[timing_type]), {"tables": 0, "pairs": []})
+            entry["tables"] += 1
+            if pair not in entry["pairs"]:
+                entry["pairs"].append(pair)
         elif SUMMARY.match(line):
-            counted = int(SUMMARY.match(line).group(1))
+            counted_new = int(SUMMARY.match(line).group(1) or 0)
+            counted = int(SUMMARY.match(line).group(2))
     if counted is None:
         sys.exit(f"dropin summary: FAIL, {arguments.report} has no PASS line of the comparison")
     if counted != tables:
         sys.exit(f"dropin summary: FAIL, {tables} moved tables read, the report counts {counted}")
+    new_tables = sum(entry["tables"] for entry in added.values())
+    if counted_new != new_tables:
+        sys.exit(f"dropin summary: FAIL, {new_tables} new tables read, the report counts {counted_new}")
 
     # Write one row per arc, the largest change first
     rows = sorted(arcs.items(), key=lambda item: (-abs(item[1]["change"]), item[0]))
@@ -73,8 +90,21 @@ def main():
              "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in cells[1:]]
     lines += [rule, ""]
+
+    # List the arcs that only the new release has, at the ports that may gain them
+    if added:
+        new_header = ("pin", "related", "arc", "tables", "views")
+        new_cells = [new_header] + [(f"``{pin}``", related, kind, str(entry["tables"]), ", ".join(entry["pairs"]))
+                                    for (pin, related, kind), entry in sorted(added.items())]
+        new_widths = [max(len(row[column]) for row in new_cells) for column in range(len(new_header))]
+        new_rule = "  ".join("=" * width for width in new_widths)
+        lines += [f"{len(added)} arcs with {new_tables} tables are in release {arguments.columns[1]} and not in release",
+                  f"{arguments.columns[0]}:", "", new_rule,
+                  "  ".join(text.ljust(width) for text, width in zip(new_header, new_widths)).rstrip(), new_rule]
+        lines += ["  ".join(text.ljust(width) for text, width in zip(row, new_widths)).rstrip() for row in new_cells[1:]]
+        lines += [new_rule, ""]
     arguments.out.write_text("\n".join(lines))
-    print(f"dropin summary: {len(rows)} arcs, {tables} tables, written to {arguments.out}")
+    print(f"dropin summary: {len(rows)} arcs, {tables} tables, {len(added)} new arcs, written to {arguments.out}")
 
 
 if __name__ == "__main__":

@@ -60,8 +60,11 @@ $(MBIST_FLOORPLAN): $(VIEWS)/views.stamp $(MBIST_VIEW_SRC)/design.json scripts/f
 # Release 3.0 is no drop-in, so its LEF is its own, and the arcs that differ from release
 # 2.1 by more than the tolerance are listed for the SoC's timing. Release 3.1 is a drop-in
 # for release 3.0, whose LEF it keeps, with its arcs that differ listed in the same way, and
-# release 3.2 likewise for release 3.1.
+# release 3.2 likewise for release 3.1. Release 3.2's shift views time scan_en, which earlier
+# releases hold by case analysis, so its arcs at scan_en are new. They are listed apart, and
+# the comparison must fail on them when scan_en is not named.
 DROPIN_LEF_EQUAL := yes
+DROPIN_NEW_PORTS :=
 ifeq ($(SIGNOFF_NAME),$(OUTPUT_RESET_NAME))
 DROPIN_NAME := release 3.2
 DROPIN_RELEASE := release 3.1
@@ -69,6 +72,7 @@ DROPIN_RELEASE_VIEWS := $(COMPACT_GRADE_BUILD)/views
 DROPIN_ARCS := doc/port_arcs_3.2.rst
 DROPIN_TITLE := Release 3.2 against release 3.1: port arcs that differ
 DROPIN_COLUMNS := 3.1 3.2
+DROPIN_NEW_PORTS := scan_en
 else ifeq ($(SIGNOFF_NAME),$(COMPACT_GRADE_NAME))
 DROPIN_NAME := release 3.1
 DROPIN_RELEASE := release 3.0
@@ -126,10 +130,19 @@ dropin-check: $(VIEW_FILES) $(VIEW_CHECKS)
 	@echo "dropin: $(VIEWS) against $(DROPIN_RELEASE_VIEWS)"
 	@status=0; \
 	$(if $(DROPIN_LEF_EQUAL),{ $(call dropin_lef,$(DROPIN_RELEASE_VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN).lef); } || status=1;,echo "dropin: the block LEF of $(DROPIN_NAME) is its own";) \
-	$(DROPIN_COMPARE) --released-name "$(DROPIN_RELEASE)" --name "$(DROPIN_NAME)" \
+	$(DROPIN_COMPARE) --released-name "$(DROPIN_RELEASE)" --name "$(DROPIN_NAME)" $(DROPIN_NEW_PORTS:%=--new-port %) \
 		--report $(DROPIN_DIR)/liberty.rpt $(DROPIN_PAIRS) || status=1; \
 	echo "dropin: report in $(DROPIN_DIR)/liberty.rpt"; \
 	test $$status -eq 0 || { echo "dropin: FAIL"; exit 1; }
+ifneq ($(DROPIN_NEW_PORTS),)
+	@echo "dropin: the same comparison with no port allowed new arcs, which must fail on $(DROPIN_NEW_PORTS)"
+	$(DROPIN_COMPARE) --released-name "$(DROPIN_RELEASE)" --name "$(DROPIN_NAME)" \
+		--report $(DROPIN_DIR)/no_new_ports.rpt $(DROPIN_PAIRS) > $(DROPIN_DIR)/no_new_ports.log && status=0 || status=$$?; \
+	tail -n 1 $(DROPIN_DIR)/no_new_ports.log; \
+	test $$status -eq 1 && test $$(grep -c '^MISSING .*: in $(DROPIN_NAME), not in $(DROPIN_RELEASE)$$' $(DROPIN_DIR)/no_new_ports.log) \
+		-eq $$(grep -c '^NEW ' $(DROPIN_DIR)/liberty.rpt) && test $$(grep -c '^NEW ' $(DROPIN_DIR)/liberty.rpt) -gt 0 \
+		|| { echo "dropin: FAIL, the arcs new at $(DROPIN_NEW_PORTS) were not failed without the allowance"; exit 1; }
+endif
 
 	@echo "dropin: the moved arcs, against $(DROPIN_ARCS)"
 	python3 handoff/dropin_summary.py $(DROPIN_DIR)/liberty.rpt --out $(DROPIN_DIR)/dropin_arcs.rst --title "$(DROPIN_TITLE)" \
