@@ -542,6 +542,32 @@ it.
   select a read or a write and never both, in every release. A mutant that
   holds ``write_blocked`` at 0 changes no functional result, so only the
   capture test and the proof would catch it.
+- Releases up to 3.1 clear the output stage on the internal reset, which is
+  first high in cycle n + 2 when ``rst_n`` falls in cycle n. The register
+  loaded at edge n + 2 still sends the beat due then, so ``m_axis_tvalid`` is
+  high in the first cycle of reset, against the specification (Resets). The
+  bench checked ``m_axis_tvalid`` in reset only from cycle n + 3, which hid
+  it. The output data register's clock gate followed ``send`` alone, so it
+  loaded results that the reset dropped, and a self-test run after such a
+  reset held one of them on ``m_axis_tdata``. Release 3.2 clears the output
+  stage from the synchroniser's third stage, a cycle ahead, and closes that
+  gate in reset. Its bench checks from cycle n + 2 (``reset_core``,
+  ``reset_both``) and requests a run after a reset that cut a result in
+  flight (``selftest``). The three faults of release 3.2's configuration
+  rebuild the copy with the 3.1 RTL and must fail these runs.
+- The band hand-off checks of releases up to 3.1 kept band rows in 6 bits, so
+  band row 64 took the read marks of row 0 in a word that the 1-pixel rows in
+  between did not write again, and the assertion "no read of the word for
+  this row before this write" fired on legal input (tiles 2 x 1, 1 x 63, 2 x
+  1). The data path was right. Release 3.2's checks count rows past the wrap,
+  and ``handoff`` runs those tiles and mixed widths over 384 band rows with
+  the assertions on.
+- ``scan_en`` was held by case analysis in every mode, so no mode timed it,
+  while the specification (Test) times it against the shift period. Untimed,
+  the tree of release 3.2's first layout reached its farthest enable in 1.26
+  ns. Release 3.2's shift mode bounds it by one core period, the longest
+  bound that the limits allow, to every scan enable and clock gate test
+  enable, and the flow builds its tree for that bound (``runs/output_reset.rst``).
 - At W = 1 the last band read of row r - 1 and the write that replaces its
   row fell on the same edge in release 1.0, which relied on the register file
   returning the old word. Fixed in release 1.1 by ECO band_write_delay, which

@@ -853,6 +853,20 @@ k2 (release)    +34.9      +21.8   +9.9    +11.98 / +6.06  +18.6 / +5.0
 Figures are setup at SS, and hold at FF after the slash, in ps. The worst
 paths run from one multiplier stage to the next in the triangulation.
 
+Release 3.2
+-----------
+
+Release 3.2 (``make output-reset-layout``) is release 3.1's sources with the
+output stage's reset and the band checks mended, laid out with release 3.1's
+floorplan, grid and stage settings. Its tables are *Harzburgite-SFC floorplan
+tables, release 3.2*. Its shift mode bounds ``scan_en`` by one core period
+(``SCAN_EN_TIMED``), and the flow reads the same bound, so that repair builds
+the ``scan_en`` tree for it: 484 buffers and inverters in 14 levels, against
+216 in release 3.1. Without that bound (run m1), the tree reached its farthest
+enable in 1.26 ns. Layout run m2 fills
+the core to 64.7%, and its setup at SS is +26.5 ps at the ECO stage and
++30.6 ps in the sign-off (``runs/output_reset.rst``).
+
 Running the layout
 ------------------
 

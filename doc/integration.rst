@@ -32,7 +32,8 @@ layout of release 2.1.
 Release 3.0 is release 2.1's function laid out anew in the smaller outline of
 the cost-down SoC, and section Release 3.0 in the smaller outline gives what
 changes for you. Release 3.1 is its 1.2 GHz grade, which drops into the same
-place (section Release 3.1 at 1.2 GHz).
+place (section Release 3.1 at 1.2 GHz). Release 3.2 replaces release 3.1 in
+that bin with three faults mended (section Release 3.2).
 
 Release 3.0 in the smaller outline
 ----------------------------------
@@ -148,6 +149,40 @@ Each is the block's own drop from its M9 supply pins. Your grid's drop at
 those pins comes on top, at the grade's current, so a grid sized for release
 3.0 must be checked again for release 3.1. Release 3.1 has two more M7 straps
 inside the block over macro 3 of bank 3, which you don't connect.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with the output stage's reset and the band checks
+mended, laid out again for the same 1.2 GHz bin, and you should use it in
+place of release 3.1. Its block LEF equals release 3.1's byte for byte, so it
+drops into the same place with the same pins and supply pins, and every result
+leaves in the same cycle. Its figures come from sign-off run 33 and the
+project checks on its layout, layout run m2 (``runs/output_reset.rst``).
+
+Three things change at the ports, each to what the specification states:
+
+- ``m_axis_tvalid`` is low from the first cycle of the internal reset, cycle
+  n + 2 when ``rst_n`` falls in cycle n. Release 3.1 could send a beat in that
+  cycle, which your receiver had to drop.
+- ``m_axis_tdata`` keeps the data of the last beat sent through a reset and
+  through a self-test run that follows it.
+- In scan shift, ``scan_en`` is bounded by one core period (0.833 ns) from the
+  pin to every scan enable and clock gate test enable, as an input with no
+  clock, and hold is not checked. The shift constraints of the views carry
+  that bound, in place of the case analysis that held ``scan_en`` high. You
+  still change ``scan_en`` only while the clocks are stopped (section At-speed
+  capture).
+
+Take the timing views, the netlists and the GDS, the scan chains and the
+current from the views of release 3.2, as you did for release 3.1.
+``doc/port_arcs_3.2.rst`` lists the port arcs that differ from release 3.1's
+by more than 5 ps. The chains (``handoff/chains_3.2.tsv``) keep the lengths
+and polarities of release 3.1 with other flops in them, so patterns for
+release 3.1 do not serve. The block takes 197.9 mW at the workload (TT), and
+its own drop is 2.14% on VDD and 2.18% on VSS at the workload and at most
+2.78% and 2.83% in self-test step 4 at 1.2 GHz, with at most 0.25% at the
+sensor (step 7). Check your grid at that current, as for release 3.1.
 
 Speed grades
 ------------

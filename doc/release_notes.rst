@@ -33,6 +33,153 @@ release      commit       release run  layout                                  b
 1.0          ``4cdd5d1``  8            ``build/sfc``                           ``make finish``                         ``sfc.toml``
 ===========  ===========  ===========  ======================================  ======================================  ==================================
 
+Release 3.2
+-----------
+
+Release 3.2 of the ``sfc`` block is release 3.1 with three faults mended and
+``scan_en`` timed in scan shift. It has release 3.1's sources with the
+patches of ``eco/output_reset``, synthesized at 0.833 ns and laid out again in
+``build/sfc_compact_1200_output_reset`` (``make output-reset-layout``, layout
+run m2) with release 3.1's floorplan, grid and settings, and was signed off by
+``signoff/sfc_compact_1200_output_reset.toml`` in sign-off run 33, which
+recorded its figures (``runs/output_reset.rst``). BLOCK_INFO reads version
+0x03, as in releases 2.1 to 3.1.
+
+Its release run, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone,
+is still to be made. The figures below are those of run 33 in the working
+tree, with every project check, the views and the drop-in check.
+
+Three behaviours change, each to what the specification states:
+
+- ``m_axis_tvalid`` is low from the first cycle of the internal reset, cycle
+  n + 2 when ``rst_n`` falls in cycle n. Release 3.1 sent the beat due in
+  cycle n + 2.
+- ``m_axis_tdata`` keeps the data of the last beat sent through a reset and a
+  following self-test run. Release 3.1's output data register loaded results
+  that the reset dropped, and a run after such a reset showed one of them.
+- The band hand-off assertions, which only simulation evaluates, count band
+  rows past their 6-bit wrap. In release 3.1 they fired on legal input once
+  the band rows passed 63 (tiles 2 x 1, 1 x 63, 2 x 1), with every result
+  right.
+
+In scan shift, ``scan_en`` is no longer held by case analysis. It is bounded
+by one core period, 0.833 ns, from the port to every scan enable and clock
+gate test enable, as an input with no clock, and met by 209.5 ps at SS. The
+shift views and constraints of release 3.2 carry that bound.
+
+Release 3.2 is a drop-in for release 3.1. Its block LEF equals 3.1's byte for
+byte, so the outline, the signal pins and their order and the M8 and M9
+supply pins are the same. Its netlist, scan chains
+(``handoff/chains_3.2.tsv``), timing views and current are its own.
+``doc/port_arcs_3.2.rst`` lists the port arcs of the nine Liberty views that
+differ from 3.1's by more than 5 ps (277 arcs with 4,247 of 8,718 tables), and
+the two arcs that only release 3.2 has, the setup of ``scan_en`` to ``clk`` and
+to ``sensor_clk`` in the shift models.
+
+=====================  ==============================================================
+item                   run 33, the layout of run m2
+=====================  ==============================================================
+verdict                SIGNOFF PASS, 30 checks, with the faults of releases 2.0 and
+                       2.1 and the three faults of release 3.1 under the new tests
+                       caught
+setup                  +30.6 ps at SS, +128.0 at TT, +164.7 at FF; shift +209.5 ps
+                       at SS (``scan_en``)
+hold                   +13.4 ps at SS, +7.5 at TT, +4.9 at FF
+cells                  43,788 synthesized without the full adder, 50,151 in the final
+                       netlist, 407 of them spare in 37 groups
+floorplan check        64.7% utilisation against 65%, die 34,570 um2 against at most
+                       34,700, ``clk`` chains of 1,295 to 1,296 flops
+IR drop                2.14% on VDD, 2.18% on VSS
+self-test IR drop      at 1.2 GHz, worst rail step 4 at 2.78% on VDD and 2.83% on VSS,
+                       worst at the sensor step 7 at 0.25%
+power                  197.9 mW at the workload (TT)
+bench                  16 items passed at 0.833 ns and 24 at gate level, the 12 runs
+                       with the new checks among them
+mutants                29 of 30 and 20 of 20
+coverage               100% of 1,132 lines and 504 branches
+=====================  ==============================================================
+
+=====================  ==========================================================================================================================================
+figure                 release 3.2
+=====================  ==========================================================================================================================================
+final DEF, GDS         ``4f21cd68d851e89271168f4d2889868e561e1372fe0d36430b0f5cf0a3ae9c6a``, ``3eac6eb062e0a01b0db67f40d86cd08956b713110342bc8a497cc953ef839da5``
+=====================  ==========================================================================================================================================
+
+``make signoff`` writes the views of release 3.2 to
+``build/sfc_compact_1200_output_reset/views/``. They are the 46 views of
+release 3.1, written from release 3.2's layout. The manifest of the views of
+run 33's layout lists the following:
+
+=============================  ===========  ================================================================
+view                           bytes        sha256
+=============================  ===========  ================================================================
+``sfc.gds``                     76,606,058  3eac6eb062e0a01b0db67f40d86cd08956b713110342bc8a497cc953ef839da5
+``sfc.v``                        6,180,064  32915889e373ac357e4f92e069163fab25774432b572a66e21d76ccbcd0f9bfd
+``sfc_lvs.v``                   12,943,278  b52f4c6ea65f2015ec822737d18b8c1e59732719b7b1e55a837e23d8053c836b
+``sfc.lef``                         31,182  ef5000cf19ea887b3eeb94893d1ca2b9a4d0d5177e7988959908c4b73e427ccb
+``sfc.spef``                    65,390,977  1eb87a4379bb8d17d8602d3cb2dfb73fcd069b29ff0c32a843e725408c46eaaa
+``sfc_func.sdc``                    85,276  e3564abf8493d69f75afee3371e8747fdf67236c6c8c3f6577058858fec15c4e
+``sfc_shift.sdc``                   85,406  f0d48cc918853a9b563a0e47486e011888b79553dd20b5bd7088952b9e55d022
+``sfc_capture.sdc``                 85,143  27c3f48fe452dec45290731e19a6885717d9087aaf34d24861755ea033b19927
+``sfc_func_ss.lib``                458,890  9e3ed1e8aaa11d49e178d01fa8e15d7f7785760af183af7cc92c11fcc31d88a9
+``sfc_func_tt.lib``                465,964  8f5135d5f0ccd217b05531a5c4fbec247880becd062ad1f32db9c8de8c958cb9
+``sfc_func_ff.lib``                451,270  f212a0066ad22a5b878fd8b5fa5d8c0faf99ea1a999a1e5f24c857117c6aa8b4
+``sfc_shift_ss.lib``               461,030  9c84abd84890a6bcafc96ae5d774bd8f5096f5efd36ed81e4a8aeebd6b13b855
+``sfc_shift_tt.lib``               468,094  fc64c324cf5a33fc63731426b5711fb637c53d8b717c760a1108c767496f5ea1
+``sfc_shift_ff.lib``               453,300  78c5debe919b133a4f4ab87d3c785e241062aee2598ef0a113d5a8be1f2e8be0
+``sfc_capture_ss.lib``             457,157  d0995f0fa54e32318d84c2793876a659b65fa026ecbe01ee910f18f464537ac9
+``sfc_capture_tt.lib``             464,279  af5f1034c01c0f9892463dbdf1b752bfe8d48bde9cec837a0a302117cfcd77da
+``sfc_capture_ff.lib``             449,579  c96cd0fdd214238e41a09d6789d532d867736645c2f1044929a6e7e58568e73c
+``thermal_sensor.lef``               6,818  f11b5c575ee0aa5ca8be50d2519a6d116c19e0ca604e9cf9c65da57614f00987
+``thermal_sensor_ss.lib``            4,037  d2773de253d79c8f022547dcd1be30b49424b393a07a0c5813f8fbdda07a029f
+``thermal_sensor_tt.lib``            4,023  7f9a9ec27ee1dee48e18c674f9ae003e655d5734a6ab452ddf24f2b45dd9cd57
+``thermal_sensor_ff.lib``            4,023  08df739a912115dde4600a68ebdf51ab1f5d35842c364977b18fb7dd61414342
+``thermal_sensor.v``                   192  a670f75ca039d00b49e0ee274ee0d636c81e515dab0e8d4b52e83fcb59750363
+``sfc_ss.sdf``                 129,029,479  ee99e78aa25a0302a45cd575a89d5d9e46792d907f3aab155918d560fbbb84de
+``sfc_tt.sdf``                 128,954,197  c12c3a59a0d0d2d4b9cc4be9b90f15d4f15edd77c4cd888b2e26a6ec5f84ef53
+``sfc_ff.sdf``                 128,845,956  00aa9ce255c689693ea6dbc2a2054cb1d4b4fc39f2ace4eb04946dfdc0d1de42
+``fakeregfile_128x64.v``             9,960  07056ba559418c55c0cbe1e963912385d96a445c53e5042f8c247f9ad7a1bac3
+``fakeram_256x128.v``                9,120  5f0044fd254c872ae308c6f789d3324e6dd7f08cf7fea22999d6c29b1f6c7799
+``sfc_capture_endpoints.tsv``      130,696  8eaec3a79986b1b5fe5310c3aab7020abe85da181a34ec27d4465997a8b757dc
+``sfc_rtl.f``                          274  df4cb6b4b83fb3d05cf09373da3a85f5b2d6df872e08b797b8610b9c3f0d9671
+``sfc_floorplan.rst``               33,169  1428bc6dc181295c860dcda979d3581b7fe9ffcda62af87b99fd34e5cc78c965
+``rtl/sfc_clock_gate.v``               291  37e8e929e2f0beb561a9b091dcb49feadac1baa4aa34e3ae013c33900326f4d9
+``rtl/sfc_sync.v``                     446  7279dd03f84ddb42a0007cdec914dbb71d3387e65de1c486c6d895db03fd3212
+``rtl/sfc_reset_sync.v``             1,511  5421864b06da52ff51e066c09b9156d3bbd2057ffb19c54a9ec1d199bae5fe45
+``rtl/sfc_band_ram.v``                 631  33b6becaba9f44f5ee5f127ac592c33c4421f7cdc8cf6f1e3dde5d617be84d64
+``rtl/sfc_delay_ram.v``                471  11e2bcc2e7148cad939adf2e9cf251cdf1a280350411700985d485566f91efbb
+``rtl/sfc_unpack.v``                20,154  686eafb0bdaf3b5c6d338e2db21a0615347658baae09d6247ab14f375c78ad9d
+``rtl/sfc_band.v``                  18,315  51991c3bc65986e8ffaf44d47f10462942ed6a6806469b59b62eac5884fd76a1
+``rtl/sfc_delay.v``                 18,640  db54b99e7b1e397c066e1c81540e5a0eb8f2f6990cef82bcf8becefd2a03eb73
+``rtl/sfc_gather.v``                 9,084  879c142e073576c58809cea159905e0276fb78f399859e561907f6b9fcf2bbd1
+``rtl/sfc_check.v``                  4,291  6468827163f26ff1e8a1bba3355f677ea80ae4624435c418e2471edd4224c4ba
+``rtl/sfc_recip.v``                  9,467  1f44f8b46e1173bbf91e084cf19ffa58637e7c162943b5c4fed3eff3ea3f7380
+``rtl/sfc_triangulate.v``           11,685  26d97a4731d59644edcfa37390460ce3cc863bdaba833314bd8909b2929b065e
+``rtl/sfc_pack.v``                   3,966  8af8f6b3bd5192838394ec3b8d771b6fdb41da73fa84bd71cfbde68b968f92f8
+``rtl/sfc_thermal.v``               10,367  f104c6f14e809c97821f38096f0e39f815c1560fa506a3824f4ebde237a29ca9
+``rtl/sfc_mbist.v``                  8,733  82487062ac4e598193ae876045ec9b4eb80d90e318ab81e4a4e53830bd794007
+``rtl/sfc.v``                       20,355  264928eaf6be7f5c293806ae27ecffb64acb2e76c51a24751b24f8514cc1d991
+=============================  ===========  ================================================================
+
+The Liberty check passes every model with no waiver: the shift models now
+agree with the timing run at ``s_axis_tuser[2]``, where release 3.1's
+overstated the hold. The delay files read back whole: 48,983 of 48,983 cells
+of the netlist view are annotated at SS, TT and FF. The capture endpoint list
+holds 1,417 endpoints within 20% of the period at SS: 1,394 for two-pulse
+patterns, 11 for memory-sequential patterns only and 12 for no scan pattern.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Known limitations of release 3.2 are those of release 3.1 below, less the
+faults that release 3.2 mends and the shift models' hold at
+``s_axis_tuser[2]``, and these:
+
+- ``scan_en`` is bounded by one core period, far inside the shift period that
+  the specification gives it, because the limits allow no longer
+  ``set_max_delay``. Its tree is larger for it (484 buffers and inverters
+  against 216).
+
 Release 3.1
 -----------
 
@@ -172,6 +319,11 @@ Known limitations of release 3.1 are those of release 3.0 below, and these:
   release 3.0's.
 - The capture test runs without delays, with its pulses 0.833 ns apart. The
   at-speed timing of capture is the sign-off's.
+- ``m_axis_tvalid`` is high in the first cycle of the internal reset when a
+  result is due then, and the output data register loads results that a reset
+  drops, so a self-test run after such a reset shows one on ``m_axis_tdata``.
+  The band hand-off assertions fire on legal input once the band rows pass 63.
+  ``scan_en`` is untimed in every mode. Release 3.2 mends all four.
 
 Release 3.0
 -----------

@@ -125,6 +125,11 @@ k2      two M7 pairs over macro 3   sign-off  +18.6   0    +5.0    9         0  
 so31    release run of 3.1          sign-off  +18.6   0    +5.0    -         0      7,759   SIGNOFF PASS under the
                                                                                             release bars, 1.0 to
                                                                                             3.0 equal, 76 min
+m1      3.2, output stage reset     sign-off  +11.4   0    +5.0    -         0      7,747   so32 FAIL: scan_en's
+        and band checks mended                                                              false paths; tree 0.51
+                                                                                            ns over 833 ps
+m2      flow bounds scan_en by one  sign-off  +30.6   0    +4.9    8         0      7,794   so33 SIGNOFF PASS,
+        core period                                                                         recorded
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -165,3 +170,5 @@ route. ``so29.rst`` records the release run of release 3.0.
 sign-off timing run of k1 (``--only slack,electrical``) and the whole,
 recorded sign-off run 30 of k2, and the self-test IR drop before and after the
 grid change. ``so31.rst`` records the release run of release 3.1.
+``output_reset.rst`` records the layouts of release 3.2 (m1, m2), the tests
+of its three mended faults on release 3.1's RTL, and sign-off runs 32 and 33.

@@ -129,6 +129,23 @@ sfc_compact_1200,setup_slack_ns,0.018583
 sfc_compact_1200,synth_cells,43584
 sfc_compact_1200,timed_endpoints,61854
 sfc_compact_1200,wire_length_um,439034
+sfc_compact_1200_output_reset,bench_cycles,29077
+sfc_compact_1200_output_reset,bench_latency_cycles,23
+sfc_compact_1200_output_reset,bench_pixels_per_cycle,1
+sfc_compact_1200_output_reset,bench_selftest_run_cycles,56323
+sfc_compact_1200_output_reset,cell_area_um2,7793.84
+sfc_compact_1200_output_reset,core_area_um2,32959.6
+sfc_compact_1200_output_reset,die_area_um2,34570.2
+sfc_compact_1200_output_reset,excepted_endpoints,18744
+sfc_compact_1200_output_reset,exceptions,23
+sfc_compact_1200_output_reset,hold_slack_ns,0.004909
+sfc_compact_1200_output_reset,max_delays_ns,0.833
+sfc_compact_1200_output_reset,period_ns,0.833
+sfc_compact_1200_output_reset,power_mw,197.894
+sfc_compact_1200_output_reset,setup_slack_ns,0.030586
+sfc_compact_1200_output_reset,synth_cells,43788
+sfc_compact_1200_output_reset,timed_endpoints,71145
+sfc_compact_1200_output_reset,wire_length_um,450911
 sfc_mbist,bench_cycles,29046
 sfc_mbist,bench_latency_cycles,23
 sfc_mbist,bench_pixels_per_cycle,1
