@@ -562,6 +562,18 @@ it.
   1). The data path was right. Release 3.2's checks count rows past the wrap,
   and ``handoff`` runs those tiles and mixed widths over 384 band rows with
   the assertions on.
+- In a four-state simulation of release 3.1, ``m_axis_tvalid`` is unknown in
+  cycle 2 after power-up, because the output register is first cleared at
+  edge 3. The two-state bench did not show it. Release 3.2 clears it a cycle
+  earlier.
+- The bench compares ``m_axis_tdata`` with the last beat sent only inside a
+  self-test run's hold window, since the specification gives no rule for it
+  in reset or when idle. It cannot see the band hand-off itself and relies on
+  the RTL's assertions for it.
+- Release 3.2's case generator writes release 3.1's cases byte for byte for
+  the ten runs that its test patch does not touch (56 of 65 files equal, the
+  others those of ``handoff`` and ``selftest``), as a one-off comparison of the
+  two build folders showed. No make target repeats that comparison.
 - ``scan_en`` was held by case analysis in every mode, so no mode timed it,
   while the specification (Test) times it against the shift period. Untimed,
   the tree of release 3.2's first layout reached its farthest enable in 1.26
