@@ -18,20 +18,21 @@ and signed off there by its configuration in ``signoff/``. The configurations
 and the project's checks that run beside them are described in the hand-off
 guide, section Sign-off.
 
-===========  ===========  ===========  ======================================  ======================================  ==================================
-release      commit       release run  layout                                  built by                                configuration
-===========  ===========  ===========  ======================================  ======================================  ==================================
-3.1          ``8232602``  31           ``build/sfc_compact_1200``              ``make compact-grade-layout``           ``sfc_compact_1200.toml``
-3.0          ``44ec390``  29           ``build/sfc_compact``                   ``make compact-layout``                 ``sfc_compact.toml``
-2.1          ``5aad238``  24           ``build/sfc_mbist_overtemp_release``    ``make otr-layout``                     ``sfc_mbist_overtemp_release.toml``
-2.0          ``5d0a3e2``  21           ``build/sfc_mbist``                     ``make mbist-layout``                   ``sfc_mbist.toml``
-1.4          ``16d1b2e``  17           ``build/sfc_chain7_head`` (block),      ``make chain7-layout                    ``sfc_chain7_head.toml``,
-                                       ``build/sfc_1200_chain7_head`` (grade)  chain7-grade-layout``                   ``sfc_1200_chain7_head.toml``
-1.3          ``c0c8c85``  14           ``build/sfc_1200``                      ``make grade-layout``                   ``sfc_1200.toml``
-1.2          ``ca61d6f``  13           ``build/sfc_capture``, a copy of 1.1    ``make capture-layout``                 ``sfc_capture.toml``
-1.1          ``ca65a78``  10           ``build/sfc_band_write_delay``          ``make eco-layout``                     ``sfc_band_write_delay.toml``
-1.0          ``4cdd5d1``  8            ``build/sfc``                           ``make finish``                         ``sfc.toml``
-===========  ===========  ===========  ======================================  ======================================  ==================================
+===========  ===========  ===========  =======================================  ======================================  ======================================
+release      commit       release run  layout                                   built by                                configuration
+===========  ===========  ===========  =======================================  ======================================  ======================================
+3.2          ``a8cb878``  34           ``build/sfc_compact_1200_output_reset``  ``make output-reset-layout``            ``sfc_compact_1200_output_reset.toml``
+3.1          ``8232602``  31           ``build/sfc_compact_1200``               ``make compact-grade-layout``           ``sfc_compact_1200.toml``
+3.0          ``44ec390``  29           ``build/sfc_compact``                    ``make compact-layout``                 ``sfc_compact.toml``
+2.1          ``5aad238``  24           ``build/sfc_mbist_overtemp_release``     ``make otr-layout``                     ``sfc_mbist_overtemp_release.toml``
+2.0          ``5d0a3e2``  21           ``build/sfc_mbist``                      ``make mbist-layout``                   ``sfc_mbist.toml``
+1.4          ``16d1b2e``  17           ``build/sfc_chain7_head`` (block),       ``make chain7-layout                    ``sfc_chain7_head.toml``,
+                                       ``build/sfc_1200_chain7_head`` (grade)   chain7-grade-layout``                   ``sfc_1200_chain7_head.toml``
+1.3          ``c0c8c85``  14           ``build/sfc_1200``                       ``make grade-layout``                   ``sfc_1200.toml``
+1.2          ``ca61d6f``  13           ``build/sfc_capture``, a copy of 1.1     ``make capture-layout``                 ``sfc_capture.toml``
+1.1          ``ca65a78``  10           ``build/sfc_band_write_delay``           ``make eco-layout``                     ``sfc_band_write_delay.toml``
+1.0          ``4cdd5d1``  8            ``build/sfc``                            ``make finish``                         ``sfc.toml``
+===========  ===========  ===========  =======================================  ======================================  ======================================
 
 Release 3.2
 -----------
@@ -45,9 +46,14 @@ run m2) with release 3.1's floorplan, grid and settings, and was signed off by
 recorded its figures (``runs/output_reset.rst``). BLOCK_INFO reads version
 0x03, as in releases 2.1 to 3.1.
 
-Its release run, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone,
-is still to be made. The figures below are those of run 33 in the working
-tree, with every project check, the views and the drop-in check.
+Release 3.2 is commit ``a8cb878``, and its release run is sign-off run 34:
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty HOME
+and an empty build folder (``runs/so34.rst``). It took 142 min 3 s and ended with
+status 0. It rebuilt the layout to the final DEF and GDS below, gave SIGNOFF
+PASS under the release bars (31 checks, 19 of 19 recorded figures equal
+to run 33's), and every project check, the cases check, the self-test checks
+at 1.2 GHz, the equivalence with its RTL, the views and the drop-in check
+passed. Releases 1.0 to 3.1 rebuilt equal to their notes in the same run.
 
 Three behaviours change, each to what the specification states:
 
@@ -77,11 +83,12 @@ the two arcs that only release 3.2 has, the setup of ``scan_en`` to ``clk`` and
 to ``sensor_clk`` in the shift models.
 
 =====================  ==============================================================
-item                   run 33, the layout of run m2
+item                   runs 33 and 34, the layout of run m2
 =====================  ==============================================================
-verdict                SIGNOFF PASS, 30 checks, with the faults of releases 2.0 and
-                       2.1 and the three faults of release 3.1 under the new tests
-                       caught
+verdict                SIGNOFF PASS under the release bars, 31 checks, with the
+                       faults of releases 2.0 and 2.1 and the three faults of release
+                       3.1 under the new tests caught, and the record's 19 figures
+                       equal
 setup                  +30.6 ps at SS, +128.0 at TT, +164.7 at FF; shift +209.5 ps
                        at SS (``scan_en``)
 hold                   +13.4 ps at SS, +7.5 at TT, +4.9 at FF
@@ -108,7 +115,7 @@ final DEF, GDS         ``4f21cd68d851e89271168f4d2889868e561e1372fe0d36430b0f5cf
 ``make signoff`` writes the views of release 3.2 to
 ``build/sfc_compact_1200_output_reset/views/``. They are the 46 views of
 release 3.1, written from release 3.2's layout. The manifest of the views of
-run 33's layout lists the following:
+run 33's layout lists the following, and run 34 rebuilt the same views:
 
 =============================  ===========  ================================================================
 view                           bytes        sha256

@@ -130,6 +130,9 @@ m1      3.2, output stage reset     sign-off  +11.4   0    +5.0    -         0  
                                                                                             ns over 833 ps
 m2      flow bounds scan_en by one  sign-off  +30.6   0    +4.9    8         0      7,794   so33 SIGNOFF PASS,
         core period                                                                         recorded
+so34    release run of 3.2          sign-off  +30.6   0    +4.9    -         0      7,794   SIGNOFF PASS under the
+                                                                                            release bars, 1.0 to
+                                                                                            3.1 equal
 ======  ==========================  ========  ======  ===  ======  ========  =====  ======  =====================
 
 Records: ``route1.rst`` (band and sensor pin access, routes 1 to 5),
@@ -171,4 +174,5 @@ sign-off timing run of k1 (``--only slack,electrical``) and the whole,
 recorded sign-off run 30 of k2, and the self-test IR drop before and after the
 grid change. ``so31.rst`` records the release run of release 3.1.
 ``output_reset.rst`` records the layouts of release 3.2 (m1, m2), the tests
-of its three mended faults on release 3.1's RTL, and sign-off runs 32 and 33.
+of its three mended faults on release 3.1's RTL, and sign-off runs 32 and 33,
+and ``so34.rst`` the release run of release 3.2.

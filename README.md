@@ -31,13 +31,14 @@ Test command: make ci
 ## Targets and results
 
 Each column gives a sign-off run with the project's checks and the testbench:
-run 33 for release 3.2 (`runs/output_reset.rst`), run 31 for release 3.1 (`runs/so31.rst`; its figures equal those
+run 34 for release 3.2 (`runs/so34.rst`; its figures equal those of run 33,
+`runs/output_reset.rst`), run 31 for release 3.1 (`runs/so31.rst`; its figures equal those
 of run 30, `runs/compact_grade.rst`), run 29 for release 3.0 (`runs/so29.rst`;
 its figures equal those of run 28, `runs/compact.rst`) and run 24 for release
 2.1 (`runs/so24.rst`). The columns of release 2.0 and older are in the release
 notes.
 
-| target | requirement | release 3.2, run 33 | release 3.1, run 31 at `8232602` | release 3.0, run 29 at `44ec390` | release 2.1, run 24 at `5aad238` | check |
+| target | requirement | release 3.2, run 34 at `a8cb878` | release 3.1, run 31 at `8232602` | release 3.0, run 29 at `44ec390` | release 2.1, run 24 at `5aad238` | check |
 |---|---|---|---|---|---|---|
 | clock | 1.0 GHz (grade 1.2 GHz) at SS, 0.63 V, 100 C, met at every corner | setup +30.6 ps SS, +128.0 TT, +164.7 FF; hold +13.4 ps SS, +7.5 TT, +4.9 FF | setup +18.6 ps SS, +117.2 TT, +151.6 FF; hold +8.6 ps SS, +7.7 TT, +5.0 FF | setup +29.1 ps SS, +208.5 TT, +275.6 FF; hold +7.0 ps SS, +7.8 TT, +4.0 FF | setup +42.2 ps SS, +208.1 TT, +280.4 FF; hold +10.5 ps SS, +6.7 TT, +1.93 FF; ECO endpoints +179.0 ps setup SS, +5.3 ps hold FF | sign-off |
 | shift | 10 ns, every corner | setup +209.5 ps SS, on the `scan_en` bound of one core period | setup +673.2 ps SS | setup +835.2 ps SS | setup +848.2 ps SS | sign-off |
@@ -56,7 +57,7 @@ notes.
 | sensor interface | met in every mode | met in every mode at SS and FF | met in every mode at SS and FF | met in every mode at SS and FF | met in every mode at SS and FF | sensor check |
 | drop-in | ports, pins, pin order, outline and LEF of the release replaced | a drop-in for 3.1: LEF equal, pins, order, outline and supply pins kept; 277 port arcs (4,247 of 8,718 tables) differ from 3.1 by over 5 ps, and 2 `scan_en` arcs (18 shift tables) are new, listed | a drop-in for 3.0: LEF equal, pins, order, outline and supply pins kept; 290 port arcs (4,278 of 8,718 tables) differ from 3.0 by over 5 ps, listed | not a drop-in: LEF, pins, port timing and chains its own; 297 port arcs (4,722 of 8,718 tables) differ from 2.1 by over 5 ps, listed | base layers, clock tree, cells and LEF of 2.0 kept; 0 of 8,718 port tables moved over 5 ps | sign-off frozen, `make mbist-dropin-check` |
 | delay files | every cell annotated when OpenSTA reads them back | 48,983 of 48,983 at SS, TT and FF | 48,475 of 48,475 at SS, TT and FF | 46,989 of 46,989 at SS, TT and FF | 41,260 of 41,260 at SS, TT and FF | `make views` |
-| released views | earlier releases rebuilt to their notes' checksums | 3.0 and 3.1 rebuilt after the flow change, with the final DEF and GDS of their notes, and 3.1's views equal; the release run is to come | 1.0 to 3.0 equal, with the 1.3 to 3.0 final DEF and GDS | 1.0 to 2.1 equal, with the 1.3 to 2.1 final DEF and GDS (2.1 in a second clean clone) | 1.0 to 2.0 equal, with the 1.3, 1.4 and 2.0 final DEF and GDS | `make release-check` |
+| released views | earlier releases rebuilt to their notes' checksums | 1.0 to 3.1 equal, with the 1.3 to 3.1 final DEF and GDS | 1.0 to 3.0 equal, with the 1.3 to 3.0 final DEF and GDS | 1.0 to 2.1 equal, with the 1.3 to 2.1 final DEF and GDS (2.1 in a second clean clone) | 1.0 to 2.0 equal, with the 1.3, 1.4 and 2.0 final DEF and GDS | `make release-check` |
 | throughput | 1 pixel per cycle | 1.000 | 1.000 | 1.000 | 1.000 | bench `workload` |
 | latency | at most 26 cycles | 23 cycles | 23 cycles | 23 cycles | 23 cycles | bench |
 | size | about 50,000 cells (estimate) | 43,788 synthesized (full adder barred), 50,151 in the final netlist, 407 spare | 43,584 synthesized (full adder barred), 49,643 in the final netlist, 407 spare | 42,141 synthesized (full adder barred), 48,157 in the final netlist, 407 spare | 36,370 synthesized, 42,476 in the final netlist, 21 of 539 spares in use | sign-off |
@@ -77,7 +78,7 @@ Each stage is redone only when the content of its inputs changes.
 
 | command | what it does | time here |
 |---|---|---|
-| `make ci` | sign-off of the design, bench, mutants and coverage on the frozen sources and on the copies of 1.1, 2.0 and 2.1, the self-test model's checks, the band macro pins proof, the locks of the capture, grade, 1.4 and 3.1 configurations, the grade's cases check, synthesis and placement of 1.0 and of 3.0 with the pin access of 3.0's floorplan, release 3.2's design, bench, mutants and coverage, the layout of 3.0 and placement of 3.2, their early sign-off and floorplan checks, equivalence of the placed netlist with the RTL | 36 min 27 s for `.ci/run` on a clean clone of `5d38d4a`, beside layout and view runs |
+| `make ci` | sign-off of the design, bench, mutants and coverage on the frozen sources and on the copies of 1.1, 2.0 and 2.1, the self-test model's checks, the band macro pins proof, the locks of the capture, grade, 1.4 and 3.1 configurations, the grade's cases check, synthesis and placement of 1.0 and of 3.0 with the pin access of 3.0's floorplan, release 3.2's design, bench, mutants and coverage, the layout of 3.0 and placement of 3.2, their early sign-off and floorplan checks, equivalence of the placed netlist with the RTL | 35 min 21 s for `.ci/run` on a clean clone of `a8cb878`, beside the release run |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, ECO band_write_delay on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
 | `make grade-layout` | synthesis and layout of the 1.2 GHz grade in `build/sfc_1200` | about 3 minutes |
@@ -87,7 +88,7 @@ Each stage is redone only when the content of its inputs changes.
 | `make compact-layout` | the 2.1 sources' synthesis and the layout of release 3.0 in `build/sfc_compact` | about 2 minutes |
 | `make compact-grade-layout` | synthesis at 833 ps and the layout of release 3.1 in `build/sfc_compact_1200` | about 3 minutes |
 | `make output-reset-layout` | the copy of release 3.2, its synthesis at 833 ps and its layout in `build/sfc_compact_1200_output_reset` | about 3 minutes |
-| `make signoff` | the release run: releases 1.0 to 3.1 rebuilt and compared with their notes, then the whole sign-off of release 3.2, its project checks, the grade's cases check, self-test IR at 1.2 GHz, equivalence, pin access, views and drop-in check against 3.1 (`make signoff-2.1`, `make signoff-3.0` and `make signoff-3.1` repeat those releases') | 75 min 41 s for release 3.1 (run 31, from a clean clone of `8232602`) |
+| `make signoff` | the release run: releases 1.0 to 3.1 rebuilt and compared with their notes, then the whole sign-off of release 3.2, its project checks, the grade's cases check, self-test IR at 1.2 GHz, equivalence, pin access, views and drop-in check against 3.1 (`make signoff-2.1`, `make signoff-3.0` and `make signoff-3.1` repeat those releases') | 142 min 3 s (run 34, from a clean clone of `a8cb878`, with CI beside it) |
 | `make signoff-all` | every configuration signed off as in its release run, for a change to the flow that touches the released builds | not run |
 | `make views` | the hand-off views of a final layout, their Liberty check and manifest | about a minute |
 | `make pictures`, `make eco-pictures` | the layout pictures, and those of the ECO's cells | under a minute |
@@ -98,11 +99,10 @@ release's sign-off configuration and the project's own checks.
 
 ## What is closed and open
 
-- Release 3.2 is signed off by sign-off run 33 (SIGNOFF PASS, 30 checks) with
-  every project check, its views and its drop-in check against 3.1, in the
-  working tree (`runs/output_reset.rst`). Its release run from a clean clone
-  is still to be made. It mends three faults of release 3.1 (design review,
-  Found later): `m_axis_tvalid` was high in the first cycle of reset, the
+- Release 3.2 is signed off by release run 34 with every project check, its
+  views and its drop-in check against 3.1, and releases 1.0 to 3.1 rebuilt to
+  their notes in the same run, with status 0 (`runs/so34.rst`). It mends
+  three faults of release 3.1 (design review, Found later): `m_axis_tvalid` was high in the first cycle of reset, the
   output data register loaded results that a reset dropped, and the band
   checks fired on legal input past band row 63. The testbench's reset window
   now starts in the first cycle of reset, and three faults of its
