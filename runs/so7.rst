@@ -1,5 +1,5 @@
 Sign-off run 7: make signoff from a clean checkout, SIGNOFF PASS
-===============================================================
+================================================================
 
 Run 7 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 ``7d02e32`` with an empty HOME. It rebuilt every stage, from synthesis to the
