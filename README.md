@@ -78,7 +78,7 @@ Each stage is redone only when the content of its inputs changes.
 
 | command | what it does | time here |
 |---|---|---|
-| `make ci` | sign-off of the design, bench, mutants and coverage on the frozen sources and on the copies of 1.1, 2.0 and 2.1, the self-test model's checks, the band macro pins proof, the locks of the capture, grade, 1.4 and 3.1 configurations, the grade's cases check, synthesis and placement of 1.0 and of 3.0 with the pin access of 3.0's floorplan, release 3.2's design, bench, mutants and coverage, the layout of 3.0 and placement of 3.2, their early sign-off and floorplan checks, equivalence of the placed netlist with the RTL | 35 min 21 s for `.ci/run` on a clean clone of `a8cb878`, beside the release run |
+| `make ci` | sign-off of the design, bench, mutants and coverage on the frozen sources and on the copies of 1.1, 2.0 and 2.1, the self-test model's checks, the band macro pins proof, the locks of the capture, grade, 1.4 and 3.1 configurations, the grade's cases check, synthesis and placement of 1.0 and of 3.0 with the pin access of 3.0's floorplan, release 3.2's design, bench, mutants and coverage, the layout of 3.0 and placement of 3.2, their early sign-off and floorplan checks, equivalence of the placed netlist with the RTL | 36 min 58 s for `.ci/run` on a clean clone of `c7d76a3`, run alone |
 | `make finish` | synthesis, floorplan, placement, clock tree, routing, ECO stage and GDS of release 1.0 in `build/sfc` | about 2 minutes |
 | `make eco-layout` | the patched copy, its synthesis, ECO band_write_delay on the 1.0 layout and its GDS in `build/sfc_band_write_delay` | about a minute |
 | `make grade-layout` | synthesis and layout of the 1.2 GHz grade in `build/sfc_1200` | about 3 minutes |
