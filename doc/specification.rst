@@ -302,7 +302,8 @@ per cycle. A beat has to wait in the cases below.
 - A first-of-tile beat waits while all four descriptors are in use, as they
   are from the acceptance of the first beat of a fourth tile in flight, while
   that tile is still open. The beats of an open tile don't wait for a
-  descriptor.
+  descriptor. While a tile is open, this condition holds for no beat, so the
+  beats of the open tile lose no cycle to it.
 - A pixel beat that would start band row g waits while the delay reads of
   band row g - 9 have not all been issued. The row scheduler issues a pixel's
   read from the row delay at edge D - 2, two edges before the pixel's delay
@@ -325,14 +326,16 @@ while another kind is held back, and a beat that has to wait is never
 accepted.
 
 A configuration beat is accepted in one cycle, like a pixel beat. With
-contiguous tiles of one width, each of at least 13 pixels, and a beat offered
-every cycle, every pixel beat is accepted, and the output carries one result in
-every cycle once the first eight rows have arrived. In such a stream a tile of
-up to eight rows holds its descriptor for 2 x W x H + 26 cycles, from the edge
-that accepts its first beat to the first edge that can accept a first-of-tile
-beat waiting for that descriptor. Four descriptors therefore keep up from
-W x H = 13 on (2 x 13 + 26 = 4 x 13). Smaller tiles lose cycles, down to seven
-cycles a pixel for tiles of 1 x 1.
+contiguous tiles of one width and one height, each of at least 13 pixels, and a
+beat offered every cycle, every pixel beat is accepted, and the output carries
+one result in every cycle once the first eight rows have arrived. In a
+contiguous stream of one width, a tile of W x H pixels holds its descriptor for
+W x H + W x min(H, 8) + 26 cycles, from the edge that accepts its first beat to
+the first edge that can accept a first-of-tile beat waiting for that
+descriptor. Four descriptors therefore keep up from W x H = 13 on
+(2 x 13 + 26 = 4 x 13). A first-of-tile beat can therefore also wait after a
+taller tile, as the next 4 x 8 tile does after 4 x 8, 4 x 4, 4 x 4 and 4 x 4.
+Smaller tiles lose cycles, down to seven cycles a pixel for tiles of 1 x 1.
 
 Band hand-off
 ~~~~~~~~~~~~~
