@@ -32,7 +32,8 @@ name = "func"
 sdc = ["constraints/func.sdc"]
 vars = { CORE_PERIOD = "833" }
 
-# scan_en is timed in shift, against the shift period
+# scan_en is timed in shift, bounded by one core period (the shift constraints'
+# set_max_delay from scan_en; hold from scan_en is false)
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
