@@ -329,13 +329,14 @@ A configuration beat is accepted in one cycle, like a pixel beat. With
 contiguous tiles of one width and one height, each of at least 13 pixels, and a
 beat offered every cycle, every pixel beat is accepted, and the output carries
 one result in every cycle once the first eight rows have arrived. In a
-contiguous stream of one width, a tile of W x H pixels holds its descriptor for
-W x H + W x min(H, 8) + 26 cycles, from the edge that accepts its first beat to
-the first edge that can accept a first-of-tile beat waiting for that
-descriptor. Four descriptors therefore keep up from W x H = 13 on
-(2 x 13 + 26 = 4 x 13). A first-of-tile beat can therefore also wait after a
-taller tile, as the next 4 x 8 tile does after 4 x 8, 4 x 4, 4 x 4 and 4 x 4.
-Smaller tiles lose cycles, down to seven cycles a pixel for tiles of 1 x 1.
+contiguous stream of tiles of one width and one height, a tile of W x H pixels
+holds its descriptor for W x H + W x min(H, 8) + 26 cycles, from the edge that
+accepts its first beat to the first edge that can accept a first-of-tile beat
+waiting for that descriptor. Four descriptors therefore keep up from W x H = 13
+on (2 x 13 + 26 = 4 x 13). When the heights differ, a tile can hold its
+descriptor longer, and a first-of-tile beat can also wait, as the next 4 x 8
+tile does after 4 x 8, 4 x 4, 4 x 4 and 4 x 4. Smaller tiles lose cycles, down
+to seven cycles a pixel for tiles of 1 x 1.
 
 Band hand-off
 ~~~~~~~~~~~~~
